@@ -1,0 +1,12 @@
+# Haderslev-FPD build: RTL checks, benches, layout stages and sign-off of fpd_part and fpd_top.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make test      benches, model tests and own checks"
+	@echo "make signoff   every level from synthesis to GDS, then the sign-off command"
