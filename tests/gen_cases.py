@@ -1,0 +1,102 @@
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import partition as part  # noqa: E402
+from model.fpd_model import (Config, describe_report, occasion_beats, package_lanes,  # noqa: E402
+                             run_stream, tone_bus_beats)
+from model.scenario import make_tones  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent / "cases"
+LANE_OPTIONS = (4, 6, 8)
+
+
+def occasion(seed, symbol=0, comb_offset=0, **scenario):
+    x_re, x_im = make_tones(seed, comb_offset=comb_offset, **scenario)
+    return occasion_beats(x_re, x_im, symbol)
+
+
+# CASES
+
+def nominal():
+    # first path ahead of a stronger one, moderate interferer
+    first = occasion(101, symbol=3, paths=[(12.4, 150.0), (33.0, 240.0)],
+                     noise=200.0, interferer=2000.0)
+    second = occasion(102, symbol=4, comb_offset=2, paths=[(9.7, 200.0), (21.2, 120.0)],
+                      noise=200.0, interferer=2000.0)
+    configs = [Config.make(),
+               Config.make(comb_offset=2, ref_count=12, guard=3, factor=0x60, span=3)]
+    return first + second, configs
+
+
+CASES = {
+    "nominal": nominal,
+}
+
+
+# FILES
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def write_case(name, beats, configs, out_dir, lanes):
+    folder = out_dir / name
+    folder.mkdir(parents=True, exist_ok=True)
+    results = run_stream(beats, configs, lanes)
+    reports = [r["report"] for r in results if r["report"] is not None]
+
+    write_lines(folder / "count.hex", [len(beats), len(results), len(reports)], 8)
+    write_lines(folder / "input.hex",
+                [last << 72 | user << 64 | data for data, user, last in beats], 20)
+    write_lines(folder / "config.hex", [w for config in configs for w in config.words()], 8)
+    write_lines(folder / "report.hex", [beat for report in reports for beat in report], 16)
+
+    # partition vectors of the first occasion that gives a report
+    index = next(i for i, r in enumerate(results) if r["report"] is not None)
+    first = results[index]
+    config = configs[index]
+    for q in range(4):
+        words = tone_bus_beats(first["occasion"]["beats"], q)
+        write_lines(folder / f"part{q}_tone.hex", [tag << 64 | data for tag, data in words], 20)
+        p = first["partitions"][q]
+        for option in LANE_OPTIONS:
+            write_lines(folder / f"part{q}_return_l{option}.hex",
+                        part.return_beats(p["p_re"], p["p_im"], option), 24)
+    write_lines(folder / "part_param.hex",
+                [part.open_param(config.t0, config.load_shift, config.comb_offset),
+                 part.start_param(config.ret_shift)], 4)
+    return results
+
+
+def summary_line(name, results):
+    parts = []
+    for r in results:
+        if r["report"] is None:
+            parts.append(f"aborted at beat {r['occasion']['malformed_at']}")
+            continue
+        d = describe_report(r["report"])
+        clamps = sum(p["clamps"] for p in r["partitions"])
+        parts.append(f"found {d['found']} position {d['position']} ({d['position'] / 256:.2f})"
+                     f" up {d['up']} frac {d['frac']} edge {d['edge']}"
+                     f" unresolved {d['unresolved']} u1 {r['pick']['u1']} clamps {clamps}")
+    return f"{name}: " + "; ".join(parts)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    args = parser.parse_args(argv)
+
+    lanes = package_lanes()
+    for name in args.names or CASES:
+        beats, configs = CASES[name]()
+        results = write_case(name, beats, configs, args.out, lanes)
+        print(summary_line(name, results))
+
+
+if __name__ == "__main__":
+    main()
