@@ -31,8 +31,79 @@ def nominal():
     return first + second, configs
 
 
+def early_path():
+    # path at -6.4 taps (1017.6 modulo 1024), caught by a window opened before tap 0
+    beats = occasion(201, paths=[(-6.4, 150.0), (5.0, 100.0)], noise=200.0)
+    return beats, [Config.make(t0=1008)]
+
+
+def edge_first():
+    beats = occasion(301, paths=[(100.0, 150.0)], noise=200.0)
+    return beats, [Config.make(t0=100)]
+
+
+def edge_last():
+    beats = occasion(401, paths=[(103.0, 150.0)], noise=200.0)
+    return beats, [Config.make(t0=40)]
+
+
+def zero_input():
+    beats = occasion(501, noise=0.0)
+    return beats, [Config.make()]
+
+
+def dead_port():
+    # light loading, so the dead port's pivot is clamped in every subband
+    beats = occasion(601, paths=[(17.6, 150.0)], noise=200.0, interferer=2000.0,
+                     dead_ports=[5])
+    return beats, [Config.make(load_shift=14)]
+
+
+def duplicate_ports():
+    beats = occasion(701, paths=[(23.2, 150.0)], noise=200.0, interferer=2000.0,
+                     copies=[(2, 3)])
+    return beats, [Config.make()]
+
+
+def interferer_60db():
+    # the path is buried under the interferer until whitening
+    beats = occasion(801, paths=[(14.3, 40.0)], noise=12.0, interferer=12000.0)
+    return beats, [Config.make()]
+
+
+def malformed():
+    # symbol changes at beat 2000, early tlast at beat 2499, then a good occasion
+    bad = occasion(1101, symbol=6, paths=[(40.2, 150.0)], noise=200.0)[:2500]
+    bad = [(data, (user & 7) | 7 << 3 if n >= 2000 else user, int(n == 2499))
+           for n, (data, user, _) in enumerate(bad)]
+    good = occasion(1102, symbol=7, paths=[(40.2, 150.0)], noise=200.0)
+    return bad + good, [Config.make(), Config.make()]
+
+
+def peak_climb():
+    # rising edge of a strong path crosses first, the climb runs past the span
+    beats = occasion(901, paths=[(30.6, 600.0)], noise=200.0)
+    return beats, [Config.make(span=1)]
+
+
+def flat_top():
+    # window taps 0 to 3 saturate the power, so the pick lands on three equal values
+    beats = occasion(1001, paths=[(101.0, 600.0)], noise=200.0)
+    return beats, [Config.make(t0=100, pwr_shift=6, ref_count=1, guard=1, factor=0x10, span=1)]
+
+
 CASES = {
     "nominal": nominal,
+    "early_path": early_path,
+    "edge_first": edge_first,
+    "edge_last": edge_last,
+    "zero_input": zero_input,
+    "dead_port": dead_port,
+    "duplicate_ports": duplicate_ports,
+    "interferer_60db": interferer_60db,
+    "malformed": malformed,
+    "peak_climb": peak_climb,
+    "flat_top": flat_top,
 }
 
 
