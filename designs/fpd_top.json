@@ -1,0 +1,92 @@
+{
+  "top": "fpd_top",
+  "files": [
+    "rtl/fpd_pkg.sv",
+    "rtl/lib/fpd_sram_256x128.sv",
+    "rtl/lib/fpd_sram_256x64.sv",
+    "rtl/lib/fpd_clock_gate.sv",
+    "rtl/lib/fpd_sync.sv",
+    "rtl/part/fpd_cmul.sv",
+    "rtl/part/fpd_csa5.sv",
+    "rtl/part/fpd_lane.sv",
+    "rtl/part/fpd_twiddle.sv",
+    "rtl/part/fpd_twiddle_table.sv",
+    "rtl/part/fpd_part.sv",
+    "rtl/top/fpd_combiner.sv",
+    "rtl/top/fpd_fh_rx.sv",
+    "rtl/top/fpd_occ_ctrl.sv",
+    "rtl/top/fpd_occ_station.sv",
+    "rtl/top/fpd_profile_mem.sv",
+    "rtl/top/fpd_ret_station.sv",
+    "rtl/top/fpd_tone_router.sv",
+    "rtl/top/fpd_tone_station.sv",
+    "rtl/top/fpd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fpd_tb",
+    "files": [
+      "tb/fpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets_min",
+      "+test=config_during_transform",
+      "+test=malformed",
+      "+test=edges",
+      "+test=degenerate",
+      "+test=pick"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fpd_model.py",
+  "macros": [
+    "fpd_part",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fpd_top/config.mk",
+    "sdc": [
+      "constraints/fpd_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
