@@ -253,6 +253,11 @@ def dump(folder, occasion, q, subband, out=sys.stdout):
     print(f"rmax {sb['rmax']} load {sb['load']} sh {sb['sh']}", file=out)
     _print_matrix("Rn", sb["rn_re"], sb["rn_im"], out=out)
     print(f"pivots {sb['pivots']} clamps {sb['clamps']} (partition {result['clamps']})", file=out)
+    for j, d in enumerate(sb["pivots"]):
+        steps = part.rsqrt_steps(d)
+        print(f"  rsqrt column {j}: d {d} e {steps['e']} t {steps['t']} dn {steps['dn']}"
+              f" idx {steps['idx']} seed {steps['seed']} y {steps['y'][0]} {steps['y'][1]}"
+              f" g {steps['g']}", file=out)
     _print_matrix("L (diagonal holds g)", sb["l_re"], sb["l_im"], out=out)
     tones = 768 * q + part.subband_tones(subband, config.comb_offset, srs=True)
     _print_matrix(f"z (columns are tones {' '.join(str(k) for k in tones)})",
