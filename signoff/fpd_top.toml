@@ -1,0 +1,74 @@
+include = "signoff/fpd_top.limits.toml"
+design = "designs/fpd_top.json"
+
+[files]
+synth = "build/fpd_top/synth.v"
+def = "build/fpd_top/final.def"
+gds = "build/fpd_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fpd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpd_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fpd_part"
+lef = "build/fpd_part/fpd_part.lef"
+gds = "build/fpd_part/final.gds"
+lib = { slow = "build/fpd_part/fpd_part_slow.lib", typical = "build/fpd_part/fpd_part_typical.lib", fast = "build/fpd_part/fpd_part_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+reason = "the core reset is asynchronous at the pin and enters a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fabric_n"]
+reason = "the fabric reset follows clk_fabric and enters a two-flop synchronizer in the core domain"
+
+# POWER
+# Bump sites on M9, 50 um apart for each rail, VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 50 + 50 j),
+# outside the notch at x >= 247, y >= 322.
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 25.0, 575.0],
+  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 75.0, 575.0],
+  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 125.0, 575.0],
+  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 175.0, 575.0],
+  ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 225.0, 525.0], ["M9", 225.0, 575.0],
+  ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0],
+  ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0],
+  ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0]
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0], ["M9", 50.0, 350.0], ["M9", 50.0, 400.0], ["M9", 50.0, 450.0], ["M9", 50.0, 500.0], ["M9", 50.0, 550.0],
+  ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0], ["M9", 100.0, 350.0], ["M9", 100.0, 400.0], ["M9", 100.0, 450.0], ["M9", 100.0, 500.0], ["M9", 100.0, 550.0],
+  ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0], ["M9", 150.0, 300.0], ["M9", 150.0, 350.0], ["M9", 150.0, 400.0], ["M9", 150.0, 450.0], ["M9", 150.0, 500.0], ["M9", 150.0, 550.0],
+  ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0], ["M9", 200.0, 350.0], ["M9", 200.0, 400.0], ["M9", 200.0, 450.0], ["M9", 200.0, 500.0], ["M9", 200.0, 550.0],
+  ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0],
+  ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0], ["M9", 300.0, 250.0], ["M9", 300.0, 300.0],
+  ["M9", 350.0, 50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 350.0, 300.0],
+  ["M9", 400.0, 50.0], ["M9", 400.0, 100.0], ["M9", 400.0, 150.0], ["M9", 400.0, 200.0], ["M9", 400.0, 250.0], ["M9", 400.0, 300.0]
+]
