@@ -7,9 +7,9 @@ top places no cell over a partition, so each bus has its register station in
 the channel next to the partition pins, and its repeaters in the channel, the
 strip or the SE block. No partition carries a feedthrough.
 
-The machine-readable plan is the table ``bus_plan.csv`` beside this document, one row per bus and
-partition. The stage count script reads it and matches it against the routed
-netlists. The figures here are as planned. The as-routed figures are added
+The machine-readable plan is the table ``bus_plan.csv`` beside this
+document, one row per bus and partition. The stage count script reads it and
+matches it against the routed netlists. The figures here are as planned. The as-routed figures are added
 beside them once the top has routed.
 
 
