@@ -238,3 +238,11 @@ Found while writing the specification
      - low
      - The discard ends with that beat, and the next beat starts a new occasion.
      - malformed (early last followed by a good occasion).
+   * - DR26
+     - The worked example of the seed table gave SEED[16] = 16116, while the formula
+       round(8192 / sqrt(16.5 / 64)) gives 16134. An RTL table typed from the example would
+       differ from the model.
+     - low
+     - The formula governs (SEED[16] = 16134), and the model and the RTL compute the table
+       from it.
+     - Partition bench against the model's return beats. Every top bench run.

@@ -309,7 +309,7 @@ Ready
 ~~~~~
 
 Once the first beat of an occasion is accepted, ``fh_tready`` stays 1 until the
-beat with ``fh_tlast`` is accepted. Only a core reset lowers it within an
+beat with ``fh_tlast`` is accepted, and it is 0 in the next cycle. Only a core reset lowers it within an
 occasion. Before the first beat of an occasion, ``fh_tready`` is 1 only when
 all of the following hold:
 
