@@ -72,12 +72,20 @@ def interferer_60db():
 
 
 def malformed():
-    # symbol changes at beat 2000, early tlast at beat 2499, then a good occasion
-    bad = occasion(1101, symbol=6, paths=[(40.2, 150.0)], noise=200.0)[:2500]
-    bad = [(data, (user & 7) | 7 << 3 if n >= 2000 else user, int(n == 2499))
-           for n, (data, user, _) in enumerate(bad)]
+    # port error, symbol change, early tlast, missing tlast, then a good occasion
+    base = occasion(1101, symbol=6, paths=[(40.2, 150.0)], noise=200.0)
+
+    port_error = [(data, 3 | 6 << 3 if n == 1600 else user, int(n == 1999))
+                  for n, (data, user, _) in enumerate(base[:2000])]
+    symbol_change = [(data, (user & 7) | 7 << 3 if n >= 2000 else user, int(n == 2499))
+                     for n, (data, user, _) in enumerate(base[:2500])]
+    early_last = [(data, user, int(n == 999)) for n, (data, user, _) in enumerate(base[:1000])]
+    missing_last = [(data, user, 0) for data, user, _ in base]
+    missing_last.append((0, 6 << 3, 1))
+
     good = occasion(1102, symbol=7, paths=[(40.2, 150.0)], noise=200.0)
-    return bad + good, [Config.make(), Config.make()]
+    beats = port_error + symbol_change + early_last + missing_last + good
+    return beats, [Config.make()] * 4 + [Config.make(span=3)]
 
 
 def peak_climb():

@@ -367,6 +367,13 @@ def test_case_reports_show_their_purpose():
     assert profile[up - 1] == profile[up] == profile[up + 1]
 
 
+def test_malformed_case_covers_each_error():
+    beats, configs = read_case(CASES_DIR / "malformed")
+    occasions = split_occasions(beats)
+    assert [o["malformed_at"] for o in occasions] == [1600, 2000, 999, 12287, None]
+    assert len(configs) == len(occasions)
+
+
 def test_whitening_is_needed_for_interferer_case():
     beats, configs = read_case(CASES_DIR / "interferer_60db")
     occasion = split_occasions(beats)[0]
