@@ -9,8 +9,8 @@ four identical hardened partitions ``fpd_part`` (``u_part0`` to ``u_part3``)
 each see a tone bus, an occasion bus and a return bus, all on ``clk_core``.
 
 This document gives what is seen at these ports and registers. The arithmetic
-behind the report values is in the plan (sections Partition arithmetic and Top
-arithmetic). Cycle counts are edges of ``clk_core`` unless a fabric cycle is
+behind the report values is in the Haderslev-FPD plan (sections Partition
+arithmetic and Top arithmetic). Cycle counts are edges of ``clk_core`` unless a fabric cycle is
 named.
 
 
@@ -165,7 +165,8 @@ Top ports
      - Chain outputs, numbered as ``scan_in``. Driven 0 in the RTL, connected when the
        chains are inserted.
 
-The top's port budgets and the mode of each port are in the plan (section Clocking).
+The top's port budgets and the mode of each port are in the Haderslev-FPD
+plan (section Clocking).
 
 
 Partition ports
@@ -309,13 +310,15 @@ Ready
 ~~~~~
 
 Once the first beat of an occasion is accepted, ``fh_tready`` stays 1 until the
-beat with ``fh_tlast`` is accepted, and it is 0 in the next cycle. Only a core reset lowers it within an
+beat with ``fh_tlast`` is accepted. Unless the occasion was aborted, it is 0
+in the next cycle, because the tone memories stay busy until the delay
+transform has finished. Only a core reset lowers it within an
 occasion. Before the first beat of an occasion, ``fh_tready`` is 1 only when
 all of the following hold:
 
 * the core is out of reset;
-* the core holds a configuration image sent after the last end of either
-  reset (the image sent after a reset ends);
+* the core holds the configuration image that the fabric sent after the last
+  end of either reset (see Configuration transfer);
 * the tone memories are free, because the previous occasion's delay transform
   has finished (the top has received the last of its 256 return beats) or the
   previous occasion was aborted;
@@ -324,8 +327,8 @@ all of the following hold:
 
 With ``rpt_tready`` held at 1 and no reset, the last two conditions mean that
 the next occasion is accepted from about the end of the previous occasion's
-delay transform. The plan (section Schedule and throughput) gives the
-resulting interval.
+delay transform. The Haderslev-FPD plan (section Schedule and throughput)
+gives the resulting interval.
 
 Malformed occasions
 ~~~~~~~~~~~~~~~~~~~
@@ -399,8 +402,8 @@ else 0), and c(p, u*) is the combined value of port p at that tap.
      - 0
    * - 1
      - [19:0]
-     - position in 1/256 tap, absolute tap (t0 + up) x 256 + frac, not reduced modulo 1024;
-       0 when found is 0
+     - position in 1/256 tap, absolute tap (t0 + up) x 256 + frac, not reduced modulo 1024,
+       and 0 when found is 0
    * -
      - [25:20]
      - up, the peak tap within the window (0 when found is 0)
@@ -726,7 +729,7 @@ gives the outcome of each reset alone. Both together give both columns.
      - finishes with the configuration it took at open and is reported
    * - ``fh_tready``
      - 0 from the internal reset until the core holds the image sent after the reset
-     - not lowered within an occasion; before the next occasion 0 until the core holds the
+     - not lowered within an occasion. Before the next occasion, 0 until the core holds the
        image sent after the reset
    * - ``rpt_tvalid``
      - 0
