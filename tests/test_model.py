@@ -32,12 +32,9 @@ def interference_partition(seed, subband_gain=None):
 # RECIPROCAL SQUARE ROOT AND TWIDDLES
 
 def test_seed_table_formula():
-    assert SEED_16 == part.SEED[16]
+    assert part.SEED[16] == 16134
     assert part.SEED[63] == 8224
     assert all(0 < value < 32768 for value in part.SEED.values())
-
-
-SEED_16 = 16134
 
 
 def test_rsqrt_accuracy_over_all_pivots():
