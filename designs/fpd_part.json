@@ -6,10 +6,23 @@
     "rtl/lib/fpd_sram_256x64.sv",
     "rtl/lib/fpd_clock_gate.sv",
     "rtl/part/fpd_cmul.sv",
+    "rtl/part/fpd_collect.sv",
+    "rtl/part/fpd_cov.sv",
+    "rtl/part/fpd_cov_mem.sv",
     "rtl/part/fpd_csa5.sv",
+    "rtl/part/fpd_ingress.sv",
     "rtl/part/fpd_lane.sv",
+    "rtl/part/fpd_rsqrt_seed.sv",
+    "rtl/part/fpd_seq.sv",
+    "rtl/part/fpd_tone_mem.sv",
     "rtl/part/fpd_twiddle.sv",
     "rtl/part/fpd_twiddle_table.sv",
+    "rtl/part/fpd_whiten.sv",
+    "rtl/part/fpd_whiten_bank.sv",
+    "rtl/part/fpd_whiten_chol.sv",
+    "rtl/part/fpd_whiten_fwd.sv",
+    "rtl/part/fpd_whiten_lane.sv",
+    "rtl/part/fpd_xform.sv",
     "rtl/part/fpd_part.sv"
   ],
   "inc": [],
@@ -53,7 +66,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/fpd_part/config.mk",
+    "config": "mk/flow.mk",
     "sdc": [
       "constraints/fpd_part.func.sdc"
     ]

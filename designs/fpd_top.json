@@ -7,16 +7,38 @@
     "rtl/lib/fpd_clock_gate.sv",
     "rtl/lib/fpd_sync.sv",
     "rtl/part/fpd_cmul.sv",
+    "rtl/part/fpd_collect.sv",
+    "rtl/part/fpd_cov.sv",
+    "rtl/part/fpd_cov_mem.sv",
     "rtl/part/fpd_csa5.sv",
+    "rtl/part/fpd_ingress.sv",
     "rtl/part/fpd_lane.sv",
+    "rtl/part/fpd_rsqrt_seed.sv",
+    "rtl/part/fpd_seq.sv",
+    "rtl/part/fpd_tone_mem.sv",
     "rtl/part/fpd_twiddle.sv",
     "rtl/part/fpd_twiddle_table.sv",
+    "rtl/part/fpd_whiten.sv",
+    "rtl/part/fpd_whiten_bank.sv",
+    "rtl/part/fpd_whiten_chol.sv",
+    "rtl/part/fpd_whiten_fwd.sv",
+    "rtl/part/fpd_whiten_lane.sv",
+    "rtl/part/fpd_xform.sv",
     "rtl/part/fpd_part.sv",
+    "rtl/top/fpd_ahb_regs.sv",
+    "rtl/top/fpd_backend.sv",
+    "rtl/top/fpd_cfar.sv",
     "rtl/top/fpd_combiner.sv",
+    "rtl/top/fpd_divider.sv",
     "rtl/top/fpd_fh_rx.sv",
+    "rtl/top/fpd_image_receive.sv",
+    "rtl/top/fpd_image_send.sv",
     "rtl/top/fpd_occ_ctrl.sv",
     "rtl/top/fpd_occ_station.sv",
+    "rtl/top/fpd_pick.sv",
+    "rtl/top/fpd_power.sv",
     "rtl/top/fpd_profile_mem.sv",
+    "rtl/top/fpd_report_tx.sv",
     "rtl/top/fpd_ret_station.sv",
     "rtl/top/fpd_tone_router.sv",
     "rtl/top/fpd_tone_station.sv",
@@ -79,7 +101,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/fpd_top/config.mk",
+    "config": "mk/flow.mk",
     "sdc": [
       "constraints/fpd_top.func.sdc"
     ]

@@ -2,9 +2,9 @@ include = "signoff/fpd_part.limits.toml"
 design = "designs/fpd_part.json"
 
 [files]
-synth = "build/fpd_part/synth.v"
-def = "build/fpd_part/final.def"
-gds = "build/fpd_part/final.gds"
+synth = "build/fpd_part/synth/fpd_part.v"
+def = "build/fpd_part/final/fpd_part.def"
+gds = "build/fpd_part/final/fpd_part.gds"
 
 # MODES
 [[mode]]

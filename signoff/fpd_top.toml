@@ -2,9 +2,9 @@ include = "signoff/fpd_top.limits.toml"
 design = "designs/fpd_top.json"
 
 [files]
-synth = "build/fpd_top/synth.v"
-def = "build/fpd_top/final.def"
-gds = "build/fpd_top/final.gds"
+synth = "build/fpd_top/synth/fpd_top.v"
+def = "build/fpd_top/final/fpd_top.def"
+gds = "build/fpd_top/final/fpd_top.gds"
 
 # MODES
 [[mode]]
@@ -26,9 +26,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fpd_part"
-lef = "build/fpd_part/fpd_part.lef"
-gds = "build/fpd_part/final.gds"
-lib = { slow = "build/fpd_part/fpd_part_slow.lib", typical = "build/fpd_part/fpd_part_typical.lib", fast = "build/fpd_part/fpd_part_fast.lib" }
+lef = "build/fpd_part/final/fpd_part.lef"
+gds = "build/fpd_part/final/fpd_part.gds"
+lib = { slow = "build/fpd_part/final/fpd_part_ss.lib", typical = "build/fpd_part/final/fpd_part_tt.lib", fast = "build/fpd_part/final/fpd_part_ff.lib" }
 
 # SCAN
 [[inserted]]
@@ -41,12 +41,23 @@ reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
-reason = "the core reset is asynchronous at the pin and enters a plain two-flop synchronizer"
+reason = "the core reset is asynchronous at the pin and enters a plain two-flop synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_fabric_n"]
 reason = "the fabric reset follows clk_fabric and enters a two-flop synchronizer in the core domain"
+
+# IMAGE HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_send.req", "u_config_receive.req_seen", "u_status_send.req", "u_status_receive.req_seen"]
+reason = "request and acknowledge toggles of the configuration and status images, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_send.hold", "u_status_send.hold"]
+reason = "holding registers stay still while their request toggle crosses, and the receiver loads them only when the synchronized request changes"
 
 # POWER
 # Bump sites on M9, 50 um apart for each rail, VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 50 + 50 j),
