@@ -1,0 +1,2 @@
+# SYNTHESIS
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
