@@ -1,0 +1,378 @@
+// Whitening datapath beside one lane: operand selection, result rounding and local state.
+module fpd_whiten_lane
+  import fpd_pkg::PIVOT_FLOOR;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // op register load
+  input  logic        op_load,
+  input  logic [3:0]  op_code,
+  input  logic [3:0]  op_index,
+  input  logic        op_clear,
+  input  logic        op_set,
+  input  logic [31:0] nrm,              // normalized covariance word, {Q, I}
+
+  // result stages
+  input  logic        p1_load,
+  input  logic [1:0]  p1_shift,
+  input  logic [3:0]  p2_kind,
+  input  logic [3:0]  p2_index,
+  input  logic        p2_set,
+  input  logic        p2_keep,          // forward scale result also kept for later rows
+
+  // reciprocal square root stages
+  input  logic        rsqrt_exponent,
+  input  logic        rsqrt_shift,
+  input  logic        gain_shift,
+  input  logic        gain_round,
+
+  // output scaling and tone words
+  input  logic        z_shift,
+  input  logic        z_round,
+  input  logic        z_set,
+  input  logic [3:0]  z_half,           // subband sh / 2
+  input  logic        tone_load,
+  input  logic        tone_set,
+  input  logic [31:0] tone_word,        // SRS tone, {Q, I}
+
+  // lane
+  output logic        lane_op_valid,
+  output logic [15:0] lane_a_re,
+  output logic [15:0] lane_a_im,
+  output logic [15:0] lane_b_re,
+  output logic [15:0] lane_b_im,
+  output logic        lane_conj_b,
+  output logic        lane_subtract,
+  output logic        lane_clear,
+  output logic        lane_acc_select,
+  input  logic [39:0] lane_result_re,
+  input  logic [39:0] lane_result_im,
+
+  // results
+  output logic [31:0] result_word,      // rounded result of this cycle, {Q, I}
+  output logic [15:0] gain,
+  output logic [31:0] z_a,
+  output logic [31:0] z_b,
+  output logic        clamp
+);
+
+  // OP CODES
+  localparam logic [3:0] OP_RN = 4'd1;
+  localparam logic [3:0] OP_CDIAG = 4'd2;
+  localparam logic [3:0] OP_CMAC = 4'd3;
+  localparam logic [3:0] OP_T1F = 4'd4;
+  localparam logic [3:0] OP_T1 = 4'd5;
+  localparam logic [3:0] OP_T2 = 4'd6;
+  localparam logic [3:0] OP_NY = 4'd7;
+  localparam logic [3:0] OP_CSCALE = 4'd8;
+  localparam logic [3:0] OP_FMAC = 4'd9;
+  localparam logic [3:0] OP_FSCALE = 4'd10;
+
+  // RESULT KINDS
+  localparam logic [3:0] P2_ROW = 4'd1;
+  localparam logic [3:0] P2_DIAG = 4'd2;
+  localparam logic [3:0] P2_T3 = 4'd4;
+  localparam logic [3:0] P2_Y = 4'd5;
+  localparam logic [3:0] P2_FROW = 4'd7;
+  localparam logic [3:0] P2_FSCALE = 4'd8;
+
+  localparam logic signed [15:0] MINUS_ONE = 16'sh8000;
+  localparam logic signed [23:0] THREE = 24'sd24576;  // 3.0 in Q3.13
+
+  function automatic logic signed [15:0] sat16(input logic signed [24:0] x);
+    if (x > 25'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (x < -25'sd32768) begin
+      return 16'sh8000;
+    end
+    return x[15:0];
+  endfunction
+
+  function automatic logic signed [40:0] round_shift(input logic signed [39:0] x, input logic [1:0] code);
+    case (code)
+      2'd0: return (41'(x) + 41'sd128) >>> 8;
+      2'd1: return (41'(x) + 41'sd4096) >>> 13;
+      2'd2: return (41'(x) + 41'sd8192) >>> 14;
+      default: return (41'(x) + 41'sd16384) >>> 15;
+    endcase
+  endfunction
+
+  // LOCAL STATE
+  logic [31:0]        scratch [14];
+  logic [31:0]        tone_value [2];
+  logic [31:0]        z_value [2];
+  logic signed [15:0] pivot;
+  logic [3:0]         normalize;
+  logic signed [15:0] estimate;
+  logic signed [16:0] gain_shifted;
+  logic signed [15:0] gain_value;
+  logic [31:0]        z_pending;
+  logic signed [15:0] z_shifted_re;
+  logic signed [15:0] z_shifted_im;
+
+  // FIRST ROUNDING STAGE
+  // Sums stay below 2^34 and products below 2^31, so 24 bits hold every rounded result.
+  logic signed [40:0] rounded_re;
+  logic signed [40:0] rounded_im;
+  logic signed [23:0] p1_re;
+  logic signed [23:0] p1_im;
+
+  logic signed [23:0] p1_re_next;
+  logic signed [23:0] p1_im_next;
+
+  assign rounded_re = round_shift(lane_result_re, p1_shift);
+  assign rounded_im = round_shift(lane_result_im, p1_shift);
+  assign p1_re_next = rounded_re[23:0];
+  assign p1_im_next = rounded_im[23:0];
+
+  always_ff @(posedge clk) begin
+    if (p1_load) begin
+      p1_re <= p1_re_next;
+      p1_im <= p1_im_next;
+    end
+  end
+
+  // SECOND ROUNDING STAGE
+  logic [31:0]        addend;
+  logic signed [15:0] p2_re;
+  logic signed [15:0] p2_im;
+  logic signed [15:0] t1_value;
+  logic signed [23:0] t3_wide;
+  logic signed [15:0] t3_value;
+  logic               below_floor;
+
+  assign addend = (p2_kind == P2_FROW) ? tone_value[p2_set] : 32'd0;
+  assign p2_re = sat16(25'(p1_re) + 25'(signed'(addend[15:0])));
+  assign p2_im = sat16(25'(p1_im) + 25'(signed'(addend[31:16])));
+  assign t1_value = p1_re[15:0];
+  assign t3_wide = THREE - p1_re;
+  assign t3_value = t3_wide[15:0];
+  assign below_floor = p2_re < 16'(PIVOT_FLOOR);
+  assign result_word = {p2_im, p2_re};
+  assign clamp = (p2_kind == P2_DIAG) && below_floor;
+
+  // RECIPROCAL SQUARE ROOT
+  // The pivot register holds d, then dn = d << t.
+  logic [15:0] seed;
+  logic [3:0]  half_gain_shift;
+
+  fpd_rsqrt_seed u_seed (
+    .index(pivot[14:9]),
+    .seed (seed)
+  );
+
+  always_ff @(posedge clk) begin
+    if (p2_kind == P2_DIAG) begin
+      pivot <= below_floor ? 16'(PIVOT_FLOOR) : p2_re;
+    end else if (rsqrt_shift) begin
+      pivot <= pivot << normalize;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsqrt_exponent) begin
+      casez (pivot[14:3])
+        12'b1???????????: normalize <= 4'd0;
+        12'b01??????????: normalize <= 4'd0;
+        12'b001?????????: normalize <= 4'd2;
+        12'b0001????????: normalize <= 4'd2;
+        12'b00001???????: normalize <= 4'd4;
+        12'b000001??????: normalize <= 4'd4;
+        12'b0000001?????: normalize <= 4'd6;
+        12'b00000001????: normalize <= 4'd6;
+        12'b000000001???: normalize <= 4'd8;
+        12'b0000000001??: normalize <= 4'd8;
+        12'b00000000001?: normalize <= 4'd10;
+        default: normalize <= 4'd10;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_load && op_code == OP_T1F) begin
+      estimate <= seed;
+    end else if (p2_kind == P2_Y) begin
+      estimate <= p2_re;
+    end
+  end
+
+  assign half_gain_shift = 4'd5 - (normalize >> 1);
+
+  always_ff @(posedge clk) begin
+    if (gain_shift) begin
+      if (half_gain_shift == 4'd0) begin
+        gain_shifted <= 17'(estimate) <<< 1;
+      end else begin
+        gain_shifted <= 17'(estimate) >>> (half_gain_shift - 4'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_round) begin
+      gain_value <= sat16(25'((25'(gain_shifted) + 25'sd1) >>> 1));
+    end
+  end
+
+  assign gain = gain_value;
+
+  // SCRATCH
+  // Cholesky: entries 0..6 hold row j of L, entries 7..13 the scaled rows w(r).
+  // Forward substitution: entries 0..6 hold zw of tone set A, 7..13 of set B.
+  always_ff @(posedge clk) begin
+    if (op_load && op_code == OP_CDIAG) begin
+      scratch[op_index] <= nrm;
+    end else if (p2_kind == P2_ROW || (p2_kind == P2_FSCALE && p2_keep)) begin
+      scratch[p2_index] <= result_word;
+    end
+  end
+
+  // TONE WORDS
+  // Each entry holds y(i) of its tone set, then w(i) = sat16(y(i) + rs(acc, 15)).
+  always_ff @(posedge clk) begin
+    if (tone_load) begin
+      tone_value[tone_set] <= tone_word;
+    end else if (p2_kind == P2_FROW) begin
+      tone_value[p2_set] <= result_word;
+    end
+  end
+
+  // OUTPUT SCALING
+  logic [3:0] z_amount;
+
+  assign z_amount = z_half + 4'd2;
+
+  always_ff @(posedge clk) begin
+    if (p2_kind == P2_FSCALE) begin
+      z_pending <= result_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (z_shift) begin
+      z_shifted_re <= signed'(z_pending[15:0]) >>> z_amount;
+      z_shifted_im <= signed'(z_pending[31:16]) >>> z_amount;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (z_round) begin
+      z_value[z_set] <= {sat16((25'(z_shifted_im) + 25'sd1) >>> 1), sat16((25'(z_shifted_re) + 25'sd1) >>> 1)};
+    end
+  end
+
+  assign z_a = z_value[0];
+  assign z_b = z_value[1];
+
+  // OP REGISTER
+  logic [31:0] scratch_word;
+  logic [31:0] a_next;
+  logic [31:0] b_next;
+  logic        conj_next;
+  logic        subtract_next;
+  logic        clear_next;
+  logic        select_next;
+
+  assign scratch_word = scratch[op_index];
+
+  always_comb begin
+    a_next = nrm;
+    b_next = scratch_word;
+    conj_next = 1'b0;
+    subtract_next = 1'b1;
+    clear_next = 1'b1;
+    select_next = 1'b1;
+    case (op_code)
+      OP_RN: begin
+        b_next = {16'd0, MINUS_ONE};
+        select_next = 1'b0;
+      end
+      OP_CDIAG: begin
+        b_next = nrm;
+        conj_next = 1'b1;
+        clear_next = 1'b0;
+        select_next = 1'b0;
+      end
+      OP_CMAC: begin
+        conj_next = 1'b1;
+        clear_next = 1'b0;
+        select_next = 1'b0;
+      end
+      OP_T1F: begin
+        a_next = {16'd0, pivot};
+        b_next = {16'd0, seed};
+        subtract_next = 1'b0;
+      end
+      OP_T1: begin
+        a_next = {16'd0, pivot};
+        b_next = {16'd0, p2_re};
+        subtract_next = 1'b0;
+      end
+      OP_T2: begin
+        a_next = {16'd0, t1_value};
+        b_next = {16'd0, estimate};
+        subtract_next = 1'b0;
+      end
+      OP_NY: begin
+        a_next = {16'd0, estimate};
+        b_next = {16'd0, t3_value};
+        subtract_next = 1'b0;
+      end
+      OP_CSCALE: begin
+        a_next = scratch_word;
+        b_next = {16'd0, gain_value};
+        subtract_next = 1'b0;
+      end
+      OP_FMAC: begin
+        clear_next = op_clear;
+        select_next = op_set;
+      end
+      OP_FSCALE: begin
+        a_next = tone_value[op_set];
+        b_next = {16'd0, nrm[15:0]};
+        subtract_next = 1'b0;
+        select_next = op_set;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_op_valid <= 1'b0;
+    end else begin
+      lane_op_valid <= op_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_load) begin
+      lane_a_re <= a_next[15:0];
+      lane_a_im <= a_next[31:16];
+      lane_b_re <= b_next[15:0];
+      lane_b_im <= b_next[31:16];
+      lane_conj_b <= conj_next;
+      lane_subtract <= subtract_next;
+      lane_clear <= clear_next;
+      lane_acc_select <= select_next;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (p2_kind == P2_T3) begin
+        assert (t3_wide >= 24'sd0 && t3_wide < 24'sd32768);
+      end
+      if (p1_load) begin
+        assert (rounded_re == 41'(p1_re_next) && rounded_im == 41'(p1_im_next));
+      end
+      assert (!(op_load && op_code == OP_CDIAG && (p2_kind == P2_ROW || p2_kind == P2_FSCALE)));
+      assert (!(tone_load && p2_kind == P2_FROW));
+    end
+  end
+
+endmodule
