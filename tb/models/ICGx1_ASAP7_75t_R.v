@@ -14,10 +14,10 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latch;
 
   // LATCH
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
+  // The enable is taken at the falling edge, which equals the transparent-low latch when the enable only
+  // changes after a rising edge, as in zero-delay simulation.
+  always @(negedge CLK) begin
+    enable_latch <= ENA | SE;
   end
 
   // GATE
