@@ -12,6 +12,7 @@
     "rtl/part/fpd_csa5.sv",
     "rtl/part/fpd_ingress.sv",
     "rtl/part/fpd_lane.sv",
+    "rtl/part/fpd_part.sv",
     "rtl/part/fpd_rsqrt_seed.sv",
     "rtl/part/fpd_seq.sv",
     "rtl/part/fpd_tone_mem.sv",
@@ -22,8 +23,7 @@
     "rtl/part/fpd_whiten_chol.sv",
     "rtl/part/fpd_whiten_fwd.sv",
     "rtl/part/fpd_whiten_lane.sv",
-    "rtl/part/fpd_xform.sv",
-    "rtl/part/fpd_part.sv"
+    "rtl/part/fpd_xform.sv"
   ],
   "inc": [],
   "clocks": [

@@ -13,6 +13,7 @@
     "rtl/part/fpd_csa5.sv",
     "rtl/part/fpd_ingress.sv",
     "rtl/part/fpd_lane.sv",
+    "rtl/part/fpd_part.sv",
     "rtl/part/fpd_rsqrt_seed.sv",
     "rtl/part/fpd_seq.sv",
     "rtl/part/fpd_tone_mem.sv",
@@ -24,7 +25,6 @@
     "rtl/part/fpd_whiten_fwd.sv",
     "rtl/part/fpd_whiten_lane.sv",
     "rtl/part/fpd_xform.sv",
-    "rtl/part/fpd_part.sv",
     "rtl/top/fpd_ahb_regs.sv",
     "rtl/top/fpd_backend.sv",
     "rtl/top/fpd_cfar.sv",
