@@ -1,0 +1,354 @@
+// Back end of one profile half: power, CA-CFAR, first-path pick, interpolation and report.
+module fpd_backend (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+
+  // PROFILE HALF AND ITS OCCASION COPY
+  input  logic        profile_ready,
+  input  logic        read_half,
+  input  logic [9:0]  t0,
+  input  logic [5:0]  pwr_shift,
+  input  logic [4:0]  ref_count,
+  input  logic [2:0]  guard,
+  input  logic [7:0]  factor,
+  input  logic [5:0]  span,
+  input  logic [3:0]  symbol,
+  input  logic        error,
+  output logic        release_half,
+
+  // PROFILE READ
+  output logic        rd_valid,
+  output logic        rd_half,
+  output logic [7:0]  rd_addr,
+  input  logic [63:0] rd_data [4],
+
+  // REPORT STREAM
+  output logic        rpt_tvalid,
+  input  logic        rpt_tready,
+  output logic [63:0] rpt_tdata,
+  output logic        rpt_tlast,
+  output logic [31:0] report_count
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SCAN,
+    INTERPOLATE,
+    DIVIDE_FRAC,
+    DIVIDE_NOISE,
+    THRESHOLD,
+    READ_PORTS,
+    SEND
+  } state_t;
+
+  state_t      state;
+  logic        gclk;
+  logic        scan_start;
+  logic        power_rd_valid;
+  logic [7:0]  power_rd_addr;
+  logic [25:0] data_re [4];
+  logic [25:0] data_im [4];
+  logic [25:0] word_re [2];
+  logic [25:0] word_im [2];
+  logic        p_valid;
+  logic [31:0] p_value;
+  logic        e_valid;
+  logic [5:0]  e_index;
+  logic [31:0] e_power;
+  logic [31:0] e_prev_power;
+  logic [31:0] e_next_power;
+  logic [37:0] e_sum;
+  logic [5:0]  e_count;
+  logic        e_detect;
+  logic        pick_done;
+  logic        found;
+  logic [5:0]  up;
+  logic [31:0] prev_power;
+  logic [31:0] power;
+  logic [31:0] next_power;
+  logic [37:0] sum;
+  logic [5:0]  count;
+  logic        edge_flag;
+  logic        unresolved;
+  logic        rising;
+  logic        falling;
+  logic [34:0] curvature;
+  logic [31:0] slope;
+  logic        divide_start;
+  logic [39:0] divide_numerator;
+  logic [33:0] divide_denominator;
+  logic        divide_done;
+  logic [39:0] quotient;
+  logic [8:0]  frac;
+  logic [31:0] noise;
+  logic [35:0] threshold;
+  logic [19:0] position;
+  logic [2:0]  read_count;
+  logic        port_reading;
+  logic [1:0]  port_valid;
+  logic [1:0]  port_index [2];
+  logic [25:0] port_re [8];
+  logic [25:0] port_im [8];
+  logic        report_start;
+  logic        report_done;
+
+  // DATAPATH CLOCK
+  // The back end runs a few hundred cycles per occasion, so its datapath clock is stopped while idle.
+  fpd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (state != IDLE),
+    .test_enable (test_enable),
+    .gated_clk   (gclk)
+  );
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      scan_start <= 1'b0;
+      divide_start <= 1'b0;
+      report_start <= 1'b0;
+      release_half <= 1'b0;
+      rd_half <= 1'b0;
+      read_count <= '0;
+    end else begin
+      scan_start <= 1'b0;
+      divide_start <= 1'b0;
+      report_start <= 1'b0;
+      release_half <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (profile_ready) begin
+            state <= SCAN;
+            scan_start <= 1'b1;
+            rd_half <= read_half;
+          end
+        end
+        SCAN: begin
+          if (pick_done) begin
+            state <= INTERPOLATE;
+          end
+        end
+        INTERPOLATE: begin
+          state <= DIVIDE_FRAC;
+          divide_start <= 1'b1;
+        end
+        DIVIDE_FRAC: begin
+          if (divide_done) begin
+            state <= DIVIDE_NOISE;
+            divide_start <= 1'b1;
+          end
+        end
+        DIVIDE_NOISE: begin
+          if (divide_done) begin
+            state <= THRESHOLD;
+          end
+        end
+        THRESHOLD: begin
+          state <= READ_PORTS;
+          read_count <= '0;
+        end
+        READ_PORTS: begin
+          read_count <= read_count + 3'd1;
+          if (read_count == 3'd6) begin
+            state <= SEND;
+            report_start <= 1'b1;
+          end
+        end
+        SEND: begin
+          if (report_done) begin
+            state <= IDLE;
+            release_half <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // PROFILE READ
+  // Power reads every word of the half, then the report reads the eight words at the reported tap.
+  assign port_reading = (state == READ_PORTS) && (read_count < 3'd4);
+  assign rd_valid = power_rd_valid | port_reading;
+  assign rd_addr = power_rd_valid ? power_rd_addr : {read_count[1:0], up};
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 4; m++) begin
+      data_re[m] <= rd_data[m][25:0];
+      data_im[m] <= rd_data[m][57:32];
+    end
+  end
+
+  assign word_re[0] = data_re[{rd_half, 1'b0}];
+  assign word_im[0] = data_im[{rd_half, 1'b0}];
+  assign word_re[1] = data_re[{rd_half, 1'b1}];
+  assign word_im[1] = data_im[{rd_half, 1'b1}];
+
+  // POWER, CFAR AND PICK
+  fpd_power u_power (
+    .clk       (clk),
+    .gclk      (gclk),
+    .rst       (rst),
+    .start     (scan_start),
+    .pwr_shift (pwr_shift),
+    .rd_valid  (power_rd_valid),
+    .rd_addr   (power_rd_addr),
+    .word_re   (word_re),
+    .word_im   (word_im),
+    .p_valid   (p_valid),
+    .p_value   (p_value)
+  );
+
+  fpd_cfar u_cfar (
+    .clk         (clk),
+    .gclk        (gclk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .ref_count   (ref_count),
+    .guard       (guard),
+    .factor      (factor),
+    .p_valid     (p_valid),
+    .p_value     (p_value),
+    .e_valid     (e_valid),
+    .e_index     (e_index),
+    .e_power     (e_power),
+    .e_prev_power    (e_prev_power),
+    .e_next_power     (e_next_power),
+    .e_sum       (e_sum),
+    .e_count     (e_count),
+    .e_detect    (e_detect)
+  );
+
+  fpd_pick u_pick (
+    .clk      (clk),
+    .gclk     (gclk),
+    .rst      (rst),
+    .start    (scan_start),
+    .span     (span),
+    .e_valid  (e_valid),
+    .e_index  (e_index),
+    .e_power  (e_power),
+    .e_prev_power (e_prev_power),
+    .e_next_power  (e_next_power),
+    .e_sum    (e_sum),
+    .e_count  (e_count),
+    .e_detect (e_detect),
+    .done     (pick_done),
+    .found    (found),
+    .up       (up),
+    .prev_power   (prev_power),
+    .power    (power),
+    .next_power    (next_power),
+    .sum      (sum),
+    .count    (count)
+  );
+
+  // INTERPOLATION TERMS
+  always_ff @(posedge gclk) begin
+    if (state == INTERPOLATE) begin
+      edge_flag <= found && ((up == 6'd0) || (up == 6'd63));
+      unresolved <= found && (up != 6'd0) && (up != 6'd63)
+                 && ((power < prev_power) || (power < next_power) || (curvature == 35'd0));
+      rising <= next_power > prev_power;
+      falling <= next_power < prev_power;
+    end
+  end
+
+  assign curvature = {2'b00, power, 1'b0} - {3'b000, prev_power} - {3'b000, next_power};
+  assign slope = (next_power > prev_power) ? next_power - prev_power : prev_power - next_power;
+
+  // DIVIDER
+  // One divider serves the interpolation, 128 |c - a| / (2b - a - c), and the noise, S / cnt.
+  always_comb begin
+    if (state == DIVIDE_FRAC) begin
+      divide_numerator = {1'b0, slope, 7'd0};
+      divide_denominator = curvature[33:0];
+    end else begin
+      divide_numerator = {2'b00, sum};
+      divide_denominator = {28'd0, count};
+    end
+  end
+
+  fpd_divider #(
+    .NUM_WIDTH (40),
+    .DEN_WIDTH (34)
+  ) u_divider (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (divide_start),
+    .numerator   (divide_numerator),
+    .denominator (divide_denominator),
+    .done        (divide_done),
+    .quotient    (quotient)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (state == DIVIDE_FRAC && divide_done) begin
+      if (!found || edge_flag || unresolved || !(rising || falling)) begin
+        frac <= '0;
+      end else if (rising) begin
+        frac <= quotient[8:0];
+      end else begin
+        frac <= 9'(-quotient[8:0]);
+      end
+    end
+    if (state == DIVIDE_NOISE && divide_done) begin
+      noise <= (count == 6'd0) ? 32'd0 : quotient[31:0];
+    end
+    if (state == THRESHOLD) begin
+      threshold <= 36'((40'(noise) * 40'(factor)) >> 4);
+      position <= found ? {2'd0, t0, 8'd0} + {6'd0, up, 8'd0} + {{11{frac[8]}}, frac} : 20'd0;
+    end
+  end
+
+  // PORT VALUES AT THE REPORTED TAP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= {port_valid[0], port_reading};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    port_index[0] <= read_count[1:0];
+    port_index[1] <= port_index[0];
+    if (port_valid[1]) begin
+      port_re[{1'b0, port_index[1]}] <= word_re[0];
+      port_im[{1'b0, port_index[1]}] <= word_im[0];
+      port_re[{1'b1, port_index[1]}] <= word_re[1];
+      port_im[{1'b1, port_index[1]}] <= word_im[1];
+    end
+  end
+
+  // REPORT
+  fpd_report_tx u_report (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (report_start),
+    .symbol       (symbol),
+    .found        (found),
+    .edge_flag    (edge_flag),
+    .unresolved   (unresolved),
+    .error        (error),
+    .position     (position),
+    .up           (up),
+    .frac         (frac),
+    .power        (power),
+    .noise        (noise),
+    .threshold    (threshold),
+    .t0           (t0),
+    .port_re      (port_re),
+    .port_im      (port_im),
+    .rpt_tvalid   (rpt_tvalid),
+    .rpt_tready   (rpt_tready),
+    .rpt_tdata    (rpt_tdata),
+    .rpt_tlast    (rpt_tlast),
+    .done         (report_done),
+    .report_count (report_count)
+  );
+
+endmodule

@@ -1,0 +1,190 @@
+// Coherent combiner that adds the four return streams into one profile half.
+module fpd_combiner (
+  input  logic        clk,
+  input  logic        rst,
+
+  // RETURN STATIONS
+  input  logic [3:0]  ret_valid,
+  input  logic [95:0] ret_data [4],
+  input  logic [3:0]  part_error,
+
+  // PROFILE WRITE
+  input  logic        write_half,
+  output logic        wr_valid,
+  output logic [1:0]  wr_macro,
+  output logic [7:0]  wr_addr,
+  output logic [63:0] wr_data,
+
+  // OCCASION CONTROL
+  output logic        combine_done,
+  output logic        combine_error
+);
+
+  import fpd_pkg::*;
+
+  localparam int PAIRS = LANES / 2;
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic        last;
+    logic [2:0]  port;
+    logic [5:0]  tap;
+    logic [25:0] a_re;
+    logic [25:0] a_im;
+    logic [25:0] b_re;
+    logic [25:0] b_im;
+  } beat_t;
+
+  logic        in_valid;
+  logic [95:0] in_data [4];
+  logic [3:0]  in_error;
+  logic [2:0]  port;
+  logic [5:0]  tap_base;
+  logic [2:0]  pair;
+  logic [5:0]  tap_a;
+  logic        pair_last;
+  logic        beat_last;
+  beat_t       sum;
+  logic        sum_valid;
+  beat_t       fifo [DEPTH];
+  logic [1:0]  fifo_write;
+  logic [1:0]  fifo_read;
+  logic [2:0]  fifo_count;
+  beat_t       head;
+  logic        second;
+  logic        pop;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_error <= '0;
+    end else begin
+      in_valid <= ret_valid[0];
+      in_error <= part_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= ret_data;
+  end
+
+  // The partitions run one fixed schedule, so all four streams carry a beat in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (ret_valid == 4'b0000 || ret_valid == 4'b1111);
+    end
+  end
+
+  // RETURN ORDER
+  // Beats run over tap blocks (outer), ports and tap pairs; pairs past tap 63 are not sent.
+  assign tap_a = tap_base + {2'd0, pair, 1'b0};
+  assign pair_last = (pair == 3'(PAIRS - 1)) || (tap_a >= 6'(TAPS - 2));
+  assign beat_last = pair_last && (port == 3'(PORTS - 1)) && ({1'b0, tap_base} + 7'(LANES) >= 7'(TAPS));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port <= '0;
+      tap_base <= '0;
+      pair <= '0;
+    end else if (in_valid) begin
+      if (!pair_last) begin
+        pair <= pair + 3'd1;
+      end else begin
+        pair <= '0;
+        if (port != 3'(PORTS - 1)) begin
+          port <= port + 3'd1;
+        end else begin
+          port <= '0;
+          tap_base <= beat_last ? 6'd0 : tap_base + 6'(LANES);
+        end
+      end
+    end
+  end
+
+  // SUM OF FOUR PARTITIONS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum.last <= beat_last;
+    sum.port <= port;
+    sum.tap <= tap_a;
+    sum.a_re <= 26'(signed'(in_data[0][23:0])) + 26'(signed'(in_data[1][23:0]))
+              + 26'(signed'(in_data[2][23:0])) + 26'(signed'(in_data[3][23:0]));
+    sum.a_im <= 26'(signed'(in_data[0][47:24])) + 26'(signed'(in_data[1][47:24]))
+              + 26'(signed'(in_data[2][47:24])) + 26'(signed'(in_data[3][47:24]));
+    sum.b_re <= 26'(signed'(in_data[0][71:48])) + 26'(signed'(in_data[1][71:48]))
+              + 26'(signed'(in_data[2][71:48])) + 26'(signed'(in_data[3][71:48]));
+    sum.b_im <= 26'(signed'(in_data[0][95:72])) + 26'(signed'(in_data[1][95:72]))
+              + 26'(signed'(in_data[2][95:72])) + 26'(signed'(in_data[3][95:72]));
+  end
+
+  // BEAT BUFFER
+  // A beat holds two taps and the macro takes one word a cycle, so bursts of beats wait here.
+  assign head = fifo[fifo_read];
+  assign pop = (fifo_count != 3'd0) && second;
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      fifo[fifo_write] <= sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      second <= 1'b0;
+    end else begin
+      if (sum_valid) begin
+        fifo_write <= fifo_write + 2'd1;
+      end
+      if (fifo_count != 3'd0) begin
+        second <= ~second;
+      end
+      if (pop) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      fifo_count <= fifo_count + {2'b00, sum_valid} - {2'b00, pop};
+      assert (!(sum_valid && !pop && fifo_count == 3'(DEPTH)));
+    end
+  end
+
+  // PROFILE WRITE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+      combine_done <= 1'b0;
+    end else begin
+      wr_valid <= fifo_count != 3'd0;
+      combine_done <= pop && head.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_macro <= {write_half, head.port[2]};
+    wr_addr <= {head.port[1:0], head.tap | {5'd0, second}};
+    if (second) begin
+      wr_data <= {{6{head.b_im[25]}}, head.b_im, {6{head.b_re[25]}}, head.b_re};
+    end else begin
+      wr_data <= {{6{head.a_im[25]}}, head.a_im, {6{head.a_re[25]}}, head.a_re};
+    end
+  end
+
+  // ERROR FLAG
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      combine_error <= 1'b0;
+    end else begin
+      combine_error <= |in_error;
+    end
+  end
+
+endmodule
