@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# PARTITIONS
+set partitions [instances_of $block fpd_part]
+if {[llength $partitions] != 4} {
+  error "expected 4 partitions, found [llength $partitions]"
+}
+foreach inst $partitions y $partition_y orient $partition_orients {
+  place_macro -macro_name [$inst getName] -location [list $partition_x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# PROFILE SRAMS
+set srams [instances_of $block fakeram_256x64]
+if {[llength $srams] != 4} {
+  error "expected 4 profile SRAMs, found [llength $srams]"
+}
+set y $sram_column_y
+foreach inst $srams {
+  place_macro -macro_name [$inst getName] -location [list $sram_column_x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + 42}]
+}
+# The SRAM pins face west, so the placer keeps a strip in front of them free for their wires. The blockage
+# is soft, because the row ends there hold taps and the legalizer may still put hold buffers in it.
+create_blockage -soft -region [list [expr {$sram_column_x - $sram_pin_keepout}] $sram_column_y $sram_column_x $y]
+
+# REGIONS
+# Stations sit in the channel where their partitions' pins are, at its east end, and the rest of the top
+# logic in the SE block. Channel C and the strip are left to repeaters.
+proc make_region {block name box members} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "region $name: [llength $members] cells in $box"
+}
+
+proc cells_under {block prefixes} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match "${prefix}.*" [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  return $members
+}
+
+set channel_east [expr {$notch_x - 0.54}]
+set channel_west [expr {$channel_east - 90}]
+set channel_a_y [expr {[lindex $partition_y 0] + $partition_height}]
+set channel_b_y [expr {[lindex $partition_y 2] + $partition_height}]
+set station_a_prefixes {u_tone_station_a u_occ_station_a u_ret_station0 u_ret_station1}
+set station_b_prefixes {u_tone_station_b u_occ_station_b u_ret_station2 u_ret_station3}
+set station_a_cells [cells_under $block $station_a_prefixes]
+set station_b_cells [cells_under $block $station_b_prefixes]
+make_region $block channel_a [list $channel_west [expr {$channel_a_y + 0.54}] $channel_east \
+  [expr {[lindex $partition_y 1] - 0.54}]] $station_a_cells
+make_region $block channel_b [list $channel_west [expr {$channel_b_y + 0.54}] $channel_east \
+  [expr {[lindex $partition_y 3] - 0.54}]] $station_b_cells
+
+set se_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getGroup] eq "NULL"} {
+    lappend se_cells $inst
+  }
+}
+make_region $block se_block [list $notch_x $core_inset [expr {$die_width - $core_inset}] \
+  [expr {$notch_y - $core_inset}]] $se_cells

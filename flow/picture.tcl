@@ -1,0 +1,9 @@
+# LAYOUT PICTURE
+foreach lef $::env(FLOW_LEF) {
+  read_lef $lef
+}
+if {[info exists ::env(FLOW_BLOCK_LEF)]} {
+  read_lef $::env(FLOW_BLOCK_LEF)
+}
+read_def $::env(FLOW_PICTURE_DEF)
+save_image -resolution 0.25 $::env(FLOW_PICTURE_PNG)

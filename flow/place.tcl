@@ -1,0 +1,34 @@
+source flow/load.tcl
+read_sdc $::env(FLOW_SDC)
+source flow/cell_count.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+# A quick placement without timing, only to give the scan flops their places for stitching.
+global_placement -density $place_density -skip_io
+source flow/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -virtual_cts -density $place_density -skip_initial_place
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_count 20 -endpoint_count 1 -fields {fanout} -format full > $out_dir/timing_paths.txt
+report_checks -path_delay max -group_count 200 -format end > $out_dir/timing_ends.txt
+set channel [open $out_dir/timing.txt w]
+puts $channel "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $channel "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+close $channel
+write_cell_count $out_dir/cells.txt
+report_design_area
+
+# SAVE
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def

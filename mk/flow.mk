@@ -1,0 +1,121 @@
+# LAYOUT FLOW
+# Each stage saves its database under build/LEVEL/STAGE and is redone only when the content of its inputs
+# changes: the stamp's name is a hash of the input files, the settings and the stage before it.
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STAGE_TIMEOUT ?= 3h
+
+# LIBRARIES
+# Slow corner only. RVT comes first and gives the time unit, flops and clock buffers.
+VT_NAMES := RVT LVT SLVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# CELL CHOICE
+# The platform's weak and fractional cells stay out for routability. DFFHQx4 and DFFLQx4 have no scan twin,
+# and scan flops enter only by the swap after the floorplan.
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+# DESIGN FILES
+PART_RTL = rtl/fpd_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+TOP_RTL = rtl/fpd_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+PART_SDC ?= constraints/fpd_part.func.sdc
+TOP_SDC ?= constraints/fpd_top.func.sdc
+PART_DIR ?= build/fpd_part
+TOP_DIR ?= build/fpd_top
+
+# STAGE KEYS
+content_key = $(firstword $(shell (echo '$(2)'; cat $(1) 2>/dev/null) | sha256sum))
+stamp = $(1)/done.$(shell echo $(2) | cut -c1-16)
+
+SYNTH_FILES := tools/synth.tcl tools/synth.mk
+FLOORPLAN_FILES := flow/load.tcl flow/floorplan.tcl flow/tapcells.tcl flow/scan_swap.tcl flow/cell_count.tcl \
+  flow/picture.tcl tools/pnr.mk
+PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count.tcl flow/picture.tcl \
+  flow/views.tcl tools/pnr.mk
+
+PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE))
+PART_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_SYNTH_KEY))
+PART_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_FLOORPLAN_KEY))
+TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY))
+TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_FLOORPLAN_KEY))
+
+PART_SYNTH_DONE := $(call stamp,$(PART_DIR)/synth,$(PART_SYNTH_KEY))
+PART_FLOORPLAN_DONE := $(call stamp,$(PART_DIR)/floorplan,$(PART_FLOORPLAN_KEY))
+PART_PLACE_DONE := $(call stamp,$(PART_DIR)/place,$(PART_PLACE_KEY))
+TOP_SYNTH_DONE := $(call stamp,$(TOP_DIR)/synth,$(TOP_SYNTH_KEY))
+TOP_FLOORPLAN_DONE := $(call stamp,$(TOP_DIR)/floorplan,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
+
+# COMMON ENVIRONMENT
+export FLOW_LEF := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+PART_LIBERTY := $(SS_LIBS) $(SRAM_LIBS)
+TOP_LIBERTY := $(SS_LIBS) $(SRAM_LIBS) $(PART_DIR)/place/fpd_part_ss.lib
+picture = FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+.PHONY: synth-part floorplan-part place-part synth-top floorplan-top place-top check-floorplan
+synth-part: $(PART_SYNTH_DONE)
+floorplan-part: $(PART_FLOORPLAN_DONE)
+place-part: $(PART_PLACE_DONE)
+synth-top: $(TOP_SYNTH_DONE)
+floorplan-top: $(TOP_FLOORPLAN_DONE)
+place-top: $(TOP_PLACE_DONE)
+
+# PARTITION
+$(PART_SYNTH_DONE):
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_TOP=fpd_part FLOW_OUT=$(@D) FLOW_RTL="$(PART_RTL)" FLOW_SDC=$(PART_SDC) FLOW_LIBERTY="$(PART_LIBERTY)" \
+	  timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+	touch $@
+
+$(PART_FLOORPLAN_DONE): $(PART_SYNTH_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_NETLIST=$(PART_DIR)/synth/fpd_part.v FLOW_SDC=$(PART_SDC) \
+	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+$(PART_PLACE_DONE): $(PART_FLOORPLAN_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_LEVEL=fpd_part FLOW_IN=$(PART_DIR)/floorplan FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) \
+	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
+	FLOW_LEVEL=fpd_part FLOW_IN=$(@D) FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) \
+	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views.log 2>&1
+	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+# TOP
+$(TOP_SYNTH_DONE): $(PART_PLACE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_TOP=fpd_top FLOW_OUT=$(@D) FLOW_RTL="$(TOP_RTL)" FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_LIBERTY)" \
+	  timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+	touch $@
+
+$(TOP_FLOORPLAN_DONE): $(TOP_SYNTH_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_NETLIST=$(TOP_DIR)/synth/fpd_top.v FLOW_SDC=$(TOP_SDC) \
+	  FLOW_LIBERTY="$(TOP_LIBERTY)" FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef \
+	  timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+	FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+$(TOP_PLACE_DONE): $(TOP_FLOORPLAN_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/floorplan FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) \
+	  FLOW_LIBERTY="$(TOP_LIBERTY)" FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef \
+	  timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
+	FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
+	touch $@
