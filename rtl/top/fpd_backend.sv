@@ -119,7 +119,7 @@ module fpd_backend (
       release_half <= 1'b0;
       case (state)
         IDLE: begin
-          if (profile_ready) begin
+          if (profile_ready && !release_half) begin
             state <= SCAN;
             scan_start <= 1'b1;
             rd_half <= read_half;

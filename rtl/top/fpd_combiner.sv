@@ -70,11 +70,7 @@ module fpd_combiner (
   end
 
   // The partitions run one fixed schedule, so all four streams carry a beat in the same cycle.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (ret_valid == 4'b0000 || ret_valid == 4'b1111);
-    end
-  end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (ret_valid == 4'b0000) || (ret_valid == 4'b1111));
 
   // RETURN ORDER
   // Beats run over tap blocks (outer), ports and tap pairs; pairs past tap 63 are not sent.
@@ -130,6 +126,8 @@ module fpd_combiner (
   assign head = fifo[fifo_read];
   assign pop = (fifo_count != 3'd0) && second;
 
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sum_valid && !pop && (fifo_count == 3'(DEPTH))));
+
   always_ff @(posedge clk) begin
     if (sum_valid) begin
       fifo[fifo_write] <= sum;
@@ -153,7 +151,6 @@ module fpd_combiner (
         fifo_read <= fifo_read + 2'd1;
       end
       fifo_count <= fifo_count + {2'b00, sum_valid} - {2'b00, pop};
-      assert (!(sum_valid && !pop && fifo_count == 3'(DEPTH)));
     end
   end
 

@@ -17,11 +17,7 @@ module fpd_profile_mem (
 );
 
   // The combiner writes only the half that the back end does not hold.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(wr_valid && rd_valid && (wr_macro[1] == rd_half)));
-    end
-  end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && rd_valid && (wr_macro[1] == rd_half)));
 
   // MACROS
   for (genvar m = 0; m < 4; m++) begin : g_macro
