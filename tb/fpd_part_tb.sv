@@ -334,6 +334,13 @@ module fpd_part_tb;
     if (return_count != 0)
       fail($sformatf("%0d return beats after a reset", return_count));
 
+    // IDLE: ABORT AND TONES IGNORED
+    command(OCC_ABORT, 16'h0);
+    send_tones(part, TIMING_DENSE, 64);
+    repeat (100) @(posedge clk_core);
+    if (return_count != 0 || sts_busy !== 1'b0)
+      fail("an idle partition reacted to an abort or to tone beats");
+
     // GOOD OCCASION
     occasion(part, TIMING_TOP);
   endtask

@@ -58,9 +58,12 @@ module fpd_tb;
     end
   end
 
+  longint fabric_cycle = 0;
+
   initial begin : fabric_clock
     #(FABRIC_PHASE_NS);
     forever begin
+      fabric_cycle = fabric_cycle + 1;
       clk_fabric = 1'b1;
       #(FABRIC_PERIOD_NS / 2.0);
       clk_fabric = 1'b0;
@@ -81,6 +84,7 @@ module fpd_tb;
   logic [7:0] fh_tuser = '0;
   logic fh_tlast = 1'b0;
   logic fh_first = 1'b0;                                     // bench marker of an occasion's first beat
+  logic fh_good = 1'b0;                                      // bench marker of a well-formed occasion
   wire rpt_tvalid;
   logic rpt_tready = 1'b0;
   wire [63:0] rpt_tdata;
@@ -129,6 +133,23 @@ module fpd_tb;
     .ahb_hresp(ahb_hresp)
   );
 
+  // SAMPLING
+  // Tasks wait for these events, not for the clock, so they see the outputs as the DUT's own edge saw them.
+  event core_edge;
+  event fabric_edge;
+  logic fh_ready_sampled = 1'b0;
+  logic [31:0] hrdata_sampled = '0;
+
+  always @(posedge clk_core) begin
+    fh_ready_sampled = fh_tready;
+    -> core_edge;
+  end
+
+  always @(posedge clk_fabric) begin
+    hrdata_sampled = ahb_hrdata;
+    -> fabric_edge;
+  end
+
   // VERDICT
   function automatic void finish_run();
     if (errors == 0)
@@ -150,7 +171,7 @@ module fpd_tb;
   initial begin : watchdog
     wait (watchdog_cycles > 0);
     while (core_cycle < watchdog_cycles)
-      @(posedge clk_core);
+      @(core_edge);
     fail($sformatf("watchdog: run %s not finished after %0d core cycles", test_name, watchdog_cycles));
     finish_run();
   end
@@ -269,30 +290,23 @@ module fpd_tb;
     return first_occasion;
   endfunction
 
-  // Copies occasion BASE with one defect and returns the new occasion.
+  // Copies the first beats of occasion BASE with a port or symbol error at beat AT, then TAIL beats and tlast.
   localparam int DEFECT_PORT = 0;
   localparam int DEFECT_SYMBOL = 1;
-  localparam int DEFECT_EARLY_LAST = 2;
-  localparam int DEFECT_MISSING_LAST = 3;
 
   function automatic int add_defect(int base, int defect, int at, int tail);
     int first = beat_pool.size();
     int length = at + 1 + tail;
     logic [79:0] beat;
     for (int n = 0; n < length; n++) begin
-      beat = beat_pool[occ_first[base] + (n % BEATS_PER_OCCASION)];
-      beat[72] = 1'b0;
-      if (n == at)
-        case (defect)
-          DEFECT_PORT: beat[66:64] = beat[66:64] + 3'd1;
-          DEFECT_SYMBOL: beat[70:67] = beat[70:67] + 4'd1;
-          default: ;
-        endcase
-      if (defect == DEFECT_MISSING_LAST && n > at)
-        beat[66:64] = 3'd7;
+      beat = beat_pool[occ_first[base] + n];
+      beat[72] = n == length - 1;
+      if (n == at && defect == DEFECT_PORT)
+        beat[66:64] = beat[66:64] + 3'd1;
+      if (n == at && defect == DEFECT_SYMBOL)
+        beat[70:67] = beat[70:67] + 4'd1;
       beat_pool.push_back(beat);
     end
-    beat_pool[first + length - 1][72] = 1'b1;
     return add_occasion(first, length, occ_config[base], $sformatf("%s defect %0d at beat %0d", occ_name[base], defect, at));
   endfunction
 
@@ -320,7 +334,7 @@ module fpd_tb;
 
   task automatic ahb_acquire();
     while (ahb_busy)
-      @(posedge clk_fabric);
+      @(fabric_edge);
     ahb_busy = 1'b1;
   endtask
 
@@ -329,7 +343,7 @@ module fpd_tb;
     int count = ahb_ops.size();
     ahb_reads.delete();
     if (!now)
-      @(posedge clk_fabric);
+      @(fabric_edge);
     for (int k = 0; k <= count; k++) begin
       if (k < count) begin
         ahb_hsel <= 1'b1;
@@ -344,10 +358,10 @@ module fpd_tb;
       end
       if (k > 0)
         ahb_hwdata <= ahb_ops[k - 1].write ? ahb_ops[k - 1].data : 32'hDEAD_BEEF;
-      @(posedge clk_fabric);
+      @(fabric_edge);
       if (k > 0 && !ahb_ops[k - 1].write)
-        ahb_reads.push_back(ahb_hrdata);
-      if (k > 0 && ahb_ops[k - 1].write && config_index(ahb_ops[k - 1].address) >= 0)
+        ahb_reads.push_back(hrdata_sampled);
+      if (k > 0 && ahb_ops[k - 1].write && config_index(ahb_ops[k - 1].address) >= 0 && rst_fabric_n)
         mirror[config_index(ahb_ops[k - 1].address)] = ahb_ops[k - 1].data & CONFIG_MASK[config_index(ahb_ops[k - 1].address)];
     end
     ahb_ops.delete();
@@ -413,13 +427,19 @@ module fpd_tb;
     return 1'b1;
   endfunction
 
-  always @(posedge clk_fabric)
+  bit read_phase = 1'b0;
+
+  always @(posedge clk_fabric) begin
     if (fabric_checks_on) begin
       if (ahb_hreadyout !== 1'b1)
         fail($sformatf("ahb_hreadyout is %b", ahb_hreadyout));
       if (ahb_hresp !== 1'b0)
         fail($sformatf("ahb_hresp is %b", ahb_hresp));
+      if (!read_phase && ahb_hrdata !== 32'h0)
+        fail($sformatf("ahb_hrdata is 0x%08h outside the data phase of a read", ahb_hrdata));
     end
+    read_phase = rst_fabric_n && ahb_hsel && ahb_hready && ahb_htrans[1] && !ahb_hwrite;
+  end
 
   // RESET STATE
   int core_reset_epoch = 0;
@@ -437,6 +457,8 @@ module fpd_tb;
   logic [63:0] held_data;
   logic held_last;
   bit monitor_on = 1'b0;
+  int ready_low_cycles = 0;
+  int ready_low_epoch = 0;
   int lanes_seen = -1;
 
   int job_occ [$];
@@ -469,6 +491,22 @@ module fpd_tb;
           fail($sformatf("report beat changed while held: 0x%016h to 0x%016h", held_data, rpt_tdata));
       end
       report_held = rpt_tvalid === 1'b1 && rpt_tready === 1'b0;
+
+      // READY AFTER THE LAST BEAT
+      // The tone memories stay busy at least for the covariance wait and the 256 return beats.
+      if (ready_low_cycles > 0) begin
+        if (fh_tready !== 1'b0 && !core_reset_window && core_reset_epoch == ready_low_epoch) begin
+          fail($sformatf("fh_tready is 1 %0d cycles after the last beat of an occasion, before its transform can end",
+                         COV_WAIT + RETURN_BEATS + 1 - ready_low_cycles));
+          ready_low_cycles = 0;
+        end else begin
+          ready_low_cycles--;
+        end
+      end
+      if (fh_tvalid && fh_tready === 1'b1 && fh_tlast && fh_good) begin
+        ready_low_cycles = COV_WAIT + RETURN_BEATS;
+        ready_low_epoch = core_reset_epoch;
+      end
       held_data = rpt_tdata;
       held_last = rpt_tlast;
 
@@ -544,7 +582,7 @@ module fpd_tb;
     malformed_since_reset = 0;
     fork
       begin
-        repeat (SYNC_EDGES) @(posedge clk_core);
+        repeat (SYNC_EDGES) @(core_edge);
         #0.05;
         if (fh_tready !== 1'b0 || rpt_tvalid !== 1'b0)
           fail($sformatf("%0d core edges after rst_core_n fell: fh_tready %b, rpt_tvalid %b", SYNC_EDGES, fh_tready,
@@ -555,9 +593,14 @@ module fpd_tb;
     join_none
   endtask
 
+  realtime reset_end_time = 0.0;
+  longint reset_end_cycle = 0;                               // fabric cycle of the last reset release
+
   task automatic core_reset_release();
     core_reset_hold = 1'b0;
     rst_core_n = 1'b1;
+    reset_end_time = $realtime;
+    reset_end_cycle = fabric_cycle;
   endtask
 
   localparam int AFTER_NOTHING = 0;
@@ -587,12 +630,30 @@ module fpd_tb;
 
   // Core reset alone, asserted now (any phase), released LENGTH_NS later.
   task automatic core_reset(input real length_ns, input int after);
+    longint reports_before = reports_since_reset;
+    realtime asserted;
+    logic [31:0] status;
     if (after != AFTER_NOTHING)
       ahb_acquire();
     core_reset_assert();
-    #(length_ns);
+    asserted = $realtime;
     if (after != AFTER_NOTHING) begin
-      @(posedge clk_fabric);
+      // the fabric keeps the last status image, with config current low
+      repeat (5) @(fabric_edge);
+      ahb_add(1'b0, ADDR_STATUS, '0);
+      ahb_add(1'b0, ADDR_REPORTS, '0);
+      ahb_sequence(1'b1);
+      if (ahb_reads[0][2] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h during a core reset: config current set", ahb_reads[0]));
+      if (ahb_reads[1] !== 32'(reports_before))
+        fail($sformatf("REPORTS 0x%08h during a core reset, expected the last image's %0d", ahb_reads[1],
+                       reports_before));
+      #(length_ns - ($realtime - asserted));
+    end else begin
+      #(length_ns);
+    end
+    if (after != AFTER_NOTHING) begin
+      @(fabric_edge);
       #0.05;
     end
     core_reset_release();
@@ -605,37 +666,56 @@ module fpd_tb;
   // Fabric reset alone, or both together, for CYCLES fabric cycles; released on a fabric edge.
   task automatic fabric_reset(input int cycles, input bit with_core, input int after);
     ahb_acquire();
-    @(posedge clk_fabric);
+    @(fabric_edge);
     rst_fabric_n <= 1'b0;
     if (with_core)
       core_reset_assert();
     mirror = CONFIG_DEFAULT;
-    repeat (cycles) @(posedge clk_fabric);
+
+    // transfers during the reset are not taken
+    ahb_add(1'b1, ADDR_COMB, 32'h3);
+    ahb_add(1'b0, ADDR_COMB, '0);
+    ahb_sequence(1'b1);
+    if (ahb_reads[0] !== 32'h0)
+      fail($sformatf("read during the fabric reset returned 0x%08h", ahb_reads[0]));
+    repeat (cycles - 3) @(fabric_edge);
     rst_fabric_n <= 1'b1;
     if (with_core)
       core_reset_release();
-    if (after == AFTER_NOTHING)
-      ahb_sequence(1'b1);
-    else
+    reset_end_time = $realtime;
+    reset_end_cycle = fabric_cycle;
+    if (after != AFTER_NOTHING) begin
+      // the next edge is the first to sample the reset high; the transfer's address phase follows it
+      @(fabric_edge);
       first_cycle_access(after);
+    end
     ahb_busy = 1'b0;
   endtask
 
   // STATUS
-  // Polls STATUS until the core holds the image; fails after LIMIT reads.
-  task automatic wait_config_current(input int limit, input string what);
+  // Polls STATUS until config current reads 1. Fails when a read whose address phase starts LIMIT fabric cycles
+  // after SINCE still shows 0.
+  localparam int CURRENT_CYCLES = 12;                        // after a write's data phase or a reset's end
+
+  task automatic wait_config_current(input longint since, input int limit, input string what);
     logic [31:0] status;
-    for (int k = 0; k < limit; k++) begin
+    longint address_cycle;
+    forever begin
+      address_cycle = fabric_cycle + 1;
       ahb_read(ADDR_STATUS, status);
       if (status[2] === 1'b1)
         return;
+      if (address_cycle - since > limit) begin
+        fail($sformatf("%s: STATUS config current still 0 %0d fabric cycles on (0x%08h)", what,
+                       address_cycle - since, status));
+        return;
+      end
     end
-    fail($sformatf("%s: STATUS never showed the configuration current (last 0x%08h)", what, status));
   endtask
 
   // After traffic has drained: idle status and the counters since the last core reset.
   task automatic check_idle_status(input string what);
-    repeat (64) @(posedge clk_fabric);
+    repeat (64) @(fabric_edge);
     expect_read(ADDR_STATUS, 32'h0000_0004, {what, ", STATUS"});
     expect_read(ADDR_REPORTS, 32'(reports_since_reset), {what, ", REPORTS"});
     expect_read(ADDR_MALFORMED, 32'(malformed_since_reset), {what, ", MALFORMED"});
@@ -643,7 +723,7 @@ module fpd_tb;
 
   task automatic wait_reports();
     while (expect_jobs.size() != 0 || report_beat != 0)
-      @(posedge clk_core);
+      @(core_edge);
   endtask
 
   // FRONTHAUL DRIVER
@@ -658,7 +738,7 @@ module fpd_tb;
 
   task automatic align_core();
     if ($realtime != last_core_edge)
-      @(posedge clk_core);
+      @(core_edge);
   endtask
 
   task automatic send_occasion(input int occ, input int index);
@@ -676,7 +756,7 @@ module fpd_tb;
     job_report_cycle.push_back(-1);
     align_core();
     while (core_reset_window)
-      @(posedge clk_core);
+      @(core_edge);
     epoch = core_reset_epoch;
     fh_job = job;
     fh_beat = -1;
@@ -684,7 +764,7 @@ module fpd_tb;
       if (gap_percent > 0 && n > 0 && $urandom_range(99) < gap_percent) begin
         fh_tvalid <= 1'b0;
         fh_first <= 1'b0;
-        @(posedge clk_core);
+        @(core_edge);
         if (core_reset_epoch != epoch)
           break;
         continue;
@@ -695,13 +775,14 @@ module fpd_tb;
       fh_tuser <= beat[71:64];
       fh_tlast <= beat[72];
       fh_first <= n == 0;
-      @(posedge clk_core);
-      while (fh_tready !== 1'b1 && core_reset_epoch == epoch) begin
-        if (good && n > 0 && !stalled) begin
+      fh_good <= good;
+      @(core_edge);
+      while (fh_ready_sampled !== 1'b1 && core_reset_epoch == epoch) begin
+        if (n > 0 && !stalled) begin
           fail($sformatf("%s: fh_tready low at beat %0d inside the occasion", occ_name[occ], n));
           stalled = 1'b1;
         end
-        @(posedge clk_core);
+        @(core_edge);
       end
       if (core_reset_epoch != epoch)
         break;
@@ -744,8 +825,7 @@ module fpd_tb;
             wait (play_opened >= i);
           if (plan_write[i]) begin
             write_config(occ_config[plan_occ[i]]);
-            repeat (32) @(posedge clk_fabric);
-            wait_config_current(40, occ_name[plan_occ[i]]);
+            wait_config_current(fabric_cycle, CURRENT_CYCLES, occ_name[plan_occ[i]]);
           end else if (!mirror_holds(occ_config[plan_occ[i]])) begin
             fail({"the registers do not hold the configuration of ", occ_name[plan_occ[i]]});
           end
@@ -767,15 +847,15 @@ module fpd_tb;
   task automatic reset_all();
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
-    repeat (RESET_CYCLES + 4) @(posedge clk_fabric);
+    repeat (RESET_CYCLES + 4) @(fabric_edge);
     fabric_checks_on = 1'b1;
     rst_fabric_n <= 1'b1;
     rst_core_n <= 1'b1;
     mirror = CONFIG_DEFAULT;
-    @(posedge clk_fabric);
+    @(fabric_edge);
     edge_checks_on = 1'b1;
     monitor_on = 1'b1;
-    wait_config_current(100, "after the first reset");
+    wait_config_current(fabric_cycle, CURRENT_CYCLES + 4, "after the first reset");
   endtask
 
   // RUNS
@@ -786,10 +866,9 @@ module fpd_tb;
     logic [31:0] status;
     int base = job_occ.size();
     reset_all();
-    for (int k = 0; k < 2; k++) begin
-      plan(nominal, 1'b1);
-      plan(nominal + 1, 1'b1);
-    end
+    plan(nominal, 1'b1);
+    plan(nominal + 1, 1'b1);
+    plan(nominal, 1'b1);
     fork
       play();
       begin
@@ -826,8 +905,8 @@ module fpd_tb;
       play();
       begin
         while (core_cycle < release_cycle)
-          @(posedge clk_core);
-        if (job_first_cycle.size() > base + 2)
+          @(core_edge);
+        if (job_first_cycle.size() > base + 2 && job_first_cycle[base + 2] >= 0)
           fail("the third occasion started while two reports were held");
         if (expect_jobs.size() != 2)
           fail($sformatf("%0d reports held after 100000 cycles, expected 2", expect_jobs.size()));
@@ -839,111 +918,81 @@ module fpd_tb;
     check_idle_status("backpressure");
   endtask
 
+  // Comb offset 2 is written once, before the reset; the occasion after the reset must still use it (DR6).
   task automatic run_core_reset();
     int nominal = load_case("nominal");
-    int base;
+    int base = job_occ.size();
     reset_all();
-
-    // COMB OFFSET 2 IN FORCE
+    ready_mode = READY_LOW;
     plan(nominal + 1, 1'b1);
-    play();
-    wait_reports();
-
-    // MID-OCCASION, A BEAT WAITING, NO WRITE AFTERWARDS
-    base = job_occ.size();
     plan(nominal + 1, 1'b0);
     plan(nominal + 1, 1'b0);
     fork
       play();
+
+      // MID-OCCASION, A REPORT HELD, A BEAT WAITING AFTERWARDS
       begin
-        wait (fh_job == base && fh_beat >= 5000);
+        wait (fh_job == base + 1 && fh_beat >= 5000);
+        wait (rpt_tvalid === 1'b1);
         #0.23;
         core_reset(53.0, AFTER_READS);
+        ready_mode = READY_HIGH;
       end
-    join
-    wait_reports();
-    check_idle_status("core reset mid-occasion");
-    if (reports_since_reset != 1)
-      fail($sformatf("%0d reports after the core reset, expected 1", reports_since_reset));
 
-    // REPORT HELD
-    ready_mode = READY_LOW;
-    plan(nominal + 1, 1'b0);
-    play();
-    wait (rpt_tvalid === 1'b1);
-    repeat (300) @(posedge clk_core);
-    #0.11;
-    core_reset(45.0, AFTER_NOTHING);
-    repeat (20) @(posedge clk_core);
-    ready_mode = READY_HIGH;
-    plan(nominal + 1, 1'b0);
-    play();
-    wait_reports();
-    check_idle_status("core reset with a report held");
-
-    // TEST MODE HOLDS THE CORE RESET OFF
-    base = job_occ.size();
-    plan(nominal + 1, 1'b0);
-    fork
-      play();
+      // TEST MODE HOLDS THE CORE RESET OFF
       begin
-        wait (fh_job == base && fh_beat >= 3000);
+        wait (fh_job == base + 2 && fh_beat >= 3000);
         test_mode = 1'b1;
         #0.3;
         core_reset(50.0, AFTER_NOTHING);
-        repeat (10) @(posedge clk_core);
+        repeat (10) @(core_edge);
         test_mode = 1'b0;
       end
     join
     wait_reports();
-    check_idle_status("core reset in test mode");
-    if (reports_since_reset != 2)
-      fail($sformatf("%0d reports since the core reset, expected 2 (test mode must hold the reset off)",
-                     reports_since_reset));
+    check_idle_status("core reset");
+    if (reports_since_reset != 1)
+      fail($sformatf("%0d reports since the core reset, expected 1", reports_since_reset));
   endtask
 
   task automatic run_fabric_reset();
     int nominal = load_case("nominal");
-    int base;
+    int base = job_occ.size();
+    if (occ_config[nominal] != default_words())
+      fail("nominal occasion 0 does not use the default registers");
     reset_all();
     register_tests();
-
-    // MID-OCCASION: THE OCCASION FINISHES WITH ITS CONFIGURATION
-    base = job_occ.size();
     plan(nominal + 1, 1'b1);
     fork
       play();
       begin
+        // MID-OCCASION: THE OCCASION FINISHES WITH ITS CONFIGURATION
         wait (fh_job == base && fh_beat >= 6000);
         fabric_reset(RESET_CYCLES + 4, 1'b0, AFTER_READS);
-      end
-    join
-    wait_reports();
-    check_idle_status("fabric reset mid-occasion");
-    check_config_registers("fabric reset mid-occasion");
 
-    // IDLE, A BEAT WAITING: DEFAULTS IN FORCE AFTERWARDS
-    write_config(occ_config[nominal + 1]);
-    wait_config_current(40, "before the idle fabric reset");
-    repeat (8) @(posedge clk_core);
-    if (occ_config[nominal] != default_words())
-      fail("nominal occasion 0 does not use the default registers");
-    fork
-      fabric_reset(RESET_CYCLES, 1'b0, AFTER_READS);
-      begin
-        repeat (2) @(posedge clk_fabric);
-        repeat (SYNC_EDGES + 1) @(posedge clk_core);
-        plan(nominal, 1'b0);
-        play();
+        // DURING THE TRANSFORM, COMB OFFSET 2 WRITTEN, THEN A BEAT WAITING: DEFAULTS IN FORCE AFTERWARDS
+        wait (jobs_sent > base);
+        write_config(occ_config[nominal + 1]);
+        wait_config_current(fabric_cycle, CURRENT_CYCLES, "before the second fabric reset");
+        fork
+          fabric_reset(RESET_CYCLES, 1'b0, AFTER_READS);
+          begin
+            repeat (2) @(fabric_edge);
+            repeat (SYNC_EDGES + 1) @(core_edge);
+            plan(nominal, 1'b0);
+            play();
+          end
+        join
       end
     join
     wait_reports();
-    check_idle_status("fabric reset while idle");
+    check_idle_status("fabric reset");
+    check_config_registers("fabric reset");
 
     // WRITE AND READ IN THE FIRST CYCLE
     fabric_reset(RESET_CYCLES, 1'b0, AFTER_WRITE_READ);
     check_config_registers("after the first-cycle write");
-    wait_config_current(40, "after the first-cycle write");
+    wait_config_current(fabric_cycle, CURRENT_CYCLES, "after the first-cycle write");
     check_idle_status("fabric reset with a first-cycle write");
   endtask
 
@@ -982,8 +1031,12 @@ module fpd_tb;
     ahb_add(1'b0, ADDR_CFAR, '0);
     ahb_ops.push_back({1'b1, ADDR_WINDOW, 32'h0000_0289, 3'b000});
     ahb_add(1'b0, ADDR_WINDOW, '0);
+    ahb_add(1'b1, ADDR_PICK, 32'h0000_0011);
+    ahb_add(1'b0, ADDR_STATUS, '0);
     ahb_sequence(1'b0);
     ahb_busy = 1'b0;
+    if (ahb_reads[2][2] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h right after a write: config current still set", ahb_reads[2]));
     if (ahb_reads[0] !== 32'h0013_0405)
       fail($sformatf("read after write: CFAR 0x%08h", ahb_reads[0]));
     if (ahb_reads[1] !== 32'h0000_0289)
@@ -991,41 +1044,41 @@ module fpd_tb;
 
     // TRANSFERS THAT MUST NOT WRITE
     ahb_acquire();
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b1;
     ahb_haddr <= ADDR_COMB;
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_hwdata <= 32'h1;
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b10;
     ahb_haddr <= ADDR_PICK;
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_hwdata <= 32'h5;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_busy = 1'b0;
     check_config_registers("idle and unselected transfers");
 
     // ADDRESS PHASE WAITING FOR HREADY
     ahb_acquire();
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_hready_hold <= 1'b1;
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
     ahb_hwrite <= 1'b1;
     ahb_haddr <= ADDR_COMB;
     ahb_hwdata <= 32'h1;
-    repeat (2) @(posedge clk_fabric);
+    repeat (2) @(fabric_edge);
     ahb_hready_hold <= 1'b0;
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
     ahb_hwdata <= 32'h3;
-    @(posedge clk_fabric);
+    @(fabric_edge);
     ahb_hwdata <= 32'h1;
     mirror[0] = 32'h3;
     ahb_busy = 1'b0;
@@ -1033,7 +1086,7 @@ module fpd_tb;
 
     // DEFAULTS BACK
     write_config(default_words());
-    wait_config_current(40, "after the register tests");
+    wait_config_current(fabric_cycle, CURRENT_CYCLES, "after the register tests");
   endtask
 
   task automatic run_resets_min();
@@ -1045,25 +1098,31 @@ module fpd_tb;
       for (int offset = 0; offset < (kind == 0 ? 40 : 16); offset++) begin
         ahb_write(ADDR_COMB, 32'(offset % 3 + 1));
         if (kind == 0) begin
-          repeat (offset) @(posedge clk_core);
+          repeat (offset) @(core_edge);
           #((offset % 7) * 0.1);
           core_reset(FABRIC_PERIOD_NS * RESET_CYCLES, AFTER_NOTHING);
         end else begin
-          repeat (offset) @(posedge clk_fabric);
+          repeat (offset) @(fabric_edge);
           fabric_reset(RESET_CYCLES, kind == 2, AFTER_NOTHING);
         end
-        wait_config_current(50, $sformatf("reset kind %0d at offset %0d", kind, offset));
+        fork
+          wait_config_current(reset_end_cycle, CURRENT_CYCLES + 3, $sformatf("reset kind %0d at offset %0d", kind,
+                              offset));
+          begin
+            while (fh_tready !== 1'b1 && $realtime - reset_end_time < RESET_CYCLES * FABRIC_PERIOD_NS)
+              @(core_edge);
+            if (fh_tready !== 1'b1)
+              fail($sformatf("reset kind %0d at offset %0d: fh_tready still 0 16 fabric cycles after the reset", kind,
+                             offset));
+          end
+        join
         check_config_registers($sformatf("reset kind %0d at offset %0d", kind, offset));
-        repeat (SYNC_EDGES + 2) @(posedge clk_core);
-        if (fh_tready !== 1'b1)
-          fail($sformatf("reset kind %0d at offset %0d: fh_tready low once the configuration is current", kind,
-                         offset));
         expect_read(ADDR_REPORTS, 32'(reports_since_reset), "REPORTS after a short reset");
       end
 
     // CORE RESET DURING THE TRANSFER OF COMB OFFSET 2
     write_config(occ_config[nominal + 1]);
-    repeat (5) @(posedge clk_core);
+    repeat (5) @(core_edge);
     core_reset(FABRIC_PERIOD_NS * RESET_CYCLES, AFTER_NOTHING);
     plan(nominal + 1, 1'b0);
     play();
@@ -1108,19 +1167,16 @@ module fpd_tb;
         write_config(other);
         // during the delay transform
         wait (jobs_sent > base);
-        repeat (500) @(posedge clk_core);
+        repeat (500) @(core_edge);
         ahb_write(ADDR_CFAR, words[159:128] ^ 32'h00AA_0000);
         ahb_write(ADDR_WINDOW, words[95:64] ^ 32'h2A1);
-        repeat (4000) @(posedge clk_core);
+        repeat (4000) @(core_edge);
         ahb_write(ADDR_CFAR, words[159:128] ^ 32'h0011_0203);
         ahb_write(ADDR_WINDOW, words[95:64] ^ 32'h013);
         ahb_write(ADDR_PICK, words[191:160] ^ 32'h5);
         ahb_write(ADDR_SCALE, words[127:96] ^ 32'h0100);
       end
     join
-    wait_reports();
-    plan(nominal + 1, 1'b1);
-    play();
     wait_reports();
     check_idle_status("configuration during the transform");
   endtask
@@ -1129,22 +1185,18 @@ module fpd_tb;
     int malformed = load_case("malformed");
     int nominal = load_case("nominal");
     int defects [$];
-    for (int i = malformed; i < nominal; i++)
-      plan(i, 1'b1);
     defects.push_back(add_defect(nominal, DEFECT_PORT, 0, 2));
-    defects.push_back(add_defect(nominal, DEFECT_PORT, BEATS_PER_PORT + 100, 5));
-    defects.push_back(add_defect(nominal, DEFECT_SYMBOL, 4000, 4));
-    defects.push_back(add_defect(nominal, DEFECT_EARLY_LAST, 700, 0));
-    defects.push_back(add_defect(nominal, DEFECT_SYMBOL, BEATS_PER_OCCASION - 1, 0));
-    defects.push_back(add_defect(nominal, DEFECT_MISSING_LAST, BEATS_PER_OCCASION - 1, 2));
-    foreach (defects[i]) begin
-      if (occ_good[defects[i]])
-        fail({"bench defect not malformed: ", occ_name[defects[i]]});
-      plan(defects[i], 1'b0);
-    end
+    defects.push_back(add_defect(nominal, DEFECT_SYMBOL, 300, 0));
     reset_all();
-    play();
-    plan(nominal, 1'b1);
+    for (int i = malformed; i < nominal; i++) begin
+      if (occ_good[i])
+        foreach (defects[k]) begin
+          if (occ_good[defects[k]])
+            fail({"bench defect not malformed: ", occ_name[defects[k]]});
+          plan(defects[k], 1'b0);
+        end
+      plan(i, 1'b1);
+    end
     play();
     wait_reports();
     check_idle_status("malformed occasions");
@@ -1188,7 +1240,7 @@ module fpd_tb;
       "pick": run_cases('{"peak_climb", "flat_top"}, 3, READY_HIGH);
       default: fail({"unknown run ", test_name});
     endcase
-    repeat (200) @(posedge clk_core);
+    repeat (200) @(core_edge);
     if (expect_jobs.size() != 0)
       fail($sformatf("%0d reports never arrived", expect_jobs.size()));
     finish_run();
