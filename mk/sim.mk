@@ -1,16 +1,19 @@
 # BENCHES
-# make sim-top RUN=workload, make sim-part RUN="test=part part=2", make bench (every run of both benches),
-# make bench-lanes4 (the DR1 runs at four lanes). SIM_ENGINE selects the simulator (tools/sim.mk).
+# make sim-top RUN=workload, make sim-part RUN="test=part part=2" (one run, its plusargs without +),
+# RUNS="test=edges test=part,part=1" (several, plusargs joined by commas), make bench (every run of both
+# benches), make bench-lanes4 (the DR1 runs at four lanes). SIM_ENGINE selects the simulator (tools/sim.mk).
 SIM_DIR ?= build/sim
 PERIOD_NS := 0.709
 RUN ?=
+RUNS ?=
 
 comma := ,
 space := $(subst x,,x x)
 
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "rtl" else d["bench"]["files"]))' $(1) $(2))
 design_runs = python3 -c 'import json, sys; [print(",".join(w.lstrip("+") for w in p.split())) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(1)
-run_list = $(if $(RUN),$(if $(findstring =,$(RUN)),$(subst $(space),$(comma),$(strip $(RUN))),test=$(RUN)))
+run_word = $(if $(findstring =,$(1)),$(1),test=$(1))
+run_list = $(if $(RUNS),$(RUNS),$(if $(RUN),$(subst $(space),$(comma),$(foreach word,$(RUN),$(call run_word,$(word))))))
 
 SIM_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 TOP_SIM_FILES = $(call design_list,designs/fpd_top.json,rtl) $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) \
@@ -49,8 +52,8 @@ sim-part:
 
 bench:
 	@mkdir -p $(SIM_DIR)
-	@$(MAKE) --no-print-directory sim-top RUN= | tee $(SIM_DIR)/bench-top.txt
-	@$(MAKE) --no-print-directory sim-part RUN= | tee $(SIM_DIR)/bench-part.txt
+	@$(MAKE) --no-print-directory sim-top RUN= RUNS= | tee $(SIM_DIR)/bench-top.txt
+	@$(MAKE) --no-print-directory sim-part RUN= RUNS= | tee $(SIM_DIR)/bench-part.txt
 	@cat $(SIM_DIR)/bench-top.txt $(SIM_DIR)/bench-part.txt \
 		| awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3 } END { print p " passed, " f " failed" }'
 
