@@ -4,12 +4,15 @@ module fpd_ahb_regs (
   input  logic        rst,
 
   // AHB-LITE
+  // Byte address bits, SEQ against NONSEQ, the size and reserved data bits are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
   output logic [31:0] ahb_hrdata,

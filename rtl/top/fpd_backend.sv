@@ -7,14 +7,14 @@ module fpd_backend (
   // PROFILE HALF AND ITS OCCASION COPY
   input  logic        profile_ready,
   input  logic        read_half,
-  input  logic [9:0]  t0,
-  input  logic [5:0]  pwr_shift,
-  input  logic [4:0]  ref_count,
-  input  logic [2:0]  guard,
-  input  logic [7:0]  factor,
-  input  logic [5:0]  span,
-  input  logic [3:0]  symbol,
-  input  logic        error,
+  input  logic [9:0]  half_t0,
+  input  logic [5:0]  half_pwr_shift,
+  input  logic [4:0]  half_ref_count,
+  input  logic [2:0]  half_guard,
+  input  logic [7:0]  half_factor,
+  input  logic [5:0]  half_span,
+  input  logic [3:0]  half_symbol,
+  input  logic        half_error,
   output logic        release_half,
 
   // PROFILE READ
@@ -43,6 +43,15 @@ module fpd_backend (
   } state_t;
 
   state_t      state;
+  logic        begin_half;
+  logic [9:0]  t0;
+  logic [5:0]  pwr_shift;
+  logic [4:0]  ref_count;
+  logic [2:0]  guard;
+  logic [7:0]  factor;
+  logic [5:0]  span;
+  logic [3:0]  symbol;
+  logic        error;
   logic        gclk;
   logic        scan_start;
   logic        power_rd_valid;
@@ -79,15 +88,17 @@ module fpd_backend (
   logic [39:0] divide_numerator;
   logic [33:0] divide_denominator;
   logic        divide_done;
-  logic [39:0] quotient;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0] quotient;                // both quotients fit 32 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  frac;
   logic [31:0] noise;
   logic [35:0] threshold;
   logic [19:0] position;
   logic [2:0]  read_count;
   logic        port_reading;
-  logic [1:0]  port_valid;
-  logic [1:0]  port_index [2];
+  logic [2:0]  port_valid;
+  logic [1:0]  port_index [3];
   logic [25:0] port_re [8];
   logic [25:0] port_im [8];
   logic        report_start;
@@ -103,6 +114,9 @@ module fpd_backend (
   );
 
   // SEQUENCE
+  // A released half stays ready for one more cycle, until the occasion control clears it.
+  assign begin_half = (state == IDLE) && profile_ready && !release_half;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -119,7 +133,7 @@ module fpd_backend (
       release_half <= 1'b0;
       case (state)
         IDLE: begin
-          if (profile_ready && !release_half) begin
+          if (begin_half) begin
             state <= SCAN;
             scan_start <= 1'b1;
             rd_half <= read_half;
@@ -151,7 +165,7 @@ module fpd_backend (
         end
         READ_PORTS: begin
           read_count <= read_count + 3'd1;
-          if (read_count == 3'd6) begin
+          if (read_count == 3'd7) begin
             state <= SEND;
             report_start <= 1'b1;
           end
@@ -169,6 +183,20 @@ module fpd_backend (
     end
   end
 
+  // OCCASION COPY
+  always_ff @(posedge clk) begin
+    if (begin_half) begin
+      t0 <= half_t0;
+      pwr_shift <= half_pwr_shift;
+      ref_count <= half_ref_count;
+      guard <= half_guard;
+      factor <= half_factor;
+      span <= half_span;
+      symbol <= half_symbol;
+      error <= half_error;
+    end
+  end
+
   // PROFILE READ
   // Power reads every word of the half, then the report reads the eight words at the reported tap.
   assign port_reading = (state == READ_PORTS) && (read_count < 3'd4);
@@ -182,10 +210,13 @@ module fpd_backend (
     end
   end
 
-  assign word_re[0] = data_re[{rd_half, 1'b0}];
-  assign word_im[0] = data_im[{rd_half, 1'b0}];
-  assign word_re[1] = data_re[{rd_half, 1'b1}];
-  assign word_im[1] = data_im[{rd_half, 1'b1}];
+  // HALF SELECT
+  always_ff @(posedge gclk) begin
+    word_re[0] <= data_re[{rd_half, 1'b0}];
+    word_im[0] <= data_im[{rd_half, 1'b0}];
+    word_re[1] <= data_re[{rd_half, 1'b1}];
+    word_im[1] <= data_im[{rd_half, 1'b1}];
+  end
 
   // POWER, CFAR AND PICK
   fpd_power u_power (
@@ -309,18 +340,19 @@ module fpd_backend (
     if (rst) begin
       port_valid <= '0;
     end else begin
-      port_valid <= {port_valid[0], port_reading};
+      port_valid <= {port_valid[1:0], port_reading};
     end
   end
 
   always_ff @(posedge gclk) begin
     port_index[0] <= read_count[1:0];
     port_index[1] <= port_index[0];
-    if (port_valid[1]) begin
-      port_re[{1'b0, port_index[1]}] <= word_re[0];
-      port_im[{1'b0, port_index[1]}] <= word_im[0];
-      port_re[{1'b1, port_index[1]}] <= word_re[1];
-      port_im[{1'b1, port_index[1]}] <= word_im[1];
+    port_index[2] <= port_index[1];
+    if (port_valid[2]) begin
+      port_re[{1'b0, port_index[2]}] <= word_re[0];
+      port_im[{1'b0, port_index[2]}] <= word_im[0];
+      port_re[{1'b1, port_index[2]}] <= word_re[1];
+      port_im[{1'b1, port_index[2]}] <= word_im[1];
     end
   end
 

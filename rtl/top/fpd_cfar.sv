@@ -63,7 +63,7 @@ module fpd_cfar (
   logic [37:0] sum3;
   logic [37:0] sum4;
   logic [37:0] product3;
-  logic [41:0] cell_side4;
+  logic [37:0] product4;
   logic [45:0] reference_side4;
 
   // REFERENCE COUNT
@@ -181,7 +181,7 @@ module fpd_cfar (
   // STAGE 4, THRESHOLD PRODUCT
   always_ff @(posedge gclk) begin
     reference_side4 <= 46'(factor) * 46'(sum3);
-    cell_side4 <= {product3[37:0], 4'd0};
+    product4 <= product3;
     sum4 <= sum3;
     count4 <= count3;
     index4 <= index3;
@@ -192,7 +192,7 @@ module fpd_cfar (
 
   // STAGE 5, DETECTION
   always_ff @(posedge gclk) begin
-    e_detect <= (count4 != 6'd0) && (46'(cell_side4) > reference_side4);
+    e_detect <= (count4 != 6'd0) && ({4'd0, product4, 4'd0} > reference_side4);
     e_sum <= sum4;
     e_count <= count4;
     e_index <= index4;

@@ -28,7 +28,7 @@ module fpd_combiner (
   typedef struct packed {
     logic        last;
     logic [2:0]  port;
-    logic [5:0]  tap;
+    logic [4:0]  pair_index;           // tap A / 2
     logic [25:0] a_re;
     logic [25:0] a_im;
     logic [25:0] b_re;
@@ -110,7 +110,7 @@ module fpd_combiner (
   always_ff @(posedge clk) begin
     sum.last <= beat_last;
     sum.port <= port;
-    sum.tap <= tap_a;
+    sum.pair_index <= tap_a[5:1];
     sum.a_re <= 26'(signed'(in_data[0][23:0])) + 26'(signed'(in_data[1][23:0]))
               + 26'(signed'(in_data[2][23:0])) + 26'(signed'(in_data[3][23:0]));
     sum.a_im <= 26'(signed'(in_data[0][47:24])) + 26'(signed'(in_data[1][47:24]))
@@ -167,7 +167,7 @@ module fpd_combiner (
 
   always_ff @(posedge clk) begin
     wr_macro <= {write_half, head.port[2]};
-    wr_addr <= {head.port[1:0], head.tap | {5'd0, second}};
+    wr_addr <= {head.port[1:0], head.pair_index, second};
     if (second) begin
       wr_data <= {{6{head.b_im[25]}}, head.b_im, {6{head.b_re[25]}}, head.b_re};
     end else begin

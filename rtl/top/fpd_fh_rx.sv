@@ -7,7 +7,9 @@ module fpd_fh_rx (
   input  logic        fh_tvalid,
   output logic        fh_tready,
   input  logic [63:0] fh_tdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  fh_tuser,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        fh_tlast,
 
   // OCCASION CONTROL
@@ -31,7 +33,7 @@ module fpd_fh_rx (
   logic        in_progress;
   logic        in_valid;
   logic [63:0] in_data;
-  logic [7:0]  in_user;
+  logic [6:0]  in_user;                // reserved bit 7 is not kept
   logic        in_last;
   logic [2:0]  port_count;
   logic [10:0] port_beat;
@@ -69,7 +71,7 @@ module fpd_fh_rx (
 
   always_ff @(posedge clk) begin
     in_data <= fh_tdata;
-    in_user <= fh_tuser;
+    in_user <= fh_tuser[6:0];
     in_last <= fh_tlast;
   end
 

@@ -9,7 +9,7 @@ module fpd_power (
   // PROFILE READ
   output logic        rd_valid,
   output logic [7:0]  rd_addr,
-  input  logic [25:0] word_re [2],    // read-data registers of ports p and p + 4
+  input  logic [25:0] word_re [2],    // registered words of ports p and p + 4
   input  logic [25:0] word_im [2],
 
   // POWER STREAM, TAPS IN ORDER
@@ -19,16 +19,19 @@ module fpd_power (
 
   logic [7:0]  count;
   logic        reading;
-  logic [1:0]  data_valid;           // read issued, read data registered
+  logic [2:0]  data_valid;           // read issued, read data registered, half selected
   logic [3:0]  stage_valid;
   logic [2:0]  stage_first;
   logic [3:0]  stage_last;
-  logic [1:0]  data_first;
-  logic [1:0]  data_last;
+  logic [2:0]  data_first;
+  logic [2:0]  data_last;
   logic [25:0] operand [4];
-  logic [25:0] hh [4];
-  logic [26:0] hl [4];
-  logic [25:0] ll [4];
+  logic [15:0] high_high [4];
+  logic [16:0] high_mid [4];
+  logic [16:0] high_low [4];
+  logic [17:0] mid_mid [4];
+  logic [17:0] mid_low [4];
+  logic [17:0] low_low [4];
   logic [50:0] square [4];
   logic [52:0] sum4;
   logic [54:0] total;
@@ -65,18 +68,19 @@ module fpd_power (
       stage_last <= '0;
       p_valid <= 1'b0;
     end else begin
-      data_valid <= {data_valid[0], reading};
-      data_first <= {data_first[0], reading && (count[1:0] == 2'd0)};
-      data_last <= {data_last[0], reading && (count[1:0] == 2'd3)};
-      stage_valid <= {stage_valid[2:0], data_valid[1]};
-      stage_first <= {stage_first[1:0], data_first[1]};
-      stage_last <= {stage_last[2:0], data_last[1]};
+      data_valid <= {data_valid[1:0], reading};
+      data_first <= {data_first[1:0], reading && (count[1:0] == 2'd0)};
+      data_last <= {data_last[1:0], reading && (count[1:0] == 2'd3)};
+      stage_valid <= {stage_valid[2:0], data_valid[2]};
+      stage_first <= {stage_first[1:0], data_first[2]};
+      stage_last <= {stage_last[2:0], data_last[2]};
       p_valid <= stage_valid[3] && stage_last[3];
     end
   end
 
   // SQUARES, FIRST STAGE
-  // A 26-bit square is split at bit 13 into three 13-bit products to keep each stage short.
+  // A 26-bit square is split into a signed 8-bit top and two 9-bit pieces, so that each stage
+  // holds either six small products or one sum of them.
   assign operand[0] = word_re[0];
   assign operand[1] = word_im[0];
   assign operand[2] = word_re[1];
@@ -84,16 +88,24 @@ module fpd_power (
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
-      hh[i] <= 26'($signed(operand[i][25:13]) * $signed(operand[i][25:13]));
-      hl[i] <= 27'($signed(operand[i][25:13]) * $signed({1'b0, operand[i][12:0]}));
-      ll[i] <= operand[i][12:0] * operand[i][12:0];
+      high_high[i] <= 16'($signed(operand[i][25:18]) * $signed(operand[i][25:18]));
+      high_mid[i] <= 17'($signed(operand[i][25:18]) * $signed({1'b0, operand[i][17:9]}));
+      high_low[i] <= 17'($signed(operand[i][25:18]) * $signed({1'b0, operand[i][8:0]}));
+      mid_mid[i] <= operand[i][17:9] * operand[i][17:9];
+      mid_low[i] <= operand[i][17:9] * operand[i][8:0];
+      low_low[i] <= operand[i][8:0] * operand[i][8:0];
     end
   end
 
   // SQUARES, SECOND STAGE
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
-      square[i] <= 51'({hh[i], 26'd0} + {{10{hl[i][26]}}, hl[i], 14'd0} + {25'd0, ll[i]});
+      square[i] <= 51'({high_high[i], 36'd0})
+                 + 51'({{6{high_mid[i][16]}}, high_mid[i], 28'd0})
+                 + 51'({{15{high_low[i][16]}}, high_low[i], 19'd0})
+                 + 51'({mid_mid[i], 18'd0})
+                 + 51'({mid_low[i], 10'd0})
+                 + 51'(low_low[i]);
     end
   end
 

@@ -39,6 +39,7 @@ module fpd_report_tx (
   logic [7:0]  sequence_number;
   logic        accepted;
   logic        final_beat;
+  logic        report_accepted;
   logic [2:0]  next_port;
 
   assign accepted = rpt_tvalid & rpt_tready;
@@ -81,14 +82,17 @@ module fpd_report_tx (
   end
 
   // COUNTERS
+  // The counters follow the handshake one cycle later, so the ready input drives only the output register.
   always_ff @(posedge clk) begin
     if (rst) begin
+      report_accepted <= 1'b0;
       done <= 1'b0;
       sequence_number <= '0;
       report_count <= '0;
     end else begin
-      done <= accepted && final_beat;
-      if (accepted && final_beat) begin
+      report_accepted <= accepted && final_beat;
+      done <= report_accepted;
+      if (report_accepted) begin
         sequence_number <= sequence_number + 8'd1;
         report_count <= report_count + 32'd1;
       end

@@ -6,7 +6,9 @@ module fpd_top (
   input  logic        rst_fabric_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [35:0] scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0] scan_in,          // top chains 32 to 35 are stitched in the layout flow
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [35:0] scan_out,
 
   // FRONTHAUL
@@ -452,29 +454,29 @@ module fpd_top (
 
   // BACK END
   fpd_backend u_backend (
-    .clk           (clk_core),
-    .rst           (core_rst),
-    .test_enable   (scan_en),
-    .profile_ready (profile_ready),
-    .read_half     (read_half),
-    .t0            (be_t0),
-    .pwr_shift     (be_pwr_shift),
-    .ref_count     (be_ref_count),
-    .guard         (be_guard),
-    .factor        (be_factor),
-    .span          (be_span),
-    .symbol        (be_symbol),
-    .error         (be_error),
-    .release_half  (release_half),
-    .rd_valid      (rd_valid),
-    .rd_half       (rd_half),
-    .rd_addr       (rd_addr),
-    .rd_data       (rd_data),
-    .rpt_tvalid    (rpt_tvalid),
-    .rpt_tready    (rpt_tready),
-    .rpt_tdata     (rpt_tdata),
-    .rpt_tlast     (rpt_tlast),
-    .report_count  (report_count)
+    .clk            (clk_core),
+    .rst            (core_rst),
+    .test_enable    (scan_en),
+    .profile_ready  (profile_ready),
+    .read_half      (read_half),
+    .half_t0        (be_t0),
+    .half_pwr_shift (be_pwr_shift),
+    .half_ref_count (be_ref_count),
+    .half_guard     (be_guard),
+    .half_factor    (be_factor),
+    .half_span      (be_span),
+    .half_symbol    (be_symbol),
+    .half_error     (be_error),
+    .release_half   (release_half),
+    .rd_valid       (rd_valid),
+    .rd_half        (rd_half),
+    .rd_addr        (rd_addr),
+    .rd_data        (rd_data),
+    .rpt_tvalid     (rpt_tvalid),
+    .rpt_tready     (rpt_tready),
+    .rpt_tdata      (rpt_tdata),
+    .rpt_tlast      (rpt_tlast),
+    .report_count   (report_count)
   );
 
   // REGISTERS
