@@ -17,31 +17,7 @@ module fpd_lane (
 );
 
   localparam int LANE_LATENCY = 4;
-  localparam int PRODUCT_LATENCY = LANE_LATENCY - 2;
-
-  // OPERANDS
-  // The valid pipeline has no reset, because the lane has none; the partition clocks it during its reset.
-  logic        valid_operand;
-  logic        clear_operand;
-  logic        select_operand;
-  logic        conj_operand;
-  logic        subtract_operand;
-  logic [15:0] a_re_operand;
-  logic [15:0] a_im_operand;
-  logic [15:0] b_re_operand;
-  logic [15:0] b_im_operand;
-
-  always_ff @(posedge clk) begin
-    valid_operand <= op_valid;
-    clear_operand <= clear;
-    select_operand <= acc_select;
-    conj_operand <= conj_b;
-    subtract_operand <= subtract;
-    a_re_operand <= a_re;
-    a_im_operand <= a_im;
-    b_re_operand <= b_re;
-    b_im_operand <= b_im;
-  end
+  localparam int PRODUCT_LATENCY = LANE_LATENCY - 1;
 
   // PRODUCT
   logic signed [33:0] product_re;
@@ -49,24 +25,26 @@ module fpd_lane (
 
   fpd_cmul u_cmul (
     .clk        (clk),
-    .a_re       (a_re_operand),
-    .a_im       (a_im_operand),
-    .b_re       (b_re_operand),
-    .b_im       (b_im_operand),
-    .conj_b     (conj_operand),
-    .negate     (subtract_operand),
+    .a_re       (a_re),
+    .a_im       (a_im),
+    .b_re       (b_re),
+    .b_im       (b_im),
+    .conj_b     (conj_b),
+    .negate     (subtract),
     .product_re (product_re),
     .product_im (product_im)
   );
 
+  // CONTROL PIPELINE
+  // The valid pipeline has no reset, because the lane has none. The partition clocks it during its reset.
   logic [PRODUCT_LATENCY-1:0] valid_product;
   logic [PRODUCT_LATENCY-1:0] clear_product;
   logic [PRODUCT_LATENCY-1:0] select_product;
 
   always_ff @(posedge clk) begin
-    valid_product <= {valid_product[PRODUCT_LATENCY-2:0], valid_operand};
-    clear_product <= {clear_product[PRODUCT_LATENCY-2:0], clear_operand};
-    select_product <= {select_product[PRODUCT_LATENCY-2:0], select_operand};
+    valid_product <= {valid_product[PRODUCT_LATENCY-2:0], op_valid};
+    clear_product <= {clear_product[PRODUCT_LATENCY-2:0], clear};
+    select_product <= {select_product[PRODUCT_LATENCY-2:0], acc_select};
   end
 
   // ACCUMULATE

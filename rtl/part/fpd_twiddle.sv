@@ -48,26 +48,15 @@ module fpd_twiddle #(
   logic signed [15:0] coarse_im;
   logic signed [15:0] fine_re;
   logic signed [15:0] fine_im;
-  logic signed [15:0] coarse_re_table;
-  logic signed [15:0] coarse_im_table;
-  logic signed [15:0] fine_re_table;
-  logic signed [15:0] fine_im_table;
 
   fpd_twiddle_table u_table (
     .coarse_index (phase[11:6]),
     .fine_index   (phase[5:0]),
-    .coarse_re    (coarse_re_table),
-    .coarse_im    (coarse_im_table),
-    .fine_re      (fine_re_table),
-    .fine_im      (fine_im_table)
+    .coarse_re    (coarse_re),
+    .coarse_im    (coarse_im),
+    .fine_re      (fine_re),
+    .fine_im      (fine_im)
   );
-
-  always_ff @(posedge clk) begin
-    coarse_re <= coarse_re_table;
-    coarse_im <= coarse_im_table;
-    fine_re <= fine_re_table;
-    fine_im <= fine_im_table;
-  end
 
   // PRODUCT
   logic signed [33:0] product_re;
