@@ -1,14 +1,47 @@
 # FLOORPLAN
-# The outline is fixed by the top, whose west leg stacks four of these with 12 um channels.
-set die_area {0 0 230 135}
-set core_area {1.08 1.08 228.96 133.92}
+# The outline is sized from the synthesized netlist: cells grow by the scan flops' extra area (0.073 um2 a
+# flop) and about 5% of repair, and with the SRAMs they fill 63% of an outline of aspect 1.7. Height is a
+# whole number of rows and width a whole number of M5 tracks on the site grid (0.432). Later stages take
+# the outline from the database.
 set site asap7sc7p5t
 set utilization_pct 63
+set aspect_ratio 1.7
+set core_inset 1.08
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[llength [$block getRows]] == 0} {
+  set cell_area 0.0
+  set macro_area 0.0
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      if {[regexp {^DFF[HL]QN} [$master getName]]} {
+        incr registers
+      }
+    }
+  }
+  set outline_area [expr {($macro_area + ($cell_area + 0.0729 * $registers) * 1.05) / ($utilization_pct / 100.0)}]
+  set die_height [expr {ceil(sqrt($outline_area / $aspect_ratio) / 0.27) * 0.27}]
+  set die_width [expr {ceil($outline_area / $die_height / 0.432) * 0.432}]
+  puts [format "outline %.3f x %.3f um from %.0f um2 of cells, %d flops and %.0f um2 of SRAM" \
+    $die_width $die_height $cell_area $registers $macro_area]
+} else {
+  set die [$block getDieArea]
+  set die_width [expr {[$die xMax] / double($dbu)}]
+  set die_height [expr {[$die yMax] / double($dbu)}]
+}
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 
 # MACROS
-# The row's bottom edge lies on both the cell row grid (0.27) and the M4 track grid (0.048), so every SRAM pin
-# meets a track.
-set macro_row_y 49.68
+# The row stands against the north edge. Its bottom edge lies on both the cell row grid (0.27) and the M4
+# track grid (0.048), so every SRAM pin meets a track.
+set macro_row_y [expr {floor(($die_height - $core_inset - 84.24) / 2.16) * 2.16}]
 set outer_channel 8
 set inner_channel 14
 # Rows are cut 8 um east and west of every SRAM and 2 um south of the row, so the access channels hold no
@@ -17,8 +50,8 @@ set macro_halo {8 2}
 
 # PINS
 set pin_layer M5
-set pin_edge_from 150
-set pin_edge_to 229
+set pin_edge_from [expr {$die_width - 80}]
+set pin_edge_to [expr {$die_width - 1}]
 
 # ROUTING
 set signal_layers M2-M6
@@ -37,4 +70,4 @@ set scan_chains 8
 set scan_chain_offset 0
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.72
