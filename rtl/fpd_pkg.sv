@@ -2,7 +2,7 @@
 package fpd_pkg;
 
   // LANES
-  localparam int LANES = 8;                                  // 4, 6 or 8
+  localparam int LANES = 4;                                  // 4, 6 or 8
   localparam int TAP_BLOCKS = (64 + LANES - 1) / LANES;
   localparam int COV_WAIT = (4608 + LANES - 1) / LANES - 384 + 64;
 
