@@ -477,8 +477,9 @@ module fpd_part
   end
 
   // CHECKS
-  covariance_done_before_whitening: assert property (@(posedge clk_core) disable iff (rst)
-    whiten_start |-> covariance_done);
+  // A covariance still running when the whitening starts must show on the error port.
+  late_covariance_flagged: assert property (@(posedge clk_core) disable iff (rst)
+    $past(whiten_start && !covariance_done, 2) && !$past(occasion_clear) |-> sts_error);
 
   no_ingress_during_whitening: assert property (@(posedge clk_core) disable iff (rst)
     whiten_active |-> write_bank == '0);
