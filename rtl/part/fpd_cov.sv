@@ -309,7 +309,7 @@ module fpd_cov
       acc_select[l] = 1'b0;
       for (int k = 0; k < SLOTS; k++) begin
         if (compute_slot == SLOT_BITS'(k)) begin
-          op_valid[l] = compute_active && slot_used(l, k) && 32'(compute_port) >= slot_column(l, k);
+          op_valid[l] = enable && compute_active && slot_used(l, k) && 32'(compute_port) >= slot_column(l, k);
           a_re[l] = arriving_tone[slot_tone(l, k)][15:0];
           a_im[l] = arriving_tone[slot_tone(l, k)][31:16];
           b_re[l] = current_tones[slot_column(l, k) % PORTS][32 * slot_tone(l, k) +: 16];

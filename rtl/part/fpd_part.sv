@@ -79,7 +79,9 @@ module fpd_part
   logic       beat_last;
   logic [95:0] beat_data;
 
-  fpd_seq u_seq (
+  fpd_seq #(
+    .LANE_LATENCY (LANE_LATENCY)
+  ) u_seq (
     .clk               (clk_core),
     .rst               (rst),
     .occ_cmd           (occ_cmd_port),

@@ -1,7 +1,9 @@
 // Occasion sequencer of the partition.
 module fpd_seq
   import fpd_pkg::*;
-(
+#(
+  parameter int LANE_LATENCY = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [1:0]  occ_cmd,
@@ -95,7 +97,9 @@ module fpd_seq
   end
 
   assign loading = state == LOAD;
-  assign covariance_enable = state == LOAD || state == WAIT;
+  // The covariance stops issuing products LANE_LATENCY + 1 cycles before the whitening start, so that a late
+  // covariance leaves no product in the lanes when the whitening unit takes them.
+  assign covariance_enable = state == LOAD || (state == WAIT && wait_count > WAIT_BITS'(LANE_LATENCY));
   assign whiten_active = state == WHITEN;
   assign transform_active = state == TRANSFORM;
   assign busy = state != IDLE;
