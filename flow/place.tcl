@@ -14,6 +14,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# SETUP REPAIR
+# The placer's own sizing stops far from the clock (-326 ps on the first partition run), and a tree built on
+# that would only hide it, so setup is repaired once here and the cells legalized again.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # REPORTS
@@ -32,3 +39,4 @@ report_design_area
 # SAVE
 write_db $out_dir/$level.odb
 write_def $out_dir/$level.def
+write_verilog $out_dir/$level.v
