@@ -248,6 +248,9 @@ module fpd_whiten
   logic [7:0] fwd_op_tone;
   logic       fwd_p1_load;
   logic [1:0] fwd_p1_shift;
+  logic       fwd_p1_set;
+  logic       fwd_row_prepare;
+  logic       fwd_row_set;
   logic [3:0] fwd_p2_kind;
   logic [3:0] fwd_p2_index;
   logic       fwd_p2_set;
@@ -264,9 +267,8 @@ module fpd_whiten
   logic [7:0] tone_first;
   logic       tone_load;
   logic       tone_load_set;
-  logic [2:0] tone_load_row;
   logic       tone_load_step;
-  logic [7:0] tone_load_first;
+  logic [2:0] tone_load_rotation;
 
   fpd_whiten_fwd #(
     .LANES(LANES)
@@ -285,6 +287,9 @@ module fpd_whiten
     .op_tone        (fwd_op_tone),
     .p1_load        (fwd_p1_load),
     .p1_shift       (fwd_p1_shift),
+    .p1_set         (fwd_p1_set),
+    .row_prepare    (fwd_row_prepare),
+    .row_set        (fwd_row_set),
     .p2_kind        (fwd_p2_kind),
     .p2_index       (fwd_p2_index),
     .p2_set         (fwd_p2_set),
@@ -301,9 +306,8 @@ module fpd_whiten
     .tone_first     (tone_first),
     .tone_load      (tone_load),
     .tone_load_set  (tone_load_set),
-    .tone_load_row  (tone_load_row),
     .tone_load_step (tone_load_step),
-    .tone_load_first(tone_load_first),
+    .tone_load_rotation(tone_load_rotation),
     .done           (fwd_done)
   );
 
@@ -487,16 +491,12 @@ module fpd_whiten
   // LANES
   logic [LANES-1:0] clamp;
   logic [3:0]       clamp_sum;
-  logic [LANES-1:0] select_pipe [1:4];
-  logic [LANES-1:0] lane_acc_select_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int GROUP = l / 4;
 
-    logic [1:0]  op_bank;
     logic [3:0]  z_subband;
     logic [2:0]  tone_bank;
-    logic [2:0]  load_start_mod;
     logic        op_load;
     logic [3:0]  op_code;
     logic [3:0]  op_index;
@@ -505,14 +505,41 @@ module fpd_whiten
     logic [3:0]  p2_kind;
     logic [3:0]  p2_index;
 
-    assign z_subband = subband_of(fwd_z_tone, 3'(l));
-    assign op_bank = fwd_mode ? bank_of(fwd_op_tone, 3'(l)) : lane_bank[l];
-    assign load_start_mod = 3'(tone_load_first % 8'd6);
-    assign tone_bank = mod6(5'(load_start_mod) + 5'(tone_load_row) + 5'(l));
+    // Forward ops arrive a cycle early and are registered here, one copy per lane, to keep their fan-out local.
+    logic        fwd_load_q;
+    logic [3:0]  fwd_code_q;
+    logic [3:0]  fwd_index_q;
+    logic        fwd_clear_q;
+    logic        fwd_set_q;
+    logic [1:0]  fwd_bank_q;
+    logic [1:0]  op_bank;
 
-    assign op_load = fwd_mode ? fwd_op_load : chol_op_load[GROUP] && lane_used[l];
-    assign op_code = fwd_mode ? fwd_op_code : chol_op_code[GROUP];
-    assign op_index = fwd_mode ? fwd_op_index : chol_op_index[GROUP];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fwd_load_q <= 1'b0;
+        fwd_code_q <= 4'd0;
+      end else begin
+        fwd_load_q <= fwd_op_load;
+        fwd_code_q <= fwd_op_code;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fwd_op_load) begin
+        fwd_index_q <= fwd_op_index;
+        fwd_clear_q <= fwd_op_clear;
+        fwd_set_q <= fwd_op_set;
+        fwd_bank_q <= bank_of(fwd_op_tone, 3'(l));
+      end
+    end
+
+    assign z_subband = subband_of(fwd_z_tone, 3'(l));
+    assign op_bank = fwd_mode ? fwd_bank_q : lane_bank[l];
+    assign tone_bank = mod6(5'(tone_load_rotation) + 5'(l));
+
+    assign op_load = fwd_mode ? fwd_load_q : chol_op_load[GROUP] && lane_used[l];
+    assign op_code = fwd_mode ? fwd_code_q : chol_op_code[GROUP];
+    assign op_index = fwd_mode ? fwd_index_q : chol_op_index[GROUP];
     assign p1_load = fwd_mode ? fwd_p1_load : chol_p1_load[GROUP];
     assign p1_shift = fwd_mode ? fwd_p1_shift : chol_p1_shift[GROUP];
     assign p2_kind = fwd_mode ? fwd_p2_kind : chol_p2_kind[GROUP];
@@ -524,11 +551,13 @@ module fpd_whiten
       .op_load        (op_load),
       .op_code        (op_code),
       .op_index       (op_index),
-      .op_clear       (fwd_op_clear),
-      .op_set         (fwd_op_set),
+      .op_clear       (fwd_clear_q),
+      .op_set         (fwd_set_q),
       .nrm            (nrm[op_bank]),
       .p1_load        (p1_load),
       .p1_shift       (p1_shift),
+      .row_prepare    (fwd_row_prepare),
+      .row_set        (fwd_row_set),
       .p2_kind        (p2_kind),
       .p2_index       (p2_index),
       .p2_set         (fwd_p2_set),
@@ -566,20 +595,10 @@ module fpd_whiten
     always_ff @(posedge clk) begin
       if (!rst && p1_load && (fwd_mode || lane_used[l])) begin
         assert (lane_result_valid[l]);
-        assert (lane_result_select[l] == lane_acc_select_q[l]);
+        assert (!fwd_mode || lane_result_select[l] == fwd_p1_set);
       end
     end
   end
-
-  // Accumulator select of each op, aligned with its result.
-  always_ff @(posedge clk) begin
-    select_pipe[1] <= lane_acc_select;
-    for (int s = 2; s <= 4; s++) begin
-      select_pipe[s] <= select_pipe[s - 1];
-    end
-  end
-
-  assign lane_acc_select_q = select_pipe[4];
 
   // PIVOT CLAMPS
   always_comb begin

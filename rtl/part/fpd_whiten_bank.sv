@@ -7,7 +7,7 @@ module fpd_whiten_bank #(
   input  logic              capture,        // a read was presented in the previous cycle
   input  logic [3:0]        load_shift,
 
-  // normalization, given in the cycle after capture
+  // normalization, given with capture
   input  logic              norm_apply,     // word is Rs: add load on the diagonal and shift by sh
   input  logic              norm_diagonal,
   input  logic              norm_group,
@@ -34,18 +34,25 @@ module fpd_whiten_bank #(
   endfunction
 
   // CAPTURE
+  // The load to add and the shift are taken with the word, so the next stage is a plain adder.
   logic [63:0] word;
+  logic [31:0] addend;
+  logic        shift_left;
+  logic [4:0]  shift_right;
+  logic [31:0] load [GROUPS];
 
   always_ff @(posedge clk) begin
     if (capture) begin
       word <= rdata;
+      addend <= (norm_apply && norm_diagonal) ? load[norm_group] : 32'd0;
+      shift_left <= !norm_apply || sh[norm_group] == 5'd0;
+      shift_right <= sh[norm_group] - 5'd1;
     end
   end
 
   // LOADING
   // Rmax, then M = Rmax + load in the same register.
   logic [32:0] peak [GROUPS];
-  logic [31:0] load [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [5:0] exponent;
@@ -89,23 +96,25 @@ module fpd_whiten_bank #(
   // rs(x, s) is taken as ((x >>> (s - 1)) + 1) >>> 1, and s = 0 as ((x << 1) + 1) >>> 1.
   logic signed [32:0] loaded_re;
   logic signed [32:0] loaded_im;
-  logic [4:0]         loaded_sh;
+  logic               loaded_left;
+  logic [4:0]         loaded_right;
   logic signed [33:0] shifted_re;
   logic signed [33:0] shifted_im;
 
   always_ff @(posedge clk) begin
-    loaded_re <= 33'($signed(word[31:0])) + ((norm_apply && norm_diagonal) ? {1'b0, load[norm_group]} : 33'd0);
+    loaded_re <= 33'($signed(word[31:0])) + {1'b0, addend};
     loaded_im <= 33'($signed(word[63:32]));
-    loaded_sh <= norm_apply ? sh[norm_group] : 5'd0;
+    loaded_left <= shift_left;
+    loaded_right <= shift_right;
   end
 
   always_ff @(posedge clk) begin
-    if (loaded_sh == 5'd0) begin
+    if (loaded_left) begin
       shifted_re <= 34'(loaded_re) <<< 1;
       shifted_im <= 34'(loaded_im) <<< 1;
     end else begin
-      shifted_re <= 34'(loaded_re) >>> (loaded_sh - 5'd1);
-      shifted_im <= 34'(loaded_im) >>> (loaded_sh - 5'd1);
+      shifted_re <= 34'(loaded_re) >>> loaded_right;
+      shifted_im <= 34'(loaded_im) >>> loaded_right;
     end
   end
 

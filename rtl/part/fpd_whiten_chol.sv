@@ -138,8 +138,8 @@ module fpd_whiten_chol (
   // BANK CONTROLS
   logic load_step [1:3];
 
-  assign norm_apply = token_pipe[3].valid && !token_pipe[3].diagonal_read && token_pipe[3].term == 3'd0;
-  assign norm_diagonal = token_pipe[3].pivot_row;
+  assign norm_apply = token_pipe[2].valid && !token_pipe[2].diagonal_read && token_pipe[2].term == 3'd0;
+  assign norm_diagonal = token_pipe[2].pivot_row;
   assign max_update = token_pipe[3].valid && token_pipe[3].diagonal_read;
   assign max_first = token_pipe[3].first;
 
@@ -340,7 +340,7 @@ module fpd_whiten_chol (
           end
         end
         LOADING: begin
-          if (phase == 7'd17) begin
+          if (phase == 7'd19) begin
             state <= COLUMN;
             phase <= 7'd0;
             column <= 3'd0;

@@ -11,7 +11,7 @@ module fpd_whiten_fwd #(
   output logic [5:0] request_offset,
   output logic [7:0] request_tone,       // first tone of the set, selects the subbands
 
-  // lane datapath
+  // lane datapath, ops one cycle ahead of the op register load (the caller registers them per lane)
   output logic       op_load,
   output logic [3:0] op_code,
   output logic [3:0] op_index,
@@ -20,6 +20,9 @@ module fpd_whiten_fwd #(
   output logic [7:0] op_tone,
   output logic       p1_load,
   output logic [1:0] p1_shift,
+  output logic       p1_set,
+  output logic       row_prepare,
+  output logic       row_set,
   output logic [3:0] p2_kind,
   output logic [3:0] p2_index,
   output logic       p2_set,
@@ -40,9 +43,8 @@ module fpd_whiten_fwd #(
   // tone words into the lanes, two cycles after the read is presented
   output logic       tone_load,
   output logic       tone_load_set,
-  output logic [2:0] tone_load_row,
   output logic       tone_load_step,
-  output logic [7:0] tone_load_first,
+  output logic [2:0] tone_load_rotation, // bank of lane 0, (first + row) mod 6
 
   output logic       done
 );
@@ -86,6 +88,7 @@ module fpd_whiten_fwd #(
 
   typedef struct packed {
     logic       valid;
+    logic       add;              // forward row: y(i) joins the first rounding
     logic [1:0] shift;
     logic [3:0] kind;
     logic [3:0] index;
@@ -141,11 +144,13 @@ module fpd_whiten_fwd #(
   // OPS
   logic      pass_valid;
   op_token_t op_now;
+  logic [2:0] op_term;
 
   assign pass_valid = running && pass >= 5'd1 && pass <= 5'(PASSES);
 
   always_comb begin
     op_now = '0;
+    op_term = 3'd0;
     op_now.row = window;
     if (slot == 5'd0) begin
       op_now.valid = 1'b1;
@@ -183,11 +188,13 @@ module fpd_whiten_fwd #(
       op_now.last = 1'b1;
     end
     op_now.valid = op_now.valid && pass_valid;
+    op_term = op_now.index[2:0];
+    op_now.index = (op_now.set ? 4'd7 : 4'd0) + op_now.index;
     op_now.first = op_now.set ? 8'(pass_first + 9'(LANES)) : pass_first[7:0];
   end
 
   assign request = op_now.valid;
-  assign request_offset = (op_now.code == OP_FSCALE) ? 6'(op_now.row * 4'd9) : {op_now.row, op_now.index[2:0]};
+  assign request_offset = (op_now.code == OP_FSCALE) ? 6'(op_now.row * 4'd9) : {op_now.row, op_term};
   assign request_tone = op_now.first;
 
   op_token_t op_pipe [1:LEAD];
@@ -208,12 +215,12 @@ module fpd_whiten_fwd #(
   op_token_t op_token;
 
   assign op_token = op_pipe[LEAD];
-  assign op_load = op_token.valid;
-  assign op_code = op_token.valid ? op_token.code : OP_NONE;
-  assign op_index = (op_token.set ? 4'd7 : 4'd0) + op_token.index;
-  assign op_clear = op_token.clear;
-  assign op_set = op_token.set;
-  assign op_tone = op_token.first;
+  assign op_load = op_pipe[LEAD - 1].valid;
+  assign op_code = op_pipe[LEAD - 1].valid ? op_pipe[LEAD - 1].code : OP_NONE;
+  assign op_index = op_pipe[LEAD - 1].index;
+  assign op_clear = op_pipe[LEAD - 1].clear;
+  assign op_set = op_pipe[LEAD - 1].set;
+  assign op_tone = op_pipe[LEAD - 1].first;
 
   // RESULT TAGS
   tag_t tag;
@@ -231,6 +238,7 @@ module fpd_whiten_fwd #(
       tag.kind = P2_FSCALE;
     end else if (op_token.valid && op_token.last) begin
       tag.valid = 1'b1;
+      tag.add = 1'b1;
       tag.shift = RS15;
       tag.kind = P2_FROW;
     end
@@ -251,6 +259,9 @@ module fpd_whiten_fwd #(
 
   assign p1_load = tag_pipe[5].valid;
   assign p1_shift = tag_pipe[5].shift;
+  assign p1_set = tag_pipe[5].set;
+  assign row_prepare = tag_pipe[4].add;
+  assign row_set = tag_pipe[4].set;
   assign p2_kind = tag_pipe[6].valid ? tag_pipe[6].kind : P2_NONE;
   assign p2_index = tag_pipe[6].index;
   assign p2_set = tag_pipe[6].set;
@@ -316,6 +327,7 @@ module fpd_whiten_fwd #(
   end
 
   tone_token_t tone_pipe [1:LEAD + 3];
+  logic [2:0]  rotation;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -330,6 +342,10 @@ module fpd_whiten_fwd #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    rotation <= 3'((9'(tone_pipe[LEAD + 2].first) + 9'(tone_pipe[LEAD + 2].row)) % 9'd6);
+  end
+
   assign tone_request = tone_pipe[LEAD].valid;
   assign tone_write = tone_pipe[LEAD].write;
   assign tone_set = tone_pipe[LEAD].set;
@@ -339,9 +355,8 @@ module fpd_whiten_fwd #(
 
   assign tone_load = tone_pipe[LEAD + 3].valid && !tone_pipe[LEAD + 3].write;
   assign tone_load_set = tone_pipe[LEAD + 3].set;
-  assign tone_load_row = tone_pipe[LEAD + 3].row;
   assign tone_load_step = tone_pipe[LEAD + 3].step;
-  assign tone_load_first = tone_pipe[LEAD + 3].first;
+  assign tone_load_rotation = rotation;
 
   // FINISH
   logic [3:0] drain;

@@ -16,6 +16,8 @@ module fpd_whiten_lane
   // result stages
   input  logic        p1_load,
   input  logic [1:0]  p1_shift,
+  input  logic        row_prepare,      // a forward row ends next cycle: take y(i) of its set
+  input  logic        row_set,
   input  logic [3:0]  p2_kind,
   input  logic [3:0]  p2_index,
   input  logic        p2_set,
@@ -90,12 +92,13 @@ module fpd_whiten_lane
     return x[15:0];
   endfunction
 
-  function automatic logic signed [40:0] round_shift(input logic signed [39:0] x, input logic [1:0] code);
+  function automatic logic signed [40:0] round_shift(input logic signed [39:0] x, input logic signed [31:0] y,
+                                                     input logic [1:0] code);
     case (code)
       2'd0: return (41'(x) + 41'sd128) >>> 8;
       2'd1: return (41'(x) + 41'sd4096) >>> 13;
       2'd2: return (41'(x) + 41'sd8192) >>> 14;
-      default: return (41'(x) + 41'sd16384) >>> 15;
+      default: return (41'(x) + 41'(y)) >>> 15;
     endcase
   endfunction
 
@@ -114,6 +117,10 @@ module fpd_whiten_lane
 
   // FIRST ROUNDING STAGE
   // Sums stay below 2^34 and products below 2^31, so 24 bits hold every rounded result.
+  // A forward row adds y(i) here: rs(y * 2^15 - S, 15) is rs(-S, 15) + y, so w needs no other adder.
+  // The register holds y * 2^15 + 2^14, or 2^14 alone, for each half.
+  logic signed [31:0] row_start_re;
+  logic signed [31:0] row_start_im;
   logic signed [40:0] rounded_re;
   logic signed [40:0] rounded_im;
   logic signed [23:0] p1_re;
@@ -122,8 +129,18 @@ module fpd_whiten_lane
   logic signed [23:0] p1_re_next;
   logic signed [23:0] p1_im_next;
 
-  assign rounded_re = round_shift(lane_result_re, p1_shift);
-  assign rounded_im = round_shift(lane_result_im, p1_shift);
+  always_ff @(posedge clk) begin
+    if (row_prepare) begin
+      row_start_re <= {tone_value[row_set][15], tone_value[row_set][15:0], 1'b1, 14'd0};
+      row_start_im <= {tone_value[row_set][31], tone_value[row_set][31:16], 1'b1, 14'd0};
+    end else begin
+      row_start_re <= 32'sd16384;
+      row_start_im <= 32'sd16384;
+    end
+  end
+
+  assign rounded_re = round_shift(lane_result_re, row_start_re, p1_shift);
+  assign rounded_im = round_shift(lane_result_im, row_start_im, p1_shift);
   assign p1_re_next = rounded_re[23:0];
   assign p1_im_next = rounded_im[23:0];
 
@@ -135,7 +152,6 @@ module fpd_whiten_lane
   end
 
   // SECOND ROUNDING STAGE
-  logic [31:0]        addend;
   logic signed [15:0] p2_re;
   logic signed [15:0] p2_im;
   logic signed [15:0] t1_value;
@@ -143,15 +159,21 @@ module fpd_whiten_lane
   logic signed [15:0] t3_value;
   logic               below_floor;
 
-  assign addend = (p2_kind == P2_FROW) ? tone_value[p2_set] : 32'd0;
-  assign p2_re = sat16(25'(p1_re) + 25'(signed'(addend[15:0])));
-  assign p2_im = sat16(25'(p1_im) + 25'(signed'(addend[31:16])));
+  assign p2_re = sat16(25'(p1_re));
+  assign p2_im = sat16(25'(p1_im));
   assign t1_value = p1_re[15:0];
   assign t3_wide = THREE - p1_re;
   assign t3_value = t3_wide[15:0];
   assign below_floor = p2_re < 16'(PIVOT_FLOOR);
   assign result_word = {p2_im, p2_re};
-  assign clamp = (p2_kind == P2_DIAG) && below_floor;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clamp <= 1'b0;
+    end else begin
+      clamp <= (p2_kind == P2_DIAG) && below_floor;
+    end
+  end
 
   // RECIPROCAL SQUARE ROOT
   // The pivot register holds d, then dn = d << t.
