@@ -16,8 +16,8 @@ module fpd_cfar (
   output logic        e_valid,
   output logic [5:0]  e_index,
   output logic [31:0] e_power,
-  output logic [31:0] e_prev_power,       // P(u - 1), 0 at u = 0
-  output logic [31:0] e_next_power,        // P(u + 1), 0 at u = 63
+  output logic [31:0] e_prev_power,   // P(u - 1), 0 at u = 0
+  output logic [31:0] e_next_power,   // P(u + 1), 0 at u = 63
   output logic [37:0] e_sum,
   output logic [5:0]  e_count,
   output logic        e_detect

@@ -73,7 +73,7 @@ module fpd_combiner (
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (ret_valid == 4'b0000) || (ret_valid == 4'b1111));
 
   // RETURN ORDER
-  // Beats run over tap blocks (outer), ports and tap pairs; pairs past tap 63 are not sent.
+  // Beats run over tap blocks (outer), ports and tap pairs. Pairs past tap 63 are not sent.
   assign tap_a = tap_base + {2'd0, pair, 1'b0};
   assign pair_last = (pair == 3'(PAIRS - 1)) || (tap_a >= 6'(TAPS - 2));
   assign beat_last = pair_last && (port == 3'(PORTS - 1)) && ({1'b0, tap_base} + 7'(LANES) >= 7'(TAPS));
