@@ -16,7 +16,7 @@ module fpd_whiten
   output logic [3:0]             cov_ce,
   output logic [3:0]             cov_we,
   output logic [3:0][7:0]        cov_addr,
-  output logic [3:0][63:0]       cov_wdata,
+  output logic [3:0][63:0]       cov_wdata,       // 16-bit halves, sign-extended
   input  logic [3:0][63:0]       cov_rdata,
 
   // tone memory
@@ -395,6 +395,8 @@ module fpd_whiten
       end
     end
 
+    logic [31:0] write_word;
+
     always_ff @(posedge clk) begin
       if (fwd_mode) begin
         cov_addr[b] <= {fwd_base, fwd_request_offset};
@@ -402,16 +404,13 @@ module fpd_whiten
         for (int g = 0; g < GROUPS; g++) begin
           if (chol_request[g]) begin
             cov_addr[b] <= {bank_base[g][b], chol_request_offset[g]};
-            if (chol_request_gain[g]) begin
-              cov_wdata[b] <= {32'd0, 16'd0, lane_gain[bank_member[g]]};
-            end else begin
-              cov_wdata[b] <= {{16{lane_result_word[bank_member[g]][31]}}, lane_result_word[bank_member[g]][31:16],
-                               {16{lane_result_word[bank_member[g]][15]}}, lane_result_word[bank_member[g]][15:0]};
-            end
+            write_word <= chol_request_gain[g] ? {16'd0, lane_gain[bank_member[g]]} : lane_result_word[bank_member[g]];
           end
         end
       end
     end
+
+    assign cov_wdata[b] = {{16{write_word[31]}}, write_word[31:16], {16{write_word[15]}}, write_word[15:0]};
   end
 
   // SUBBAND SHIFTS
@@ -495,7 +494,6 @@ module fpd_whiten
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int GROUP = l / 4;
 
-    logic [3:0]  z_subband;
     logic [2:0]  tone_bank;
     logic        op_load;
     logic [3:0]  op_code;
@@ -533,7 +531,12 @@ module fpd_whiten
       end
     end
 
-    assign z_subband = subband_of(fwd_z_tone, 3'(l));
+    logic [3:0]  z_half;
+
+    always_ff @(posedge clk) begin
+      z_half <= sh_half[subband_of(fwd_z_tone, 3'(l))];
+    end
+
     assign op_bank = fwd_mode ? fwd_bank_q : lane_bank[l];
     assign tone_bank = mod6(5'(tone_load_rotation) + 5'(l));
 
@@ -569,7 +572,7 @@ module fpd_whiten
       .z_shift        (fwd_z_shift),
       .z_round        (fwd_z_round),
       .z_set          (fwd_z_set),
-      .z_half         (sh_half[z_subband]),
+      .z_half         (z_half),
       .tone_load      (tone_load && 32'(tone_load_step) == l / 6),
       .tone_set       (tone_load_set),
       .tone_word      (tone_read[tone_bank]),

@@ -34,9 +34,10 @@ module fpd_whiten_bank #(
   endfunction
 
   // CAPTURE
-  // The load to add and the shift are taken with the word, so the next stage is a plain adder.
+  // The controls of the next two stages are taken with the word.
   logic [63:0] word;
-  logic [31:0] addend;
+  logic        add_load;
+  logic        load_group;
   logic        shift_left;
   logic [4:0]  shift_right;
   logic [31:0] load [GROUPS];
@@ -44,7 +45,8 @@ module fpd_whiten_bank #(
   always_ff @(posedge clk) begin
     if (capture) begin
       word <= rdata;
-      addend <= (norm_apply && norm_diagonal) ? load[norm_group] : 32'd0;
+      add_load <= norm_apply && norm_diagonal;
+      load_group <= norm_group;
       shift_left <= !norm_apply || sh[norm_group] == 5'd0;
       shift_right <= sh[norm_group] - 5'd1;
     end
@@ -94,28 +96,39 @@ module fpd_whiten_bank #(
 
   // NORMALIZATION
   // rs(x, s) is taken as ((x >>> (s - 1)) + 1) >>> 1, and s = 0 as ((x << 1) + 1) >>> 1.
+  // The shifted value is clamped to 17 bits, which leaves sat16 of the rounded value unchanged.
   logic signed [32:0] loaded_re;
   logic signed [32:0] loaded_im;
   logic               loaded_left;
   logic [4:0]         loaded_right;
-  logic signed [33:0] shifted_re;
-  logic signed [33:0] shifted_im;
+  logic signed [33:0] wide_re;
+  logic signed [33:0] wide_im;
+  logic signed [16:0] shifted_re;
+  logic signed [16:0] shifted_im;
+
+  function automatic logic signed [16:0] clamp17(input logic signed [33:0] x);
+    if (x > 34'sd65535) begin
+      return 17'sd65535;
+    end
+    if (x < -34'sd65536) begin
+      return -17'sd65536;
+    end
+    return x[16:0];
+  endfunction
 
   always_ff @(posedge clk) begin
-    loaded_re <= 33'($signed(word[31:0])) + {1'b0, addend};
+    loaded_re <= 33'($signed(word[31:0])) + (add_load ? {1'b0, load[load_group]} : 33'd0);
     loaded_im <= 33'($signed(word[63:32]));
     loaded_left <= shift_left;
     loaded_right <= shift_right;
   end
 
+  assign wide_re = loaded_left ? 34'(loaded_re) <<< 1 : 34'(loaded_re) >>> loaded_right;
+  assign wide_im = loaded_left ? 34'(loaded_im) <<< 1 : 34'(loaded_im) >>> loaded_right;
+
   always_ff @(posedge clk) begin
-    if (loaded_left) begin
-      shifted_re <= 34'(loaded_re) <<< 1;
-      shifted_im <= 34'(loaded_im) <<< 1;
-    end else begin
-      shifted_re <= 34'(loaded_re) >>> loaded_right;
-      shifted_im <= 34'(loaded_im) >>> loaded_right;
-    end
+    shifted_re <= clamp17(wide_re);
+    shifted_im <= clamp17(wide_im);
   end
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,7 @@ module fpd_whiten_fwd #(
   output logic       z_shift,
   output logic       z_round,
   output logic       z_set,
-  output logic [7:0] z_tone,
+  output logic [7:0] z_tone,             // a cycle ahead of z_shift
 
   // tone memory request, registered into the bank ports by the caller
   output logic       tone_request,
@@ -197,24 +197,21 @@ module fpd_whiten_fwd #(
   assign request_offset = (op_now.code == OP_FSCALE) ? 6'(op_now.row * 4'd9) : {op_now.row, op_term};
   assign request_tone = op_now.first;
 
-  op_token_t op_pipe [1:LEAD];
+  op_token_t op_pipe [1:LEAD - 1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 1; s <= LEAD; s++) begin
+      for (int s = 1; s < LEAD; s++) begin
         op_pipe[s] <= '0;
       end
     end else begin
       op_pipe[1] <= op_now;
-      for (int s = 2; s <= LEAD; s++) begin
+      for (int s = 2; s < LEAD; s++) begin
         op_pipe[s] <= op_pipe[s - 1];
       end
     end
   end
 
-  op_token_t op_token;
-
-  assign op_token = op_pipe[LEAD];
   assign op_load = op_pipe[LEAD - 1].valid;
   assign op_code = op_pipe[LEAD - 1].valid ? op_pipe[LEAD - 1].code : OP_NONE;
   assign op_index = op_pipe[LEAD - 1].index;
@@ -223,20 +220,21 @@ module fpd_whiten_fwd #(
   assign op_tone = op_pipe[LEAD - 1].first;
 
   // RESULT TAGS
+  // Tags start with the op a cycle before its register load, so the first rounding is at stage 6.
   tag_t tag;
-  tag_t tag_pipe [1:6];
+  tag_t tag_pipe [1:7];
 
   always_comb begin
     tag = '0;
-    tag.set = op_token.set;
-    tag.first = op_token.first;
-    tag.index = (op_token.set ? 4'd7 : 4'd0) + {1'b0, op_token.row};
-    tag.keep = op_token.row != 3'd7;
-    if (op_token.valid && op_token.code == OP_FSCALE) begin
+    tag.set = op_pipe[LEAD - 1].set;
+    tag.first = op_pipe[LEAD - 1].first;
+    tag.index = (op_pipe[LEAD - 1].set ? 4'd7 : 4'd0) + {1'b0, op_pipe[LEAD - 1].row};
+    tag.keep = op_pipe[LEAD - 1].row != 3'd7;
+    if (op_pipe[LEAD - 1].valid && op_pipe[LEAD - 1].code == OP_FSCALE) begin
       tag.valid = 1'b1;
       tag.shift = RS8;
       tag.kind = P2_FSCALE;
-    end else if (op_token.valid && op_token.last) begin
+    end else if (op_pipe[LEAD - 1].valid && op_pipe[LEAD - 1].last) begin
       tag.valid = 1'b1;
       tag.add = 1'b1;
       tag.shift = RS15;
@@ -246,26 +244,26 @@ module fpd_whiten_fwd #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 1; s <= 6; s++) begin
+      for (int s = 1; s <= 7; s++) begin
         tag_pipe[s] <= '0;
       end
     end else begin
       tag_pipe[1] <= tag;
-      for (int s = 2; s <= 6; s++) begin
+      for (int s = 2; s <= 7; s++) begin
         tag_pipe[s] <= tag_pipe[s - 1];
       end
     end
   end
 
-  assign p1_load = tag_pipe[5].valid;
-  assign p1_shift = tag_pipe[5].shift;
-  assign p1_set = tag_pipe[5].set;
-  assign row_prepare = tag_pipe[4].add;
-  assign row_set = tag_pipe[4].set;
-  assign p2_kind = tag_pipe[6].valid ? tag_pipe[6].kind : P2_NONE;
-  assign p2_index = tag_pipe[6].index;
-  assign p2_set = tag_pipe[6].set;
-  assign p2_keep = tag_pipe[6].keep;
+  assign p1_load = tag_pipe[6].valid;
+  assign p1_shift = tag_pipe[6].shift;
+  assign p1_set = tag_pipe[6].set;
+  assign row_prepare = tag_pipe[5].add;
+  assign row_set = tag_pipe[5].set;
+  assign p2_kind = tag_pipe[7].valid ? tag_pipe[7].kind : P2_NONE;
+  assign p2_index = tag_pipe[7].index;
+  assign p2_set = tag_pipe[7].set;
+  assign p2_keep = tag_pipe[7].keep;
 
   // OUTPUT SCALING
   tag_t z_pipe [1:2];
@@ -275,7 +273,7 @@ module fpd_whiten_fwd #(
       z_pipe[1] <= '0;
       z_pipe[2] <= '0;
     end else begin
-      z_pipe[1] <= (p2_kind == P2_FSCALE) ? tag_pipe[6] : '0;
+      z_pipe[1] <= (p2_kind == P2_FSCALE) ? tag_pipe[7] : '0;
       z_pipe[2] <= z_pipe[1];
     end
   end
@@ -283,7 +281,7 @@ module fpd_whiten_fwd #(
   assign z_shift = z_pipe[1].valid;
   assign z_round = z_pipe[2].valid;
   assign z_set = z_pipe[2].set;
-  assign z_tone = z_pipe[1].first;
+  assign z_tone = tag_pipe[7].first;
 
   // TONE MEMORY
   // Slots 0, 1: set A reads row w + 1; 3, 4: set B writes row w - 1;

@@ -118,9 +118,9 @@ module fpd_whiten_lane
   // FIRST ROUNDING STAGE
   // Sums stay below 2^34 and products below 2^31, so 24 bits hold every rounded result.
   // A forward row adds y(i) here: rs(y * 2^15 - S, 15) is rs(-S, 15) + y, so w needs no other adder.
-  // The register holds y * 2^15 + 2^14, or 2^14 alone, for each half.
-  logic signed [31:0] row_start_re;
-  logic signed [31:0] row_start_im;
+  // The register holds y, or zero, and the adder input is y * 2^15 + 2^14.
+  logic signed [15:0] row_start_re;
+  logic signed [15:0] row_start_im;
   logic signed [40:0] rounded_re;
   logic signed [40:0] rounded_im;
   logic signed [23:0] p1_re;
@@ -131,16 +131,16 @@ module fpd_whiten_lane
 
   always_ff @(posedge clk) begin
     if (row_prepare) begin
-      row_start_re <= {tone_value[row_set][15], tone_value[row_set][15:0], 1'b1, 14'd0};
-      row_start_im <= {tone_value[row_set][31], tone_value[row_set][31:16], 1'b1, 14'd0};
+      row_start_re <= tone_value[row_set][15:0];
+      row_start_im <= tone_value[row_set][31:16];
     end else begin
-      row_start_re <= 32'sd16384;
-      row_start_im <= 32'sd16384;
+      row_start_re <= 16'sd0;
+      row_start_im <= 16'sd0;
     end
   end
 
-  assign rounded_re = round_shift(lane_result_re, row_start_re, p1_shift);
-  assign rounded_im = round_shift(lane_result_im, row_start_im, p1_shift);
+  assign rounded_re = round_shift(lane_result_re, {row_start_re[15], row_start_re, 1'b1, 14'd0}, p1_shift);
+  assign rounded_im = round_shift(lane_result_im, {row_start_im[15], row_start_im, 1'b1, 14'd0}, p1_shift);
   assign p1_re_next = rounded_re[23:0];
   assign p1_im_next = rounded_im[23:0];
 
@@ -178,7 +178,6 @@ module fpd_whiten_lane
   // RECIPROCAL SQUARE ROOT
   // The pivot register holds d, then dn = d << t.
   logic [15:0] seed;
-  logic [3:0]  half_gain_shift;
 
   fpd_rsqrt_seed u_seed (
     .index(pivot[14:9]),
@@ -193,22 +192,34 @@ module fpd_whiten_lane
     end
   end
 
+  logic [3:0] exponent_shift;
+
+  always_comb begin
+    casez (pivot[14:3])
+      12'b1???????????: exponent_shift = 4'd0;
+      12'b01??????????: exponent_shift = 4'd0;
+      12'b001?????????: exponent_shift = 4'd2;
+      12'b0001????????: exponent_shift = 4'd2;
+      12'b00001???????: exponent_shift = 4'd4;
+      12'b000001??????: exponent_shift = 4'd4;
+      12'b0000001?????: exponent_shift = 4'd6;
+      12'b00000001????: exponent_shift = 4'd6;
+      12'b000000001???: exponent_shift = 4'd8;
+      12'b0000000001??: exponent_shift = 4'd8;
+      12'b00000000001?: exponent_shift = 4'd10;
+      default: exponent_shift = 4'd10;
+    endcase
+  end
+
+  // The gain shift 5 - t/2 is kept with t, as a left flag and a right amount.
+  logic       gain_left;
+  logic [2:0] gain_right;
+
   always_ff @(posedge clk) begin
     if (rsqrt_exponent) begin
-      casez (pivot[14:3])
-        12'b1???????????: normalize <= 4'd0;
-        12'b01??????????: normalize <= 4'd0;
-        12'b001?????????: normalize <= 4'd2;
-        12'b0001????????: normalize <= 4'd2;
-        12'b00001???????: normalize <= 4'd4;
-        12'b000001??????: normalize <= 4'd4;
-        12'b0000001?????: normalize <= 4'd6;
-        12'b00000001????: normalize <= 4'd6;
-        12'b000000001???: normalize <= 4'd8;
-        12'b0000000001??: normalize <= 4'd8;
-        12'b00000000001?: normalize <= 4'd10;
-        default: normalize <= 4'd10;
-      endcase
+      normalize <= exponent_shift;
+      gain_left <= exponent_shift == 4'd10;
+      gain_right <= 3'd4 - 3'(exponent_shift >> 1);
     end
   end
 
@@ -220,14 +231,12 @@ module fpd_whiten_lane
     end
   end
 
-  assign half_gain_shift = 4'd5 - (normalize >> 1);
-
   always_ff @(posedge clk) begin
     if (gain_shift) begin
-      if (half_gain_shift == 4'd0) begin
+      if (gain_left) begin
         gain_shifted <= 17'(estimate) <<< 1;
       end else begin
-        gain_shifted <= 17'(estimate) >>> (half_gain_shift - 4'd1);
+        gain_shifted <= 17'(estimate) >>> gain_right;
       end
     end
   end
@@ -386,10 +395,11 @@ module fpd_whiten_lane
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (p2_kind == P2_T3) begin
+      if (p2_kind == P2_T3 && !$isunknown(t3_wide)) begin
         assert (t3_wide >= 24'sd0 && t3_wide < 24'sd32768);
       end
-      if (p1_load) begin
+      // Words of an unfinished covariance (the covariance-late error) can be unknown in simulation.
+      if (p1_load && !$isunknown({lane_result_re, lane_result_im})) begin
         assert (rounded_re == 41'(p1_re_next) && rounded_im == 41'(p1_im_next));
       end
       assert (!(op_load && op_code == OP_CDIAG && (p2_kind == P2_ROW || p2_kind == P2_FSCALE)));
