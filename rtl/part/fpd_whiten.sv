@@ -12,21 +12,21 @@ module fpd_whiten
   output logic                   done,
   output logic [7:0]             clamp_count,
 
-  // covariance memory
+  // COVARIANCE MEMORY
   output logic [3:0]             cov_ce,
   output logic [3:0]             cov_we,
   output logic [3:0][7:0]        cov_addr,
   output logic [3:0][63:0]       cov_wdata,       // 16-bit halves, sign-extended
   input  logic [3:0][63:0]       cov_rdata,
 
-  // tone memory
+  // TONE MEMORY
   output logic [5:0]             tone_ce,
   output logic [5:0]             tone_we,
   output logic [5:0][7:0]        tone_addr,
   output logic [5:0][127:0]      tone_wdata,
   input  logic [5:0][127:0]      tone_rdata,
 
-  // lanes
+  // LANES
   output logic [LANES-1:0]       lane_op_valid,
   output logic [LANES-1:0][15:0] lane_a_re,
   output logic [LANES-1:0][15:0] lane_a_im,

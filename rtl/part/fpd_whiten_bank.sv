@@ -7,12 +7,12 @@ module fpd_whiten_bank #(
   input  logic              capture,        // a read was presented in the previous cycle
   input  logic [3:0]        load_shift,
 
-  // normalization, given with capture
+  // NORMALIZATION, GIVEN WITH CAPTURE
   input  logic              norm_apply,     // word is Rs: add load on the diagonal and shift by sh
   input  logic              norm_diagonal,
   input  logic              norm_group,
 
-  // loading, per lane group
+  // LOADING, PER LANE GROUP
   input  logic [GROUPS-1:0] max_update,     // in the cycle after capture of a diagonal word
   input  logic [GROUPS-1:0] max_first,
   input  logic [GROUPS-1:0] load_compute,

@@ -4,13 +4,14 @@ module fpd_whiten_chol (
   input  logic       rst,
   input  logic       start,
 
-  // covariance request, registered into the bank ports by the caller
+  // COVARIANCE REQUEST
+  // The caller registers the request into the bank ports.
   output logic       request,
   output logic       request_write,
   output logic       request_gain,       // write data is the gain, not the rounded result
   output logic [5:0] request_offset,     // r * 8 + c
 
-  // bank pipeline
+  // BANK PIPELINE
   output logic       norm_apply,
   output logic       norm_diagonal,
   output logic       max_update,
@@ -19,7 +20,7 @@ module fpd_whiten_chol (
   output logic       total_compute,
   output logic       shift_compute,
 
-  // lane datapath
+  // LANE DATAPATH
   output logic       op_load,
   output logic [3:0] op_code,
   output logic [3:0] op_index,

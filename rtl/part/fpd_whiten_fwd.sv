@@ -6,12 +6,14 @@ module fpd_whiten_fwd #(
   input  logic       rst,
   input  logic       start,
 
-  // covariance request, registered into the bank ports by the caller
+  // COVARIANCE REQUEST
+  // The caller registers the request into the bank ports.
   output logic       request,
   output logic [5:0] request_offset,
   output logic [7:0] request_tone,       // first tone of the set, selects the subbands
 
-  // lane datapath, ops one cycle ahead of the op register load (the caller registers them per lane)
+  // LANE DATAPATH
+  // Ops come a cycle ahead of the op register load, because the caller registers them once per lane.
   output logic       op_load,
   output logic [3:0] op_code,
   output logic [3:0] op_index,
@@ -32,7 +34,7 @@ module fpd_whiten_fwd #(
   output logic       z_set,
   output logic [7:0] z_tone,             // a cycle ahead of z_shift
 
-  // tone memory request, registered into the bank ports by the caller
+  // TONE MEMORY REQUEST
   output logic       tone_request,
   output logic       tone_write,
   output logic       tone_set,
@@ -40,7 +42,8 @@ module fpd_whiten_fwd #(
   output logic       tone_step,          // second group of six tones of the set
   output logic [7:0] tone_first,
 
-  // tone words into the lanes, two cycles after the read is presented
+  // TONE WORDS
+  // Lanes take the words two cycles after the read is presented.
   output logic       tone_load,
   output logic       tone_load_set,
   output logic       tone_load_step,
@@ -284,8 +287,8 @@ module fpd_whiten_fwd #(
   assign z_tone = tag_pipe[7].first;
 
   // TONE MEMORY
-  // Slots 0, 1: set A reads row w + 1; 3, 4: set B writes row w - 1;
-  // 7, 8: set B reads row w + 1; 9, 10: set A writes row w.
+  // In each window set A reads row w + 1 in slots 0 and 1, set B writes row w - 1 in slots 3 and 4,
+  // set B reads row w + 1 in slots 7 and 8, and set A writes row w in slots 9 and 10.
   // Window 7 reads row 0 of the next pass, and window 0 writes row 7 of set B of the previous one.
   tone_token_t tone_now;
   logic [4:0]  tone_pass;

@@ -5,7 +5,7 @@ module fpd_whiten_lane
   input  logic        clk,
   input  logic        rst,
 
-  // op register load
+  // OP REGISTER LOAD
   input  logic        op_load,
   input  logic [3:0]  op_code,
   input  logic [3:0]  op_index,
@@ -13,7 +13,7 @@ module fpd_whiten_lane
   input  logic        op_set,
   input  logic [31:0] nrm,              // normalized covariance word, {Q, I}
 
-  // result stages
+  // RESULT STAGES
   input  logic        p1_load,
   input  logic [1:0]  p1_shift,
   input  logic        row_prepare,      // a forward row ends next cycle: take y(i) of its set
@@ -23,13 +23,13 @@ module fpd_whiten_lane
   input  logic        p2_set,
   input  logic        p2_keep,          // forward scale result also kept for later rows
 
-  // reciprocal square root stages
+  // RECIPROCAL SQUARE ROOT STAGES
   input  logic        rsqrt_exponent,
   input  logic        rsqrt_shift,
   input  logic        gain_shift,
   input  logic        gain_round,
 
-  // output scaling and tone words
+  // OUTPUT SCALING AND TONE WORDS
   input  logic        z_shift,
   input  logic        z_round,
   input  logic        z_set,
@@ -38,7 +38,7 @@ module fpd_whiten_lane
   input  logic        tone_set,
   input  logic [31:0] tone_word,        // SRS tone, {Q, I}
 
-  // lane
+  // LANE
   output logic        lane_op_valid,
   output logic [15:0] lane_a_re,
   output logic [15:0] lane_a_im,
@@ -51,7 +51,7 @@ module fpd_whiten_lane
   input  logic [39:0] lane_result_re,
   input  logic [39:0] lane_result_im,
 
-  // results
+  // RESULTS
   output logic [31:0] result_word,      // rounded result of this cycle, {Q, I}
   output logic [15:0] gain,
   output logic [31:0] z_a,
