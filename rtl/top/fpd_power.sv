@@ -26,13 +26,17 @@ module fpd_power (
   logic [2:0]  data_first;
   logic [2:0]  data_last;
   logic [25:0] operand [4];
-  logic [15:0] high_high [4];
+  logic [15:0] high_high_full [4];
+  logic [17:0] mid_mid_full [4];
+  logic [17:0] low_low_full [4];
+  logic [14:0] high_high [4];
   logic [16:0] high_mid [4];
   logic [16:0] high_low [4];
-  logic [17:0] mid_mid [4];
+  logic [16:0] mid_mid [4];
   logic [17:0] mid_low [4];
-  logic [17:0] low_low [4];
-  logic [50:0] square [4];
+  logic [16:0] low_low [4];
+  logic [50:0] square_full [4];
+  logic [49:0] square [4];
   logic [52:0] sum4;
   logic [54:0] total;
   logic [54:0] shifted;
@@ -80,38 +84,53 @@ module fpd_power (
 
   // SQUARES, FIRST STAGE
   // A 26-bit square is split into a signed 8-bit top and two 9-bit pieces, so that each stage
-  // holds either six small products or one sum of them.
+  // holds either six small products or one sum of them. Bit 1 of a square is always 0 and is not stored.
   assign operand[0] = word_re[0];
   assign operand[1] = word_im[0];
   assign operand[2] = word_re[1];
   assign operand[3] = word_im[1];
 
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      high_high_full[i] = 16'($signed(operand[i][25:18]) * $signed(operand[i][25:18]));
+      mid_mid_full[i] = operand[i][17:9] * operand[i][17:9];
+      low_low_full[i] = operand[i][8:0] * operand[i][8:0];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
-      high_high[i] <= 16'($signed(operand[i][25:18]) * $signed(operand[i][25:18]));
+      high_high[i] <= {high_high_full[i][15:2], high_high_full[i][0]};
       high_mid[i] <= 17'($signed(operand[i][25:18]) * $signed({1'b0, operand[i][17:9]}));
       high_low[i] <= 17'($signed(operand[i][25:18]) * $signed({1'b0, operand[i][8:0]}));
-      mid_mid[i] <= operand[i][17:9] * operand[i][17:9];
+      mid_mid[i] <= {mid_mid_full[i][17:2], mid_mid_full[i][0]};
       mid_low[i] <= operand[i][17:9] * operand[i][8:0];
-      low_low[i] <= operand[i][8:0] * operand[i][8:0];
+      low_low[i] <= {low_low_full[i][17:2], low_low_full[i][0]};
     end
   end
 
   // SQUARES, SECOND STAGE
-  always_ff @(posedge gclk) begin
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      square[i] <= 51'({high_high[i], 36'd0})
+      square_full[i] = 51'({high_high[i][14:1], 1'b0, high_high[i][0], 36'd0})
                  + 51'({{6{high_mid[i][16]}}, high_mid[i], 28'd0})
                  + 51'({{15{high_low[i][16]}}, high_low[i], 19'd0})
-                 + 51'({mid_mid[i], 18'd0})
+                 + 51'({mid_mid[i][16:1], 1'b0, mid_mid[i][0], 18'd0})
                  + 51'({mid_low[i], 10'd0})
-                 + 51'(low_low[i]);
+                 + 51'({low_low[i][16:1], 1'b0, low_low[i][0]});
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 4; i++) begin
+      square[i] <= {square_full[i][50:2], square_full[i][0]};
     end
   end
 
   // SUM OVER PORTS
   always_ff @(posedge gclk) begin
-    sum4 <= 53'(square[0]) + 53'(square[1]) + 53'(square[2]) + 53'(square[3]);
+    sum4 <= 53'({square[0][49:1], 1'b0, square[0][0]}) + 53'({square[1][49:1], 1'b0, square[1][0]})
+          + 53'({square[2][49:1], 1'b0, square[2][0]}) + 53'({square[3][49:1], 1'b0, square[3][0]});
   end
 
   always_ff @(posedge gclk) begin
