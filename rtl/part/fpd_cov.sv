@@ -98,8 +98,6 @@ module fpd_cov
   logic [3:0]  next_subband;
   logic        next_available;
 
-  assign next_available = next_index < words_written;
-
   // FILL
   // A group is filled into the next buffer while the previous one is computed. Reads are issued in the
   // cycle the group starts, and the last reads land in the cycle the compute loads the group.
@@ -173,6 +171,19 @@ module fpd_cov
         next_position <= next_position == 4'd11 ? 4'd0 : next_position + 1'b1;
         next_subband <= next_position == 4'd11 ? next_subband + 1'b1 : next_subband;
       end
+    end
+  end
+
+  // AVAILABILITY
+  // The compare with the ingress count is registered to keep it off the read request path. The count
+  // only grows, so the registered answer is at most one cycle late and never early.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      next_available <= 1'b0;
+    end else if (new_fill) begin
+      next_available <= next_index + 1'b1 < words_written;
+    end else begin
+      next_available <= next_index < words_written;
     end
   end
 
