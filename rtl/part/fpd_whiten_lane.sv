@@ -393,15 +393,18 @@ module fpd_whiten_lane
   end
 
   // CHECKS
+  // Words of an unfinished covariance (the covariance-late error) can be unknown in simulation,
+  // so a range fault fails only where it is known to be one.
+  logic p1_fault;
+  logic t3_fault;
+
+  assign p1_fault = rounded_re != 41'(p1_re_next) || rounded_im != 41'(p1_im_next);
+  assign t3_fault = t3_wide < 24'sd0 || t3_wide >= 24'sd32768;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (p2_kind == P2_T3 && !$isunknown(t3_wide)) begin
-        assert (t3_wide >= 24'sd0 && t3_wide < 24'sd32768);
-      end
-      // Words of an unfinished covariance (the covariance-late error) can be unknown in simulation.
-      if (p1_load && !$isunknown({lane_result_re, lane_result_im})) begin
-        assert (rounded_re == 41'(p1_re_next) && rounded_im == 41'(p1_im_next));
-      end
+      assert (!(p2_kind == P2_T3) || t3_fault !== 1'b1);
+      assert (!p1_load || p1_fault !== 1'b1);
       assert (!(op_load && op_code == OP_CDIAG && (p2_kind == P2_ROW || p2_kind == P2_FSCALE)));
       assert (!(tone_load && p2_kind == P2_FROW));
     end
