@@ -24,8 +24,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [get_ports fh_tready]
-set_load 10 [get_ports {rpt_tvalid rpt_tdata[*] rpt_tlast ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[*]}]
+set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

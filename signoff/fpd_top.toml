@@ -1,6 +1,11 @@
 include = "signoff/fpd_top.limits.toml"
 design = "designs/fpd_top.json"
 
+# The partition's views come from its final stage; an early run of the top may take them from placement
+# with -D part_stage=place.
+[vars]
+part_stage = "final"
+
 [files]
 synth = "build/fpd_top/synth/fpd_top.v"
 def = "build/fpd_top/final/fpd_top.def"
@@ -26,9 +31,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fpd_part"
-lef = "build/fpd_part/final/fpd_part.lef"
+lef = "build/fpd_part/$part_stage/fpd_part.lef"
 gds = "build/fpd_part/final/fpd_part.gds"
-lib = { slow = "build/fpd_part/final/fpd_part_ss.lib", typical = "build/fpd_part/final/fpd_part_tt.lib", fast = "build/fpd_part/final/fpd_part_ff.lib" }
+lib = { slow = "build/fpd_part/$part_stage/fpd_part_ss.lib", typical = "build/fpd_part/$part_stage/fpd_part_tt.lib", fast = "build/fpd_part/$part_stage/fpd_part_ff.lib" }
 
 # SCAN
 [[inserted]]
