@@ -129,7 +129,7 @@ module fpd_cov
   always_comb begin
     for (int c = 0; c < PORTS; c++) begin
       port_bank[c] = 6'(1) << ((32'(rotation_effective) + c) % 6);
-      issue[c] = pending_effective[c] && (port_bank[c] & write_bank) == '0;
+      issue[c] = enable && pending_effective[c] && (port_bank[c] & write_bank) == '0;
       if (c >= 6) begin
         issue[c] = issue[c] && !pending_effective[c - 6];
       end

@@ -40,17 +40,25 @@ module fpd_xform
   logic [9:0]  multiplier;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      multiplier <= '0;
+    end else if (prepare) begin
+      multiplier <= window_start;
+    end else begin
+      multiplier <= multiplier >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (prepare) begin
       first_tone <= base_tone + 12'(comb_offset);
       multiplicand <= base_tone + 12'(comb_offset);
-      multiplier <= window_start;
       window_phase <= '0;
     end else if (multiplier != '0) begin
       if (multiplier[0]) begin
         window_phase <= window_phase + multiplicand;
       end
       multiplicand <= multiplicand << 1;
-      multiplier <= multiplier >> 1;
     end
   end
 
