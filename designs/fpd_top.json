@@ -10,7 +10,7 @@
     "rtl/part/fpd_collect.sv",
     "rtl/part/fpd_cov.sv",
     "rtl/part/fpd_cov_mem.sv",
-    "rtl/part/fpd_csa5.sv",
+    "rtl/part/fpd_csa4.sv",
     "rtl/part/fpd_ingress.sv",
     "rtl/part/fpd_lane.sv",
     "rtl/part/fpd_part.sv",
