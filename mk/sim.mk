@@ -33,8 +33,11 @@ define sim_bench
 		log=$(2)/run.$$(echo "$$run" | tr '=,' '-_').log; \
 		start=$$(date +%s%N); \
 		$(call sim_run,$(1),$(2),$$args +period_ns=$(PERIOD_NS)) > $$log 2>&1; \
+		status=$$?; \
 		seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+		if grep -qiE '^%Error|^ERROR:|assertion failed' $$log; then verdict="assertion or simulator error"; fi; \
+		if [ $$status -ne 0 ] && [ "$$verdict" = "BENCH PASS" ]; then verdict="exit status $$status"; fi; \
 		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); verdict="$${verdict:-no verdict}"; fi; \
 		printf '%-36s %-26s %8d ms  %s\n' "$(1) $$run" "$$verdict" "$$seconds" "$$log"; \

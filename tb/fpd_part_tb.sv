@@ -89,8 +89,7 @@ module fpd_part_tb;
 
   initial begin : watchdog
     wait (watchdog_cycles > 0);
-    while (cycle < watchdog_cycles)
-      @(posedge clk_core);
+    #(watchdog_cycles * period_ns);
     fail($sformatf("watchdog: run %s not finished after %0d cycles", test_name, watchdog_cycles));
     finish_run();
   end
@@ -232,8 +231,8 @@ module fpd_part_tb;
   endtask
 
   task automatic wait_returns(input int count);
-    while (return_count < count)
-      @(posedge clk_core);
+    wait (return_count >= count);
+    @(posedge clk_core);
   endtask
 
   // One whole occasion: open, tones, start, every return beat compared.

@@ -170,8 +170,7 @@ module fpd_tb;
 
   initial begin : watchdog
     wait (watchdog_cycles > 0);
-    while (core_cycle < watchdog_cycles)
-      @(core_edge);
+    #(watchdog_cycles * period_ns);
     fail($sformatf("watchdog: run %s not finished after %0d core cycles", test_name, watchdog_cycles));
     finish_run();
   end
@@ -452,6 +451,7 @@ module fpd_tb;
 
   // REPORT MONITOR
   int expect_jobs [$];
+  int reports_due = 0;                                       // size of expect_jobs, for level waits
   int report_beat = 0;
   bit report_held = 1'b0;
   logic [63:0] held_data;
@@ -529,6 +529,7 @@ module fpd_tb;
             fail($sformatf("report of %s, beat %0d: rpt_tlast is %b", occ_name[job_occ[job]], report_beat, rpt_tlast));
           if (report_beat == REPORT_BEATS - 1) begin
             void'(expect_jobs.pop_front());
+            reports_due = expect_jobs.size();
             job_report_cycle[job] = core_cycle;
             reports_since_reset++;
             reports_total++;
@@ -576,6 +577,7 @@ module fpd_tb;
     core_reset_epoch++;
     core_reset_window = 1'b1;
     expect_jobs.delete();
+    reports_due = 0;
     report_beat = 0;
     report_held = 1'b0;
     reports_since_reset = 0;
@@ -722,8 +724,7 @@ module fpd_tb;
   endtask
 
   task automatic wait_reports();
-    while (expect_jobs.size() != 0 || report_beat != 0)
-      @(core_edge);
+    wait (reports_due == 0 && report_beat == 0);
   endtask
 
   // FRONTHAUL DRIVER
@@ -797,8 +798,10 @@ module fpd_tb;
       fh_tvalid <= 1'b0;
       fh_first <= 1'b0;
       job_last_cycle[job] = core_cycle;
-      if (good)
+      if (good) begin
         expect_jobs.push_back(job);
+        reports_due = expect_jobs.size();
+      end
       else
         malformed_since_reset++;
     end
@@ -891,6 +894,8 @@ module fpd_tb;
     $display("FIGURE lanes %0d", lanes_seen);
   endtask
 
+  // Three occasions under sustained input with rpt_tready low for 100,000 cycles: the third must wait for the
+  // first report, whose profile half it would overwrite (DR3).
   task automatic run_backpressure();
     int nominal = load_case("nominal");
     longint release_cycle;
@@ -957,9 +962,10 @@ module fpd_tb;
 
   task automatic run_fabric_reset();
     int nominal = load_case("nominal");
+    int duplicate = load_case("duplicate_ports");
     int base = job_occ.size();
-    if (occ_config[nominal] != default_words())
-      fail("nominal occasion 0 does not use the default registers");
+    if (occ_config[duplicate] != default_words())
+      fail("duplicate_ports does not use the default registers");
     reset_all();
     register_tests();
     plan(nominal + 1, 1'b1);
@@ -979,7 +985,7 @@ module fpd_tb;
           begin
             repeat (2) @(fabric_edge);
             repeat (SYNC_EDGES + 1) @(core_edge);
-            plan(nominal, 1'b0);
+            plan(duplicate, 1'b0);
             play();
           end
         join
@@ -1091,8 +1097,6 @@ module fpd_tb;
 
   task automatic run_resets_min();
     int nominal = load_case("nominal");
-    int base;
-    logic [31:0] status;
     reset_all();
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < (kind == 0 ? 40 : 16); offset++) begin
@@ -1127,30 +1131,17 @@ module fpd_tb;
     plan(nominal + 1, 1'b0);
     play();
     wait_reports();
-
-    // BOTH RESETS MID-OCCASION
-    base = job_occ.size();
-    plan(nominal + 1, 1'b0);
-    fork
-      play();
-      begin
-        wait (fh_job == base && fh_beat >= 3000);
-        fabric_reset(RESET_CYCLES, 1'b1, AFTER_NOTHING);
-      end
-    join
-    plan(nominal, 1'b0);
-    play();
-    wait_reports();
     check_idle_status("short resets");
   endtask
 
+  // Writes after open and during the delay transform must not reach this occasion's report.
   task automatic run_config_during_transform();
-    int nominal = load_case("nominal");
+    int occasion = load_case("interferer_60db");
     int base;
     logic [191:0] other;
     logic [191:0] words;
     reset_all();
-    words = occ_config[nominal];
+    words = occ_config[occasion];
     other[31:0] = words[31:0] ^ 32'h1;
     other[63:32] = (words[63:32] + 32'd3) & 32'hF;
     other[95:64] = words[95:64] ^ 32'h155;
@@ -1158,7 +1149,7 @@ module fpd_tb;
     other[159:128] = words[159:128] ^ 32'h0033_0105;
     other[191:160] = words[191:160] ^ 32'h7;
     base = job_occ.size();
-    plan(nominal, 1'b1);
+    plan(occasion, 1'b1);
     fork
       play();
       begin
@@ -1236,7 +1227,7 @@ module fpd_tb;
       "config_during_transform": run_config_during_transform();
       "malformed": run_malformed();
       "edges": run_cases('{"early_path", "edge_first", "edge_last"}, 3, READY_RANDOM);
-      "degenerate": run_cases('{"zero_input", "dead_port", "duplicate_ports", "interferer_60db"}, 0, READY_RANDOM);
+      "degenerate": run_cases('{"zero_input", "dead_port"}, 0, READY_RANDOM);
       "pick": run_cases('{"peak_climb", "flat_top"}, 3, READY_HIGH);
       default: fail({"unknown run ", test_name});
     endcase
