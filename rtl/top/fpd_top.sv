@@ -40,6 +40,7 @@ module fpd_top (
   // CORE RESETS
   logic        core_reset_sync_n;
   logic        fabric_reset_sync_n;
+  logic        fabric_reset_flop_n;             // rst_fabric_n as the fabric clock takes it
   logic        core_rst;
   logic        fabric_reset_seen;
 
@@ -141,11 +142,17 @@ module fpd_top (
     .q   (core_reset_sync_n)
   );
 
+  // The AHB reset is timed to clk_fabric at the port, so the core samples it from a fabric flop, whose
+  // path into the synchronizer can be bounded within one core period.
+  always_ff @(posedge clk_fabric) begin
+    fabric_reset_flop_n <= rst_fabric_n;
+  end
+
   fpd_sync #(
     .WIDTH (1)
   ) u_fabric_reset_sync (
     .clk (clk_core),
-    .d   (rst_fabric_n),
+    .d   (fabric_reset_flop_n),
     .q   (fabric_reset_sync_n)
   );
 
