@@ -1,25 +1,35 @@
 # SCAN CHAINS
-# Flops are stitched by location after a first placement: within each clock domain they are ordered in a
-# serpentine over horizontal bands and cut into chains of equal length. The first flop of each chain takes
-# scan_in[n] and the last one drives scan_out[n], which the RTL ties low until now. ASAP7 scan flops have only
-# QN, so each chain inverts at every stage.
+# Flops are stitched by location after a first placement. Within each clock domain they are cut into
+# vertical stripes of equal count, one chain a stripe; each chain climbs the west half of its stripe and comes
+# back down the east half, so that both of its ends lie near the south edge, where the scan ports are. The
+# first flop takes scan_in[n] and the last one drives scan_out[n], which the RTL ties low until now. ASAP7
+# scan flops have only QN, so each chain inverts at every stage.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set band_height 10.8
 
-proc serpentine_order {instances band} {
+proc sorted_by {instances axis {order -increasing}} {
   set keyed {}
   foreach inst $instances {
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list [lindex [$inst getLocation] $axis] $inst]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  set sorted {}
+  foreach entry [lsort -integer $order -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
   }
-  return $ordered
+  return $sorted
+}
+
+proc stripe_chains {instances count} {
+  set by_x [sorted_by $instances 0]
+  set total [llength $by_x]
+  set chains {}
+  for {set part 0} {$part < $count} {incr part} {
+    set stripe [lrange $by_x [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set up [sorted_by [lrange $stripe 0 [expr {$half - 1}]] 1 -increasing]
+    set down [sorted_by [lrange $stripe $half end] 1 -decreasing]
+    lappend chains [concat $up $down]
+  }
+  return $chains
 }
 
 # A synchronizer's first stage never ends a chain, so that no capture lands on a metastable stage.
@@ -104,12 +114,7 @@ set chain_base $scan_chain_offset
 set chain 0
 foreach domain $domains share $shares {
   lassign $domain clock_name members
-  set ordered [serpentine_order $members [expr {round($band_height * $dbu)}]]
-  set count [llength $ordered]
-  for {set part 0} {$part < $share} {incr part} {
-    set first [expr {$part * $count / $share}]
-    set last [expr {($part + 1) * $count / $share - 1}]
-    set links [lrange $ordered $first $last]
+  foreach links [stripe_chains $members $share] {
     for {set i [expr {[llength $links] - 1}]} {$i >= 0} {incr i -1} {
       if {![is_first_sync_stage [lindex $links $i]]} {
         set links [concat [lreplace $links $i $i] [list [lindex $links $i]]]
