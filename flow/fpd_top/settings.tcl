@@ -31,9 +31,10 @@ set site asap7sc7p5t
 # partitions' M5 pins meet the top's M5 tracks (0.048) on the site grid (0.054), and rows stay whole (0.27).
 set partition_orients {MX R0 MX R0}
 set partition_x [expr {floor($margin / 0.432) * 0.432}]
-set partition_y {}
-for {set i 0} {$i < 4} {incr i} {
-  lappend partition_y [expr {round(($margin + $i * ($partition_height + $channel_width)) / 0.27) * 0.27}]
+# Each channel is rounded down to the row grid, so none is wider than 12 um.
+set partition_y [list [expr {round($margin / 0.27) * 0.27}]]
+for {set i 1} {$i < 4} {incr i} {
+  lappend partition_y [expr {floor(([lindex $partition_y end] + $partition_height + $channel_width) / 0.27 + 1e-6) * 0.27}]
 }
 
 # SRAMS
