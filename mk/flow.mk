@@ -119,3 +119,8 @@ $(TOP_PLACE_DONE): $(TOP_FLOORPLAN_DONE)
 	  timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
 	FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
 	touch $@
+
+# FLOORPLAN CHECK
+check-floorplan: $(PART_PLACE_DONE) $(TOP_PLACE_DONE)
+	python3 scripts/check_floorplan.py fpd_part
+	python3 scripts/check_floorplan.py fpd_top
