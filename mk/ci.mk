@@ -1,0 +1,31 @@
+# TESTS
+# make test runs both benches in the simulator and the model's tests.
+CI_DIR := build/ci
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: test ci-flow ci-function ci-layout ci-early ci-results
+
+test:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory bench | tee $(CI_DIR)/bench.txt
+	@tail -1 $(CI_DIR)/bench.txt | grep -Eqx '[0-9]+ passed, 0 failed'
+	python3 -m pytest -q tests/test_model.py
+
+# CONTINUOUS INTEGRATION
+# Function checks at both levels, the layout at full size as far as it goes, the early sign-off of each placed
+# level, the stage results against signoff/pending, and equivalence of the last netlists with the RTL.
+ci-flow: ci-function ci-layout ci-early ci-results equiv
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/fpd_part.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/fpd_part.function
+	signoff run signoff/fpd_top.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/fpd_top.function
+
+ci-layout: place-part place-top check-floorplan
+
+ci-early: ci-layout
+	signoff run signoff/fpd_part.toml --early $(PART_DIR)/place/fpd_part.def --out $(CI_DIR)/fpd_part.early
+	signoff run signoff/fpd_top.toml --early $(TOP_DIR)/place/fpd_top.def --out $(CI_DIR)/fpd_top.early
+
+ci-results: ci-layout
+	python3 scripts/check_flow_results.py --stage place fpd_part fpd_top
