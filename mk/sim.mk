@@ -1,7 +1,8 @@
 # BENCHES
 # make sim-top RUN=workload, make sim-part RUN="test=part part=2" (one run, its plusargs without +),
 # RUNS="test=edges test=part,part=1" (several, plusargs joined by commas), make bench (every run of both
-# benches), make bench-lanes4 (the DR1 runs at four lanes). SIM_ENGINE selects the simulator (tools/sim.mk).
+# benches), make bench-lanes4 or bench-lanes BENCH_LANES=8 (DR1 runs at a lane count). SIM_ENGINE selects the
+# simulator (tools/sim.mk).
 SIM_DIR ?= build/sim
 PERIOD_NS := 0.709
 RUN ?=
@@ -60,13 +61,19 @@ bench:
 	@cat $(SIM_DIR)/bench-top.txt $(SIM_DIR)/bench-part.txt \
 		| awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3 } END { print p " passed, " f " failed" }'
 
-# Four lanes from a copy of the size package, so the covariance wait is checked where it is tightest (DR1)
-LANES4_DIR = $(SIM_DIR)/$(SIM_ENGINE)/lanes4
-LANES4_PACKAGE = $(LANES4_DIR)/fpd_pkg.sv
+# Another lane count from a copy of the size package (BENCH_LANES 4, 6 or 8), so the covariance wait is checked
+# where it is tightest (DR1): the report's covariance-late bit and the partition's error flag must stay 0.
+BENCH_LANES ?= 4
+LANES_DIR = $(SIM_DIR)/$(SIM_ENGINE)/lanes$(BENCH_LANES)
+LANES_PACKAGE = $(LANES_DIR)/fpd_pkg.sv
+
+.PHONY: bench-lanes
+bench-lanes:
+	@mkdir -p $(LANES_DIR)
+	@sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(BENCH_LANES);/' rtl/fpd_pkg.sv > $(LANES_PACKAGE)
+	@grep -q 'localparam int LANES = $(BENCH_LANES);' $(LANES_PACKAGE)
+	$(call sim_bench,fpd_tb,$(LANES_DIR)/top,$(patsubst rtl/fpd_pkg.sv,$(LANES_PACKAGE),$(TOP_SIM_FILES)),designs/fpd_top.json,test=workload)
+	$(call sim_bench,fpd_part_tb,$(LANES_DIR)/part,$(patsubst rtl/fpd_pkg.sv,$(LANES_PACKAGE),$(PART_SIM_FILES)),designs/fpd_part.json,test=part$(comma)part=3 test=schedule)
 
 bench-lanes4:
-	@mkdir -p $(LANES4_DIR)
-	@sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 4;/' rtl/fpd_pkg.sv > $(LANES4_PACKAGE)
-	@grep -q 'localparam int LANES = 4;' $(LANES4_PACKAGE)
-	$(call sim_bench,fpd_tb,$(LANES4_DIR)/top,$(patsubst rtl/fpd_pkg.sv,$(LANES4_PACKAGE),$(TOP_SIM_FILES)),designs/fpd_top.json,test=workload)
-	$(call sim_bench,fpd_part_tb,$(LANES4_DIR)/part,$(patsubst rtl/fpd_pkg.sv,$(LANES4_PACKAGE),$(PART_SIM_FILES)),designs/fpd_part.json,test=part$(comma)part=3 test=schedule)
+	@$(MAKE) --no-print-directory bench-lanes BENCH_LANES=4

@@ -378,7 +378,7 @@ module fpd_part_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("part=%d", part));
-    watchdog_cycles = 200000 * 8 / LANES;
+    watchdog_cycles = (test_name == "schedule" ? 4 : 2) * (BEATS_PER_OCCASION + 130000 / LANES) * 5 / 4 + 20000;
     $display("run %s, partition %0d, %0d lanes", test_name, part, LANES);
     reset_partition(20);
     case (test_name)

@@ -1211,12 +1211,28 @@ module fpd_tb;
     check_idle_status(test_name);
   endtask
 
+  // Cycles a run needs, from the occasions it sends: input, back end, and the fixed waits of some runs.
+  function automatic longint run_budget(string name);
+    longint occasion = BEATS_PER_OCCASION + 130000 / LANES;
+    case (name)
+      "workload": return 3 * occasion;
+      "backpressure": return 100000 + 2 * occasion;
+      "core_reset": return 3 * occasion;
+      "fabric_reset": return 2 * occasion + 10000;
+      "resets_min": return occasion + 40000;
+      "config_during_transform": return occasion + 10000;
+      "malformed": return 3 * occasion;
+      "edges": return 3 * occasion;
+      default: return 2 * occasion;
+    endcase
+  endfunction
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    watchdog_cycles = 400000 * 8 / LANES;
+    watchdog_cycles = run_budget(test_name) * 5 / 4 + 20000;
     $display("run %s, clk_core %0.3f ns, %0d lanes", test_name, period_ns, LANES);
     case (test_name)
       "workload": run_workload();
