@@ -68,6 +68,8 @@ module fpd_cmul (
   // PARTIAL PRODUCTS
   // Each output sums sixteen digit rows and one vector of sign constants in a carry-save tree. The sum and
   // carry are registered, so this stage holds no carry chain.
+  localparam logic [33:0] SIGN_CONSTANT = sign_constant();
+
   logic [16:0][33:0] rows_re;
   logic [16:0][33:0] rows_im;
   logic [3:0][33:0]  four_re;
@@ -129,8 +131,6 @@ module fpd_cmul (
   // RECODING AND ROWS
   // A row holds the digit times a with its bits inverted for a negative digit. The missing +1 of that digit
   // is placed under the next row, and the inverted sign bit with SIGN_CONSTANT replaces the sign extension.
-  localparam logic [33:0] SIGN_CONSTANT = sign_constant();
-
   function automatic logic [33:0] sign_constant();
     logic [33:0] total;
     total = '0;
