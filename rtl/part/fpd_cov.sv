@@ -11,7 +11,7 @@ module fpd_cov
   input  logic                   enable,
   input  logic [1:0]             comb_offset,
   input  logic [10:0]            words_written,
-  input  logic [5:0]             write_bank,
+  input  logic [5:0]             next_write_bank,
   output logic [5:0]             read_ce,
   output logic [5:0][7:0]        read_addr,
   input  logic [5:0][127:0]      rdata,
@@ -100,7 +100,9 @@ module fpd_cov
 
   // FILL
   // A group is filled into the next buffer while the previous one is computed. Reads are issued in the
-  // cycle the group starts, and the last reads land in the cycle the compute loads the group.
+  // cycle the group starts. The requests are registered on their way to the tone memory, so they give way to
+  // the ingress write of the next cycle, and a read lands two cycles after its issue. The compute loads the
+  // group in the cycle its last read lands.
   logic       fill_active;
   logic [2:0] fill_port;
   logic [2:0] fill_rotation;
@@ -108,6 +110,7 @@ module fpd_cov
   logic [3:0] fill_position;
   logic [3:0] fill_subband;
   logic [7:0] pending;
+  logic [7:0] requested;
   logic       compute_active;
   logic [SLOT_BITS-1:0] compute_slot;
   logic       compute_free;
@@ -120,7 +123,7 @@ module fpd_cov
   logic [7:0][5:0] port_bank;
 
   assign compute_free = !compute_active || compute_slot == SLOT_BITS'(SLOTS - 1);
-  assign load_now = enable && fill_active && pending == '0 && compute_free;
+  assign load_now = enable && fill_active && pending == '0 && requested == '0 && compute_free;
   assign new_fill = enable && next_available && (!fill_active || load_now);
   assign pending_effective = new_fill ? 8'((9'd2 << next_port) - 9'd1) : pending;
   assign rotation_effective = new_fill ? next_rotation : fill_rotation;
@@ -129,23 +132,36 @@ module fpd_cov
   always_comb begin
     for (int c = 0; c < PORTS; c++) begin
       port_bank[c] = 6'(1) << ((32'(rotation_effective) + c) % 6);
-      issue[c] = enable && pending_effective[c] && (port_bank[c] & write_bank) == '0;
+      issue[c] = enable && pending_effective[c] && (port_bank[c] & next_write_bank) == '0;
       if (c >= 6) begin
         issue[c] = issue[c] && !pending_effective[c - 6];
       end
     end
   end
 
+  logic [5:0]      request_ce;
+  logic [5:0][7:0] request_addr;
+
   always_comb begin
-    read_ce = '0;
-    read_addr = '0;
+    request_ce = '0;
+    request_addr = '0;
     for (int c = 0; c < PORTS; c++) begin
       for (int b = 0; b < 6; b++) begin
         if (issue[c] && port_bank[c][b]) begin
-          read_ce[b] = 1'b1;
-          read_addr[b] = read_addr[b] | {3'(c), row_effective};
+          request_ce[b] = 1'b1;
+          request_addr[b] = request_addr[b] | {3'(c), row_effective};
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      read_ce <= '0;
+      read_addr <= '0;
+    end else begin
+      read_ce <= request_ce;
+      read_addr <= request_addr;
     end
   end
 
@@ -213,19 +229,23 @@ module fpd_cov
 
   // LANDING
   logic [7:0]       inflight;
+  logic [2:0]       requested_rotation;
   logic [2:0]       inflight_rotation;
   logic [7:0][95:0] landed;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
+      requested <= '0;
       inflight <= '0;
     end else begin
-      inflight <= issue;
+      requested <= issue;
+      inflight <= requested;
     end
   end
 
   always_ff @(posedge clk) begin
-    inflight_rotation <= rotation_effective;
+    requested_rotation <= rotation_effective;
+    inflight_rotation <= requested_rotation;
   end
 
   always_comb begin

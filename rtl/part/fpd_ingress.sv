@@ -8,6 +8,7 @@ module fpd_ingress (
   input  logic [63:0]  tone_data,
   input  logic [15:0]  tone_tag,
   output logic [5:0]   write_bank,
+  output logic [5:0]   next_write_bank,
   output logic [7:0]   write_row,
   output logic [127:0] write_word,
   output logic [10:0]  words_written,
@@ -73,13 +74,15 @@ module fpd_ingress (
     end
   end
 
+  assign next_write_bank = (beat_valid && beat_odd) ? 6'(1) << bank : '0;
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       write_valid <= 1'b0;
       write_bank <= '0;
     end else begin
       write_valid <= beat_valid && beat_odd;
-      write_bank <= (beat_valid && beat_odd) ? 6'(1) << bank : '0;
+      write_bank <= next_write_bank;
     end
   end
 

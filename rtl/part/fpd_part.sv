@@ -107,24 +107,26 @@ module fpd_part
 
   // TONE INGRESS
   logic [5:0]   write_bank;
+  logic [5:0]   next_write_bank;
   logic [7:0]   write_row;
   logic [127:0] write_word;
   logic [10:0]  words_written;
   logic [11:0]  base_tone;
 
   fpd_ingress u_ingress (
-    .clk           (clk_core),
-    .rst           (rst),
-    .clear         (occasion_clear),
-    .enable        (loading),
-    .tone_valid    (tone_valid_port),
-    .tone_data     (tone_data_port),
-    .tone_tag      (tone_tag_port),
-    .write_bank    (write_bank),
-    .write_row     (write_row),
-    .write_word    (write_word),
-    .words_written (words_written),
-    .base_tone     (base_tone)
+    .clk             (clk_core),
+    .rst             (rst),
+    .clear           (occasion_clear),
+    .enable          (loading),
+    .tone_valid      (tone_valid_port),
+    .tone_data       (tone_data_port),
+    .tone_tag        (tone_tag_port),
+    .write_bank      (write_bank),
+    .next_write_bank (next_write_bank),
+    .write_row       (write_row),
+    .write_word      (write_word),
+    .words_written   (words_written),
+    .base_tone       (base_tone)
   );
 
   // TONE MEMORY
@@ -179,7 +181,7 @@ module fpd_part
     .enable           (covariance_enable),
     .comb_offset      (comb_offset),
     .words_written    (words_written),
-    .write_bank       (write_bank),
+    .next_write_bank  (next_write_bank),
     .read_ce          (covariance_read_ce),
     .read_addr        (covariance_read_addr),
     .rdata            (tone_rdata),
