@@ -50,8 +50,8 @@ reason = "the core reset is asynchronous at the pin and enters a plain two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_fabric_n"]
-reason = "the fabric reset follows clk_fabric and enters a two-flop synchronizer in the core domain"
+from = ["fabric_reset_flop_n"]
+reason = "the fabric reset, taken by a clk_fabric flop, enters a two-flop synchronizer in the core domain"
 
 # IMAGE HANDSHAKES
 [[crossing]]
