@@ -79,8 +79,9 @@ set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[35]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[35]}]
 
 # CROSSINGS
-# Configuration and status cross between the asynchronous clocks through toggle handshakes with two-flop
-# synchronizers. Each direction is bounded to one core period, so the image is stable before its toggle arrives.
+# Configuration and status cross between the asynchronous clocks through toggle handshakes, and the fabric
+# reset flop feeds a core synchronizer. Each direction is bounded to one core period, so an image is stable
+# before its toggle arrives.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # The handshake holds the image for several cycles of both clocks, so the crossings have no hold requirement.
