@@ -3,10 +3,17 @@
 CI_DIR := build/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test ci-flow ci-function ci-layout ci-early ci-results
+.PHONY: test sim-sram ci-flow ci-function ci-layout ci-early ci-results
+
+SRAM_SIM_FILES = rtl/lib/fpd_sram_256x128.sv rtl/lib/fpd_sram_256x64.sv $(SIM_MACRO_MODELS) tb/fpd_sram_tb.sv
+
+sim-sram:
+	$(call sim_bench,fpd_sram_tb,$(SIM_DIR)/$(SIM_ENGINE)/sram,$(SRAM_SIM_FILES),designs/fpd_part.json,test=sram)
 
 test:
 	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory sim-sram | tee $(CI_DIR)/sram.txt
+	@tail -1 $(CI_DIR)/sram.txt | grep -Eqx '1 passed, 0 failed'
 	$(MAKE) --no-print-directory bench | tee $(CI_DIR)/bench.txt
 	@tail -1 $(CI_DIR)/bench.txt | grep -Eqx '[0-9]+ passed, 0 failed'
 	python3 -m pytest -q tests/test_model.py
