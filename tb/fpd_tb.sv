@@ -447,7 +447,6 @@ module fpd_tb;
   bit edge_checks_on = 1'b0;
   int reports_since_reset = 0;
   int malformed_since_reset = 0;
-  int reports_total = 0;
 
   // REPORT MONITOR
   int expect_jobs [$];
@@ -532,7 +531,6 @@ module fpd_tb;
             reports_due = expect_jobs.size();
             job_report_cycle[job] = core_cycle;
             reports_since_reset++;
-            reports_total++;
             report_beat = 0;
           end else begin
             report_beat++;
@@ -632,9 +630,8 @@ module fpd_tb;
 
   // Core reset alone, asserted now (any phase), released LENGTH_NS later.
   task automatic core_reset(input real length_ns, input int after);
-    longint reports_before = reports_since_reset;
+    int reports_before = reports_since_reset;
     realtime asserted;
-    logic [31:0] status;
     if (after != AFTER_NOTHING)
       ahb_acquire();
     core_reset_assert();
@@ -1161,7 +1158,7 @@ module fpd_tb;
         repeat (500) @(core_edge);
         ahb_write(ADDR_CFAR, words[159:128] ^ 32'h00AA_0000);
         ahb_write(ADDR_WINDOW, words[95:64] ^ 32'h2A1);
-        repeat (4000) @(core_edge);
+        repeat (60000 / LANES) @(core_edge);
         ahb_write(ADDR_CFAR, words[159:128] ^ 32'h0011_0203);
         ahb_write(ADDR_WINDOW, words[95:64] ^ 32'h013);
         ahb_write(ADDR_PICK, words[191:160] ^ 32'h5);
