@@ -313,7 +313,7 @@ module fpd_tb;
   logic [31:0] mirror [6] = CONFIG_DEFAULT;
 
   function automatic int config_index(logic [11:0] address);
-    if (address >= ADDR_COMB && address <= ADDR_PICK && address[1:0] == 2'b00)
+    if (address[11:2] >= ADDR_COMB[11:2] && address[11:2] <= ADDR_PICK[11:2])
       return int'(address[11:2]) - 1;
     return -1;
   endfunction
@@ -324,6 +324,7 @@ module fpd_tb;
     logic [11:0] address;
     logic [31:0] data;
     logic [2:0] size;
+    logic [1:0] trans;
   } ahb_op_t;
 
   ahb_op_t ahb_ops [$];
@@ -346,7 +347,7 @@ module fpd_tb;
     for (int k = 0; k <= count; k++) begin
       if (k < count) begin
         ahb_hsel <= 1'b1;
-        ahb_htrans <= 2'b10;
+        ahb_htrans <= ahb_ops[k].trans;
         ahb_haddr <= ahb_ops[k].address;
         ahb_hwrite <= ahb_ops[k].write;
         ahb_hsize <= ahb_ops[k].size;
@@ -360,14 +361,15 @@ module fpd_tb;
       @(fabric_edge);
       if (k > 0 && !ahb_ops[k - 1].write)
         ahb_reads.push_back(hrdata_sampled);
-      if (k > 0 && ahb_ops[k - 1].write && config_index(ahb_ops[k - 1].address) >= 0 && rst_fabric_n)
+      if (k > 0 && ahb_ops[k - 1].write && ahb_ops[k - 1].trans[1] && config_index(ahb_ops[k - 1].address) >= 0
+          && rst_fabric_n)
         mirror[config_index(ahb_ops[k - 1].address)] = ahb_ops[k - 1].data & CONFIG_MASK[config_index(ahb_ops[k - 1].address)];
     end
     ahb_ops.delete();
   endtask
 
   function automatic void ahb_add(logic write, logic [11:0] address, logic [31:0] data);
-    ahb_ops.push_back({write, address, data, 3'b010});
+    ahb_ops.push_back({write, address, data, 3'b010, 2'b10});
   endfunction
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
@@ -733,6 +735,7 @@ module fpd_tb;
   int plan_occ [$];
   bit plan_write [$];
   int gap_percent = 0;
+  bit reserved_random = 1'b0;                                // fh_tuser[7] random, which the DUT must ignore
 
   task automatic align_core();
     if ($realtime != last_core_edge)
@@ -770,7 +773,7 @@ module fpd_tb;
       beat = beat_pool[first + n];
       fh_tvalid <= 1'b1;
       fh_tdata <= beat[63:0];
-      fh_tuser <= beat[71:64];
+      fh_tuser <= {reserved_random && $urandom_range(1) == 1, beat[70:64]};
       fh_tlast <= beat[72];
       fh_first <= n == 0;
       fh_good <= good;
@@ -1032,7 +1035,7 @@ module fpd_tb;
     ahb_acquire();
     ahb_add(1'b1, ADDR_CFAR, 32'h0013_0405);
     ahb_add(1'b0, ADDR_CFAR, '0);
-    ahb_ops.push_back({1'b1, ADDR_WINDOW, 32'h0000_0289, 3'b000});
+    ahb_ops.push_back({1'b1, ADDR_WINDOW, 32'h0000_0289, 3'b000, 2'b10});
     ahb_add(1'b0, ADDR_WINDOW, '0);
     ahb_add(1'b1, ADDR_PICK, 32'h0000_0011);
     ahb_add(1'b0, ADDR_STATUS, '0);
@@ -1064,6 +1067,21 @@ module fpd_tb;
     @(fabric_edge);
     ahb_busy = 1'b0;
     check_config_registers("idle and unselected transfers");
+
+    // SEQ WRITES, BUSY DOES NOT, ADDRESS BITS 1:0 IGNORED
+    ahb_acquire();
+    ahb_ops.push_back({1'b1, ADDR_LOADING, 32'h0000_0006, 3'b010, 2'b11});
+    ahb_ops.push_back({1'b1, ADDR_PICK, 32'h0000_0015, 3'b010, 2'b01});
+    ahb_add(1'b1, ADDR_COMB + 12'h1, 32'h0000_0002);
+    ahb_add(1'b0, ADDR_COMB + 12'h3, '0);
+    ahb_add(1'b0, ADDR_ID + 12'h2, '0);
+    ahb_sequence(1'b0);
+    ahb_busy = 1'b0;
+    if (ahb_reads[0] !== 32'h2)
+      fail($sformatf("COMB through byte address 0x007 reads 0x%08h after a write through 0x005", ahb_reads[0]));
+    if (ahb_reads[1] !== ID_VALUE)
+      fail($sformatf("ID through byte address 0x002 reads 0x%08h", ahb_reads[1]));
+    check_config_registers("SEQ, BUSY and unaligned transfers");
 
     // ADDRESS PHASE WAITING FOR HREADY
     ahb_acquire();
@@ -1198,6 +1216,7 @@ module fpd_tb;
     reset_all();
     gap_percent = gaps;
     ready_mode = ready;
+    reserved_random = 1'b1;
     for (int c = 0; c < names.size(); c++)
       for (int i = first[c]; i < first[c + 1]; i++)
         plan(i, 1'b1);
