@@ -35,6 +35,14 @@ module fpd_combiner (
     logic [25:0] b_im;
   } beat_t;
 
+  typedef struct packed {
+    logic             last;
+    logic [2:0]       port;
+    logic [4:0]       pair_index;
+    logic [3:0][25:0] sum;             // per 24-bit field of the beat, in carry-save form
+    logic [3:0][25:0] carry;
+  } partial_t;
+
   logic        in_valid;
   logic [95:0] in_data [4];
   logic [3:0]  in_error;
@@ -44,6 +52,12 @@ module fpd_combiner (
   logic [5:0]  tap_a;
   logic        pair_last;
   logic        beat_last;
+  logic [25:0] field [4];
+  logic [25:0] first_sum [4];
+  logic [25:0] first_carry [4];
+  logic [25:0] second_sum [4];
+  logic [25:0] second_carry [4];
+  partial_t    partial;
   beat_t       sum;
   logic        sum_valid;
   beat_t       fifo [DEPTH];
@@ -107,18 +121,42 @@ module fpd_combiner (
     end
   end
 
+  // The four fields of each beat go through two levels of full adders here, and the two rows left are
+  // added as the beat enters the buffer.
+  function automatic logic [25:0] carry_of(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      for (int q = 0; q < 4; q++) begin
+        field[q] = 26'(signed'(in_data[q][24 * f +: 24]));
+      end
+      first_sum[f] = field[0] ^ field[1] ^ field[2];
+      first_carry[f] = carry_of(field[0], field[1], field[2]);
+      second_sum[f] = first_sum[f] ^ first_carry[f] ^ field[3];
+      second_carry[f] = carry_of(first_sum[f], first_carry[f], field[3]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    sum.last <= beat_last;
-    sum.port <= port;
-    sum.pair_index <= tap_a[5:1];
-    sum.a_re <= 26'(signed'(in_data[0][23:0])) + 26'(signed'(in_data[1][23:0]))
-              + 26'(signed'(in_data[2][23:0])) + 26'(signed'(in_data[3][23:0]));
-    sum.a_im <= 26'(signed'(in_data[0][47:24])) + 26'(signed'(in_data[1][47:24]))
-              + 26'(signed'(in_data[2][47:24])) + 26'(signed'(in_data[3][47:24]));
-    sum.b_re <= 26'(signed'(in_data[0][71:48])) + 26'(signed'(in_data[1][71:48]))
-              + 26'(signed'(in_data[2][71:48])) + 26'(signed'(in_data[3][71:48]));
-    sum.b_im <= 26'(signed'(in_data[0][95:72])) + 26'(signed'(in_data[1][95:72]))
-              + 26'(signed'(in_data[2][95:72])) + 26'(signed'(in_data[3][95:72]));
+    partial.last <= beat_last;
+    partial.port <= port;
+    partial.pair_index <= tap_a[5:1];
+    for (int f = 0; f < 4; f++) begin
+      partial.sum[f] <= second_sum[f];
+      partial.carry[f] <= second_carry[f];
+    end
+  end
+
+  always_comb begin
+    sum.last = partial.last;
+    sum.port = partial.port;
+    sum.pair_index = partial.pair_index;
+    sum.a_re = partial.sum[0] + partial.carry[0];
+    sum.a_im = partial.sum[1] + partial.carry[1];
+    sum.b_re = partial.sum[2] + partial.carry[2];
+    sum.b_im = partial.sum[3] + partial.carry[3];
   end
 
   // BEAT BUFFER
