@@ -93,6 +93,10 @@ module fpd_backend (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  frac;
   logic [31:0] noise;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0] threshold_product;      // noise * factor, bits 3:0 dropped by the scale
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] threshold_addend;
   logic [35:0] threshold;
   logic [19:0] position;
   logic [2:0]  read_count;
@@ -330,10 +334,25 @@ module fpd_backend (
       noise <= (count == 6'd0) ? 32'd0 : quotient[31:0];
     end
     if (state == THRESHOLD) begin
-      threshold <= 36'((40'(noise) * 40'(factor)) >> 4);
       position <= found ? {2'd0, t0, 8'd0} + {6'd0, up, 8'd0} + {{11{frac[8]}}, frac} : 20'd0;
     end
   end
+
+  // THRESHOLD
+  // The product noise * factor is built during the eight port reads, one factor bit a cycle from the top,
+  // so that no cycle holds a multiplier. The report reads it only after the last step.
+  always_ff @(posedge gclk) begin
+    if (state == THRESHOLD) begin
+      threshold_product <= '0;
+      threshold_addend <= factor[7] ? noise : 32'd0;
+    end
+    if (state == READ_PORTS) begin
+      threshold_product <= {threshold_product[38:0], 1'b0} + 40'(threshold_addend);
+      threshold_addend <= factor[3'd6 - read_count] ? noise : 32'd0;
+    end
+  end
+
+  assign threshold = threshold_product[39:4];
 
   // PORT VALUES AT THE REPORTED TAP
   always_ff @(posedge clk) begin
