@@ -32,7 +32,9 @@ module fpd_cfar (
   logic [5:0]  guard_n;            // G + N
   logic [36:0] right_init;
   logic        in_right;
-  logic [4:0]  valid;
+  logic [5:0]  valid;
+  logic        first0;
+  logic [5:0]  index0;
   logic [5:0]  index1;
   logic [5:0]  index2;
   logic [5:0]  index3;
@@ -60,10 +62,16 @@ module fpd_cfar (
   logic [5:0]  count2;
   logic [5:0]  count3;
   logic [5:0]  count4;
+  logic [37:0] sum2;
   logic [37:0] sum3;
   logic [37:0] sum4;
   logic [37:0] product3;
   logic [37:0] product4;
+  logic [45:0] row [8];
+  logic [45:0] tree_sum [6];
+  logic [45:0] tree_carry [6];
+  logic [45:0] reference_sum3;    // factor * S in carry-save form
+  logic [45:0] reference_carry3;
   logic [45:0] reference_side4;
 
   // REFERENCE COUNT
@@ -125,25 +133,36 @@ module fpd_cfar (
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], scanning};
+      valid <= {valid[4:0], scanning};
     end
   end
 
-  assign e_valid = valid[4];
+  assign e_valid = valid[5];
 
-  // STAGE 1, TAPS
+  // STAGE 0, REFERENCE TAPS
   always_ff @(posedge gclk) begin
-    index1 <= scan_index;
-    power1 <= profile[0];
-    prev1 <= (scan_index != 6'd0) ? profile[63] : 32'd0;
-    next1 <= (scan_index != 6'd63) ? profile[1] : 32'd0;
+    first0 <= scan_index == 6'd0;
+    index0 <= scan_index;
     add_left <= ({1'b0, scan_index} >= {4'd0, guard} + 7'd1) ? profile[6'd63 - {3'd0, guard}] : 32'd0;
     sub_left <= ({1'b0, scan_index} >= {1'b0, guard_n} + 7'd1) ? profile[6'd63 - guard_n] : 32'd0;
     sub_right <= ({1'b0, scan_index} + {4'd0, guard} <= 7'd63) ? profile[{3'd0, guard}] : 32'd0;
     add_right <= ({1'b0, scan_index} + {1'b0, guard_n} <= 7'd63) ? profile[guard_n] : 32'd0;
   end
 
-  // STAGE 2, RUNNING SUMS AND COUNTS
+  // STAGE 1, RUNNING SUMS AND CELL TAPS
+  // The cell taps are read one step after the reference taps, from the array rotated once more, so that
+  // the reference sum is a stage ahead of the cell and has two stages for its product with the factor.
+  // After the last step the array stops with P(63) at position 63.
+  always_ff @(posedge gclk) begin
+    left_sum <= (first0 ? 37'd0 : left_sum) + 37'(add_left) - 37'(sub_left);
+    right_sum <= (first0 ? right_init : right_sum) + 37'(add_right) - 37'(sub_right);
+    index1 <= index0;
+    power1 <= profile[63];
+    prev1 <= (index0 != 6'd0) ? profile[62] : 32'd0;
+    next1 <= (index0 != 6'd63) ? profile[0] : 32'd0;
+  end
+
+  // STAGE 2, REFERENCE SUM AND COUNT
   always_comb begin
     if (index1 > {3'd0, guard}) begin
       left_count = ((index1 - {3'd0, guard}) > {1'b0, n}) ? {1'b0, n} : index1 - {3'd0, guard};
@@ -158,8 +177,7 @@ module fpd_cfar (
   end
 
   always_ff @(posedge gclk) begin
-    left_sum <= ((index1 == 6'd0) ? 37'd0 : left_sum) + 37'(add_left) - 37'(sub_left);
-    right_sum <= ((index1 == 6'd0) ? right_init : right_sum) + 37'(add_right) - 37'(sub_right);
+    sum2 <= 38'(left_sum) + 38'(right_sum);
     count2 <= left_count + right_count;
     index2 <= index1;
     power2 <= power1;
@@ -167,9 +185,35 @@ module fpd_cfar (
     next2 <= next1;
   end
 
-  // STAGE 3, REFERENCE SUM AND CELL PRODUCT
+  // STAGE 3, FACTOR PRODUCT IN CARRY-SAVE FORM AND CELL PRODUCT
+  // The eight rows of factor * S go through four levels of full adders here, and the last two rows are
+  // added in the next stage.
+  function automatic logic [45:0] carry_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      row[k] = factor[k] ? (46'(sum2) << k) : 46'd0;
+    end
+    tree_sum[0] = row[0] ^ row[1] ^ row[2];
+    tree_carry[0] = carry_of(row[0], row[1], row[2]);
+    tree_sum[1] = row[3] ^ row[4] ^ row[5];
+    tree_carry[1] = carry_of(row[3], row[4], row[5]);
+    tree_sum[2] = tree_sum[0] ^ tree_carry[0] ^ tree_sum[1];
+    tree_carry[2] = carry_of(tree_sum[0], tree_carry[0], tree_sum[1]);
+    tree_sum[3] = tree_carry[1] ^ row[6] ^ row[7];
+    tree_carry[3] = carry_of(tree_carry[1], row[6], row[7]);
+    tree_sum[4] = tree_sum[2] ^ tree_carry[2] ^ tree_sum[3];
+    tree_carry[4] = carry_of(tree_sum[2], tree_carry[2], tree_sum[3]);
+    tree_sum[5] = tree_sum[4] ^ tree_carry[4] ^ tree_carry[3];
+    tree_carry[5] = carry_of(tree_sum[4], tree_carry[4], tree_carry[3]);
+  end
+
   always_ff @(posedge gclk) begin
-    sum3 <= 38'(left_sum) + 38'(right_sum);
+    reference_sum3 <= tree_sum[5];
+    reference_carry3 <= tree_carry[5];
+    sum3 <= sum2;
     product3 <= 38'(power2) * 38'(count2);
     count3 <= count2;
     index3 <= index2;
@@ -180,7 +224,7 @@ module fpd_cfar (
 
   // STAGE 4, THRESHOLD PRODUCT
   always_ff @(posedge gclk) begin
-    reference_side4 <= 46'(factor) * 46'(sum3);
+    reference_side4 <= reference_sum3 + reference_carry3;
     product4 <= product3;
     sum4 <= sum3;
     count4 <= count3;
