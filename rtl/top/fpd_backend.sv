@@ -80,6 +80,8 @@ module fpd_backend (
   logic [5:0]  count;
   logic        edge_flag;
   logic        unresolved;
+  logic        below_neighbour;         // P(up) < P(up - 1) or P(up) < P(up + 1)
+  logic        flat;                    // 2 P(up) - P(up - 1) - P(up + 1) == 0
   logic        rising;
   logic        falling;
   logic [34:0] curvature;
@@ -282,11 +284,15 @@ module fpd_backend (
   );
 
   // INTERPOLATION TERMS
+  // The peak tests are taken as the pick finishes, a cycle ahead of the flags that use them.
   always_ff @(posedge gclk) begin
+    if ((state == SCAN) && pick_done) begin
+      below_neighbour <= (power < prev_power) || (power < next_power);
+      flat <= curvature == 35'd0;
+    end
     if (state == INTERPOLATE) begin
       edge_flag <= found && ((up == 6'd0) || (up == 6'd63));
-      unresolved <= found && (up != 6'd0) && (up != 6'd63)
-                 && ((power < prev_power) || (power < next_power) || (curvature == 35'd0));
+      unresolved <= found && (up != 6'd0) && (up != 6'd63) && (below_neighbour || flat);
       rising <= next_power > prev_power;
       falling <= next_power < prev_power;
     end
