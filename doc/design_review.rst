@@ -1,9 +1,9 @@
 Haderslev-FPD design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-faults that they could show. The table keeps each finding with its failing
+The plan was checked before design work by working concrete cases through it,
+from the requirements and the plan alone, and only faults that could be shown
+were kept. The table keeps each finding with its failing
 case, severity, fix and the test or run that covers it. The fixes are in the
 Haderslev-FPD plan and interface.
 
@@ -246,3 +246,29 @@ Found while writing the specification
      - The formula governs (SEED[16] = 16134), and the model and the RTL compute the table
        from it.
      - Partition bench against the model's return beats. Every top bench run.
+   * - DR27
+     - The diagonal of L holds g in Q7.8, so a large pivot keeps about 9 significant bits.
+       Against a floating-point reference with an interferer 20 dB over the noise the whitened
+       output is off by 3% RMS of the z scale, and by 11% in the worst subband.
+     - low
+     - None yet. Two more fraction bits in g would give 1.6% and 2.2%, but g then overflows 16
+       bits at the pivot floor. Applying the 2^(t/2) factor of the reciprocal square root as a
+       shift after the column scale would keep both. Listed as a known weakness.
+     - Model tests (tolerances against the floating-point reference).
+   * - DR28
+     - The partition synthesized to 139,390 cells at 8 lanes against an estimate of 71,000, which
+       gives about 587,000 cells in all and exceeds what one sign-off level fits on the build
+       machine.
+     - high
+     - LANES is 4: 84,795 cells placed per partition, about 372,000 in all. The partition
+       outline and the die are re-derived in the plan (257.04 x 151.47 um, die 439.0 x 651.9 um).
+       The count is still over the estimate and is reported as measured.
+     - Partition and top placement runs.
+   * - DR29
+     - At the top the control mutants drawn inside the partitions' whitening and sequencer
+       (start, abort and forward-substitution arms) survive the top bench, 13 of 20 caught
+       against the required 14.
+     - medium
+     - Open: the top bench needs runs that reach those arms; listed as pending.
+     - Top sign-off mutants check.
+
