@@ -87,3 +87,10 @@ set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clo
 # The handshake holds the image for several cycles of both clocks, so the crossings have no hold requirement.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# Scan data carries nothing while scan_en is held at 0, and the shift mode times these ports at 10 ns, so their
+# paths to and from the chains are not timed against the 709 ps core clock here.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+

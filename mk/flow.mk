@@ -7,7 +7,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE_TIMEOUT ?= 3h
 
 # LIBRARIES
-# Slow corner only. RVT comes first and gives the time unit, flops and clock buffers.
+# Synthesis and placement see the slow corner only, the stages from the clock tree on both corners. RVT comes
+# first and gives the time unit, flops and clock buffers.
 VT_NAMES := RVT LVT SLVT
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS := $(foreach vt,$(VT_NAMES),\
@@ -16,6 +17,12 @@ SS_LIBS := $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+FF_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -45,17 +52,24 @@ FLOORPLAN_FILES := flow/load.tcl flow/floorplan.tcl flow/tapcells.tcl flow/scan_
   flow/picture.tcl tools/pnr.mk
 PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count.tcl flow/picture.tcl \
   flow/views.tcl tools/pnr.mk
+CTS_FILES := flow/load_corners.tcl flow/cts.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+  tools/pnr.mk
+
+# The settings of the stages from the clock tree on do not touch the placement's key.
+place_settings = $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
 
 PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE))
-PART_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_SYNTH_KEY))
-PART_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_FLOORPLAN_KEY))
+PART_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_part),$(PART_SYNTH_KEY))
+PART_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_part),$(PART_FLOORPLAN_KEY))
+PART_CTS_KEY := $(call content_key,$(CTS_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_PLACE_KEY) $(FF_LIBS))
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY))
-TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_FLOORPLAN_KEY))
+TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_top),$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top),$(TOP_FLOORPLAN_KEY))
 
 PART_SYNTH_DONE := $(call stamp,$(PART_DIR)/synth,$(PART_SYNTH_KEY))
 PART_FLOORPLAN_DONE := $(call stamp,$(PART_DIR)/floorplan,$(PART_FLOORPLAN_KEY))
 PART_PLACE_DONE := $(call stamp,$(PART_DIR)/place,$(PART_PLACE_KEY))
+PART_CTS_DONE := $(call stamp,$(PART_DIR)/cts,$(PART_CTS_KEY))
 TOP_SYNTH_DONE := $(call stamp,$(TOP_DIR)/synth,$(TOP_SYNTH_KEY))
 TOP_FLOORPLAN_DONE := $(call stamp,$(TOP_DIR)/floorplan,$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
@@ -63,13 +77,18 @@ TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
 # COMMON ENVIRONMENT
 export FLOW_LEF := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 PART_LIBERTY := $(SS_LIBS) $(SRAM_LIBS)
+PART_FAST_LIBERTY := $(FF_LIBS) $(SRAM_LIBS)
 TOP_LIBERTY := $(SS_LIBS) $(SRAM_LIBS) $(PART_DIR)/place/fpd_part_ss.lib
+# Heavy stages run on a fixed set of cores, one at a time.
+PNR_CPUS ?= 0-7
+pinned = taskset -c $(PNR_CPUS)
 picture = FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-.PHONY: synth-part floorplan-part place-part synth-top floorplan-top place-top check-floorplan
+.PHONY: synth-part floorplan-part place-part cts-part synth-top floorplan-top place-top check-floorplan
 synth-part: $(PART_SYNTH_DONE)
 floorplan-part: $(PART_FLOORPLAN_DONE)
 place-part: $(PART_PLACE_DONE)
+cts-part: $(PART_CTS_DONE)
 synth-top: $(TOP_SYNTH_DONE)
 floorplan-top: $(TOP_FLOORPLAN_DONE)
 place-top: $(TOP_PLACE_DONE)
@@ -94,6 +113,19 @@ $(PART_PLACE_DONE): $(PART_FLOORPLAN_DONE)
 	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
 	FLOW_LEVEL=fpd_part FLOW_IN=$(@D) FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) \
 	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views.log 2>&1
+	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+# PARTITION CLOCK TREE
+# Each stage ends early at its deadline and then fails, so a cut-short stage is never taken as done.
+PART_STAGE_ENV = FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) FLOW_LIBERTY="$(PART_LIBERTY)" \
+  FLOW_FAST_LIBERTY="$(PART_FAST_LIBERTY)"
+$(PART_CTS_DONE): PNR_DEADLINE = 1200
+
+$(PART_CTS_DONE): $(PART_PLACE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/place timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/cts.tcl \
+	  > $(@D)/cts.log 2>&1
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 

@@ -1,0 +1,11 @@
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_buffer_gap 3
+set sram_feed_levels 6
+set sram_clock_lead 30
+
+# REPAIR
+# The block is timed flat at the top a few ps worse for hold than alone, so it keeps that much in hand.
+set hold_margin 10
