@@ -598,11 +598,34 @@ module fpd_tb;
   realtime reset_end_time = 0.0;
   longint reset_end_cycle = 0;                               // fabric cycle of the last reset release
 
+  // IMAGE RESENT AFTER A RESET
+  // The fabric waits 4 cycles from the end of a reset as it sees it before it sends the image, so fh_tready
+  // stays low until that many fabric edges after the release, plus the two synchronizer edges of a core reset.
+  // One edge is left as margin for a release on a fabric edge.
+  localparam int RESEND_WAIT = 4;
+  localparam int FABRIC_SYNC_EDGES = 2;
+  longint ready_low_until = 0;                               // fabric cycle
+  bit fh_mid_occasion = 1'b0;                                // first beat accepted, last beat not yet
+
+  function automatic void hold_ready_low(int edges);
+    if (fabric_cycle + edges > ready_low_until)
+      ready_low_until = fabric_cycle + edges;
+  endfunction
+
+  always @(posedge clk_core)
+    if (fabric_cycle < ready_low_until && fh_tready === 1'b1) begin
+      fail($sformatf("fh_tready rose %0d fabric cycles before the resent image can have arrived",
+                     ready_low_until - fabric_cycle));
+      ready_low_until = 0;
+    end
+
   task automatic core_reset_release();
     core_reset_hold = 1'b0;
     rst_core_n = 1'b1;
     reset_end_time = $realtime;
     reset_end_cycle = fabric_cycle;
+    if (!test_mode)
+      hold_ready_low(FABRIC_SYNC_EDGES + RESEND_WAIT - 1);
   endtask
 
   localparam int AFTER_NOTHING = 0;
@@ -681,6 +704,8 @@ module fpd_tb;
       fail($sformatf("read during the fabric reset returned 0x%08h", ahb_reads[0]));
     repeat (cycles - 3) @(fabric_edge);
     rst_fabric_n <= 1'b1;
+    if (!fh_mid_occasion)
+      hold_ready_low(RESEND_WAIT);
     if (with_core)
       core_reset_release();
     reset_end_time = $realtime;
@@ -789,11 +814,13 @@ module fpd_tb;
         break;
       if (n == 0)
         job_first_cycle[job] = core_cycle;
+      fh_mid_occasion = n < length - 1;
       fh_beat = n;
       if ((n == 63 || n == length - 1) && play_opened <= index)
         play_opened = index + 1;
       n++;
     end
+    fh_mid_occasion = 1'b0;
     if (n == length) begin
       fh_tvalid <= 1'b0;
       fh_first <= 1'b0;
