@@ -54,6 +54,10 @@ PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count
   flow/views.tcl tools/pnr.mk
 CTS_FILES := flow/load_corners.tcl flow/cts.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk
+GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_count.tcl flow/stage_reports.tcl \
+  flow/picture.tcl tools/pnr.mk
+ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+  tools/pnr.mk
 
 # The settings of the stages from the clock tree on do not touch the placement's key.
 place_settings = $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
@@ -62,6 +66,8 @@ PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(SYNTH_FILES),$(SS
 PART_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_part),$(PART_SYNTH_KEY))
 PART_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_part),$(PART_FLOORPLAN_KEY))
 PART_CTS_KEY := $(call content_key,$(CTS_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_PLACE_KEY) $(FF_LIBS))
+PART_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_CTS_KEY))
+PART_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_GLOBAL_ROUTE_KEY))
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY))
 TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_top),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top),$(TOP_FLOORPLAN_KEY))
@@ -70,6 +76,8 @@ PART_SYNTH_DONE := $(call stamp,$(PART_DIR)/synth,$(PART_SYNTH_KEY))
 PART_FLOORPLAN_DONE := $(call stamp,$(PART_DIR)/floorplan,$(PART_FLOORPLAN_KEY))
 PART_PLACE_DONE := $(call stamp,$(PART_DIR)/place,$(PART_PLACE_KEY))
 PART_CTS_DONE := $(call stamp,$(PART_DIR)/cts,$(PART_CTS_KEY))
+PART_GLOBAL_ROUTE_DONE := $(call stamp,$(PART_DIR)/grt,$(PART_GLOBAL_ROUTE_KEY))
+PART_ROUTE_DONE := $(call stamp,$(PART_DIR)/route,$(PART_ROUTE_KEY))
 TOP_SYNTH_DONE := $(call stamp,$(TOP_DIR)/synth,$(TOP_SYNTH_KEY))
 TOP_FLOORPLAN_DONE := $(call stamp,$(TOP_DIR)/floorplan,$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
@@ -84,11 +92,14 @@ PNR_CPUS ?= 0-7
 pinned = taskset -c $(PNR_CPUS)
 picture = FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-.PHONY: synth-part floorplan-part place-part cts-part synth-top floorplan-top place-top check-floorplan
+.PHONY: synth-part floorplan-part place-part cts-part grt-part route-part synth-top floorplan-top place-top \
+  check-floorplan
 synth-part: $(PART_SYNTH_DONE)
 floorplan-part: $(PART_FLOORPLAN_DONE)
 place-part: $(PART_PLACE_DONE)
 cts-part: $(PART_CTS_DONE)
+grt-part: $(PART_GLOBAL_ROUTE_DONE)
+route-part: $(PART_ROUTE_DONE)
 synth-top: $(TOP_SYNTH_DONE)
 floorplan-top: $(TOP_FLOORPLAN_DONE)
 place-top: $(TOP_PLACE_DONE)
@@ -116,16 +127,31 @@ $(PART_PLACE_DONE): $(PART_FLOORPLAN_DONE)
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 
-# PARTITION CLOCK TREE
+# PARTITION CLOCK TREE AND ROUTING
 # Each stage ends early at its deadline and then fails, so a cut-short stage is never taken as done.
 PART_STAGE_ENV = FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) FLOW_LIBERTY="$(PART_LIBERTY)" \
   FLOW_FAST_LIBERTY="$(PART_FAST_LIBERTY)"
-$(PART_CTS_DONE): PNR_DEADLINE = 1200
+$(PART_CTS_DONE) $(PART_GLOBAL_ROUTE_DONE): PNR_DEADLINE = 1200
+$(PART_ROUTE_DONE): PNR_DEADLINE = 2700
 
 $(PART_CTS_DONE): $(PART_PLACE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/place timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/cts.tcl \
 	  > $(@D)/cts.log 2>&1
+	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+$(PART_GLOBAL_ROUTE_DONE): $(PART_CTS_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/cts timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/global_route.tcl \
+	  > $(@D)/grt.log 2>&1
+	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+$(PART_ROUTE_DONE): $(PART_GLOBAL_ROUTE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/grt timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/route.tcl \
+	  > $(@D)/route.log 2>&1
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 

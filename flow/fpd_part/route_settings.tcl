@@ -9,3 +9,12 @@ set sram_clock_lead 30
 # REPAIR
 # The block is timed flat at the top a few ps worse for hold than alone, so it keeps that much in hand.
 set hold_margin 10
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.05}
+set congestion_iterations 100
+set channel_mouth 5
+
+# DETAILED ROUTE
+set route_wns_floor -20
+set route_time_limit 2400

@@ -1,0 +1,58 @@
+source flow/load_corners.tcl
+source flow/cell_count.tcl
+source flow/stage_reports.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ENTRY CHECK
+# Detailed routing starts only from a global route without overflow and with setup near closure.
+set figures {}
+foreach name {timing.txt congestion.txt} {
+  set report [open $::env(FLOW_IN)/$name r]
+  foreach line [split [read $report] \n] {
+    if {[llength $line] == 2} {
+      dict set figures {*}$line
+    }
+  }
+  close $report
+}
+if {[dict get $figures overflow_boxes] > 0} {
+  error "global route left [dict get $figures overflow_boxes] crowded boxes"
+}
+if {[dict get $figures wns_ps] < $route_wns_floor} {
+  error "setup WNS [dict get $figures wns_ps] ps at global route is below $route_wns_floor ps"
+}
+
+# CONSTRAINTS WITH THE TREE
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+set violations 0
+if {[file exists $out_dir/drc.rpt]} {
+  set report [open $out_dir/drc.rpt r]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set channel [open $out_dir/drc.txt w]
+puts $channel "drc_violations $violations"
+close $channel
+puts "router DRC violations: $violations"
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_clock_report $out_dir/clock.txt
+write_stage_reports $out_dir
+write_cell_count $out_dir/cells.txt
+report_design_area
+
+# SAVE
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def
+write_verilog $out_dir/$level.v
