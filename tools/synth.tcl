@@ -31,7 +31,7 @@ read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
 # BUILD
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_cell_usage -flat
 write_netlist $out_dir/$top.v
