@@ -2,6 +2,8 @@ import argparse
 import sys
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import partition as part  # noqa: E402
@@ -10,6 +12,8 @@ from model.fpd_model import (Config, describe_report, occasion_beats, package_la
 from model.scenario import make_tones  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent / "cases"
+QUADRATURE_LEVEL = 21844
+QUADRATURE_STRONG = 24000.0
 LANE_OPTIONS = (4, 6, 8)
 
 
@@ -71,6 +75,22 @@ def interferer_60db():
     return beats, [Config.make()]
 
 
+def quadrature_ports():
+    # Port 1 is port 0 turned by -90 degrees on the covariance tones, at a level that puts the imaginary part
+    # of Rn(1,0) within 8 LSB of -1 in every subband (load shift 15, sh 12). On the SRS tones port 0 carries
+    # a strong path and port 1 the same turned, plus its own weak path, so z of port 1 shows L(1,0) to the LSB.
+    x_re, x_im = make_tones(1201, paths=[(27.3, 150.0)], noise=100.0)
+    k = np.arange(x_re.shape[1])
+    covariance_tones = (k % 4) != 0
+    quarter = np.random.default_rng(1202).integers(0, 4, len(k))
+    strong = QUADRATURE_STRONG * np.exp(-2j * np.pi * k * 27.3 / 4096)
+    x_re[0] = np.where(covariance_tones, QUADRATURE_LEVEL * np.array([1, 0, -1, 0])[quarter], np.round(strong.real))
+    x_im[0] = np.where(covariance_tones, QUADRATURE_LEVEL * np.array([0, 1, 0, -1])[quarter], np.round(strong.imag))
+    x_re[1] = np.where(covariance_tones, x_im[0], x_im[0] + x_re[1])
+    x_im[1] = np.where(covariance_tones, -x_re[0], x_im[1] - x_re[0])
+    return occasion_beats(x_re, x_im, 0), [Config.make(load_shift=15)]
+
+
 def malformed():
     # port error, symbol change, early tlast, missing tlast, then a good occasion
     base = occasion(1101, symbol=6, paths=[(40.2, 150.0)], noise=200.0)
@@ -109,6 +129,7 @@ CASES = {
     "dead_port": dead_port,
     "duplicate_ports": duplicate_ports,
     "interferer_60db": interferer_60db,
+    "quadrature_ports": quadrature_ports,
     "malformed": malformed,
     "peak_climb": peak_climb,
     "flat_top": flat_top,
