@@ -1266,6 +1266,7 @@ module fpd_tb;
       "config_during_transform": return occasion + 10000;
       "malformed": return 3 * occasion;
       "edges": return 3 * occasion;
+      "degenerate": return 3 * occasion;
       default: return 2 * occasion;
     endcase
   endfunction
@@ -1286,7 +1287,7 @@ module fpd_tb;
       "config_during_transform": run_config_during_transform();
       "malformed": run_malformed();
       "edges": run_cases('{"early_path", "edge_first", "edge_last"}, 3, READY_RANDOM);
-      "degenerate": run_cases('{"zero_input", "dead_port"}, 0, READY_RANDOM);
+      "degenerate": run_cases('{"zero_input", "dead_port", "quadrature_ports"}, 0, READY_RANDOM);
       "pick": run_cases('{"peak_climb", "flat_top"}, 3, READY_HIGH);
       default: fail({"unknown run ", test_name});
     endcase
