@@ -55,7 +55,8 @@
       "+test=part +part=3",
       "+test=schedule",
       "+test=abort",
-      "+test=late"
+      "+test=late",
+      "+test=dense +part=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -374,6 +374,22 @@ module fpd_part_tb;
     repeat (200) @(posedge clk_core);
   endtask
 
+  // Back-to-back tones with the start held back until the covariance has caught up: the returns must be exact.
+  task automatic run_dense();
+    load("interferer_60db", part);
+    compare_on = 1'b1;
+    open_occasion();
+    send_tones(part, TIMING_DENSE, TONES);
+    repeat (BEATS_PER_OCCASION) @(posedge clk_core);
+    start_cycle = cycle;
+    command(OCC_START, start_param);
+    wait_returns(RETURN_BEATS);
+    expect_busy(1'b0);
+    repeat (200) @(posedge clk_core);
+    if (return_count != RETURN_BEATS)
+      fail($sformatf("%s: %0d return beats, expected %0d", loaded, return_count, RETURN_BEATS));
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -386,6 +402,7 @@ module fpd_part_tb;
       "schedule": run_schedule();
       "abort": run_abort();
       "late": run_late();
+      "dense": run_dense();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
