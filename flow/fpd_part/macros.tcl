@@ -44,7 +44,7 @@ foreach column $columns {
   set y $macro_row_y
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $sram_stack_gap}]
   }
   incr column_index
 }

@@ -11,7 +11,7 @@ set sram_clock_lead 30
 set hold_margin 10
 
 # GLOBAL ROUTE
-set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.05}
+set layer_adjustments {M2 0.2 M3 0.15 M4 0.1 M5 0.1 M6 0.05}
 set congestion_iterations 100
 set channel_mouth 5
 

@@ -47,6 +47,9 @@ set inner_channel 14
 # Rows are cut 8 um east and west of every SRAM and 2 um south of the row, so the access channels hold no
 # cells and every SRAM pin has its tracks. Hold buffers for the SRAM inputs find room south of the row.
 set macro_halo {8 2}
+# The stacked covariance SRAMs stand six M4 tracks apart, a little over one row, so a pin at the upper one's
+# corner keeps clear of the lower one's obstruction and every pin still meets a track.
+set sram_stack_gap 0.288
 
 # PINS
 set pin_layer M5
@@ -61,6 +64,7 @@ set top_routing_layer M6
 # GRID
 set rail_width 0.018
 set m5_strap_width 0.12
+set m5_strap_offset 2.7
 set m5_strap_pitch 10.8
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
