@@ -1,0 +1,101 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at SS with 5%
+derates and 21 ps of setup uncertainty; placement and global-route figures use
+ideal clocks. Hold is the worse of SS and FF. Area is standard-cell area
+without the SRAMs. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Cells
+     - Area (um2)
+   * - flow 4f60fcd, 8 lanes (lanes.rst)
+     - fpd_part
+     - placement
+     - -326.3
+     - -264,700
+     - -
+     - -
+     - -
+     - 152,709
+     - 21,674
+   * - flow 838be48, 4 lanes (part_placement.rst)
+     - fpd_part
+     - placement
+     - -64.5
+     - -19,000
+     - -
+     - -
+     - -
+     - 91,542
+     - -
+   * - flow 838be48 (top_placement.rst)
+     - fpd_top
+     - placement
+     - -451.9
+     - -15,768
+     - -
+     - -
+     - -
+     - 31,921
+     - 5,179
+   * - RTL 0f5a8c0 (part_placement.rst)
+     - fpd_part
+     - placement
+     - +13.1
+     - 0
+     - -
+     - -
+     - -
+     - 84,795
+     - 12,607
+   * - CI run on f99ac11 (top_placement.rst)
+     - fpd_top
+     - placement
+     - -27.1
+     - -72
+     - -
+     - -
+     - -
+     - 32,236
+     - 5,252
+   * - route run on f99ac11 (part_route.rst)
+     - fpd_part
+     - clock tree
+     - -0.6
+     - -0.6
+     - +10.0
+     - -
+     - -
+     - -
+     - -
+   * - route run on f99ac11 (part_route.rst)
+     - fpd_part
+     - global route
+     - -5.7
+     - -5.7
+     - +10.3
+     - 0
+     - -
+     - -
+     - -
+   * - route run on f99ac11 (part_route.rst)
+     - fpd_part
+     - detailed route
+     - +6.3
+     - 0
+     - +10.5
+     - 0
+     - 19
+     - 90,983
+     - -
