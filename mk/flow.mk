@@ -23,12 +23,24 @@ FF_LIBS := $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
+# The typical corner serves only the partition's timing views.
+TT_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz)
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The platform has no layout of the fakeram SRAMs, so they stay black boxes in the GDS.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram.*
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # CELL CHOICE
 # The platform's weak and fractional cells stay out for routability. DFFHQx4 and DFFLQx4 have no scan twin,
@@ -58,6 +70,8 @@ GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_coun
   flow/picture.tcl tools/pnr.mk
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk
+FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
+  tools/pnr.mk
 
 # The settings of the stages from the clock tree on do not touch the placement's key.
 place_settings = $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
@@ -68,6 +82,7 @@ PART_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_pa
 PART_CTS_KEY := $(call content_key,$(CTS_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_PLACE_KEY) $(FF_LIBS))
 PART_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_CTS_KEY))
 PART_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_GLOBAL_ROUTE_KEY))
+PART_FINAL_KEY := $(call content_key,$(FINAL_FILES) $(PART_SDC),$(PART_ROUTE_KEY) $(TT_LIBS) $(CELL_GDS))
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY))
 TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_top),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top),$(TOP_FLOORPLAN_KEY))
@@ -78,6 +93,7 @@ PART_PLACE_DONE := $(call stamp,$(PART_DIR)/place,$(PART_PLACE_KEY))
 PART_CTS_DONE := $(call stamp,$(PART_DIR)/cts,$(PART_CTS_KEY))
 PART_GLOBAL_ROUTE_DONE := $(call stamp,$(PART_DIR)/grt,$(PART_GLOBAL_ROUTE_KEY))
 PART_ROUTE_DONE := $(call stamp,$(PART_DIR)/route,$(PART_ROUTE_KEY))
+PART_FINAL_DONE := $(call stamp,$(PART_DIR)/final,$(PART_FINAL_KEY))
 TOP_SYNTH_DONE := $(call stamp,$(TOP_DIR)/synth,$(TOP_SYNTH_KEY))
 TOP_FLOORPLAN_DONE := $(call stamp,$(TOP_DIR)/floorplan,$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
@@ -92,7 +108,7 @@ PNR_CPUS ?= 0-7
 pinned = taskset -c $(PNR_CPUS)
 picture = FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-.PHONY: synth-part floorplan-part place-part cts-part grt-part route-part synth-top floorplan-top place-top \
+.PHONY: synth-part floorplan-part place-part cts-part grt-part route-part final-part synth-top floorplan-top place-top \
   check-floorplan
 synth-part: $(PART_SYNTH_DONE)
 floorplan-part: $(PART_FLOORPLAN_DONE)
@@ -100,6 +116,7 @@ place-part: $(PART_PLACE_DONE)
 cts-part: $(PART_CTS_DONE)
 grt-part: $(PART_GLOBAL_ROUTE_DONE)
 route-part: $(PART_ROUTE_DONE)
+final-part: $(PART_FINAL_DONE)
 synth-top: $(TOP_SYNTH_DONE)
 floorplan-top: $(TOP_FLOORPLAN_DONE)
 place-top: $(TOP_PLACE_DONE)
@@ -152,6 +169,29 @@ $(PART_ROUTE_DONE): $(PART_GLOBAL_ROUTE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/grt timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/route.tcl \
 	  > $(@D)/route.log 2>&1
+	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+# PARTITION FINAL
+# Fill, the database, netlist and abstract, then one session per corner for the timing views, each with only
+# that corner's libraries, and last the GDS.
+PART_VIEW_LIBS_ss := $(SS_LIBS) $(SRAM_LIBS)
+PART_VIEW_LIBS_tt := $(TT_LIBS) $(SRAM_LIBS)
+PART_VIEW_LIBS_ff := $(FF_LIBS) $(SRAM_LIBS)
+$(PART_FINAL_DONE): PNR_DEADLINE = 1200
+part_view = FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_CORNER=$(1) FLOW_LIBERTY="$(PART_VIEW_LIBS_$(1))" \
+  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final_views.tcl > $(@D)/views_$(1).log 2>&1
+
+$(PART_FINAL_DONE): $(PART_ROUTE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_LEVEL=fpd_part FLOW_IN=$(PART_DIR)/route FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) FLOW_LIBERTY="$(PART_LIBERTY)" \
+	  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
+	$(call part_view,ss)
+	$(call part_view,tt)
+	$(call part_view,ff)
+	timeout $(STAGE_TIMEOUT) klayout -zz -r flow/stream.py -rd tech=$(KLAYOUT_TECH) -rd def=$(@D)/fpd_part.def \
+	  -rd top=fpd_part -rd lefs="$(FLOW_LEF)" -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$(@D)/fpd_part.gds > $(@D)/stream.log 2>&1
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 

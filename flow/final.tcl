@@ -1,0 +1,52 @@
+source flow/load.tcl
+source flow/cell_count.tcl
+
+# FILL
+# Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold has its own,
+# to match the implant of its neighbours.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+
+# SUPPLY PINS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# ROUTER CHECK
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -check_only -output_drc $out_dir/drc.rpt
+set violations 0
+if {[file exists $out_dir/drc.rpt]} {
+  set report [open $out_dir/drc.rpt r]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set channel [open $out_dir/drc.txt w]
+puts $channel "drc_violations $violations"
+close $channel
+puts "router DRC violations: $violations"
+
+# SAVE
+write_cell_count $out_dir/cells.txt
+report_design_area
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def
+write_verilog $out_dir/$level.v
+write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+
+# TIMING CONSTRAINTS FOR THE VIEWS
+# The views are written without set_driving_cell, whose driver would otherwise count in every arc of the model.
+set source_sdc [open $::env(FLOW_SDC) r]
+set view_sdc [open $out_dir/view.sdc w]
+foreach line [split [read $source_sdc] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $view_sdc $line
+  }
+}
+close $source_sdc
+close $view_sdc

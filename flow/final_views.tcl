@@ -1,0 +1,23 @@
+# One corner per session: with several loaded, a view can take another corner's clock-to-output.
+set level $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+set corner $::env(FLOW_CORNER)
+
+# LIBRARIES
+foreach lib $::env(FLOW_LIBERTY) {
+  read_liberty $lib
+}
+
+# DESIGN
+read_db $out_dir/$level.odb
+set ::clock_tree_built 1
+read_sdc $out_dir/view.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# TIMING VIEW
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
