@@ -28,13 +28,11 @@ ci-function:
 	signoff run signoff/fpd_part.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/fpd_part.function
 	signoff run signoff/fpd_top.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/fpd_top.function
 
-ci-layout: place-part place-top check-floorplan
+ci-layout: route-part final-part place-top check-floorplan
 
-# The top's early run has no partition views until the partition has its final views at every corner, so the
-# paths into the partitions are judged only by the whole run.
 ci-early: ci-layout
 	signoff run signoff/fpd_part.toml --early $(PART_DIR)/place/fpd_part.def --out $(CI_DIR)/fpd_part.early
 	signoff run signoff/fpd_top.toml --early $(TOP_DIR)/place/fpd_top.def --out $(CI_DIR)/fpd_top.early
 
 ci-results: ci-layout
-	python3 scripts/check_flow_results.py --stage place fpd_part fpd_top
+	python3 scripts/check_flow_results.py fpd_part:route fpd_top:place

@@ -47,11 +47,22 @@ def check_level(build, level, stage, rows):
 
     # SLACK
     figures = read_figures(timing)
+    drc_file = stage_dir / "drc.txt"
+    if stage in ("route", "final"):
+        if not drc_file.is_file():
+            return [f"{level}: {drc_file} is missing"]
+        figures.update(read_figures(drc_file))
     if "wns_ps" not in figures:
         return [f"{level}: {timing} has no wns_ps"]
     wns = figures["wns_ps"]
     if wns < 0 and not listed(rows, level, "slack"):
         failures.append(f"{level}: setup WNS {wns:.1f} ps at {stage}, and signoff/pending lists no {level}:slack")
+    hold = figures.get("whs_ps")
+    if hold is not None and hold < 0 and not listed(rows, level, "slack"):
+        failures.append(f"{level}: hold WNS {hold:.1f} ps at {stage}, and signoff/pending lists no {level}:slack")
+    drc = figures.get("drc_violations")
+    if drc is not None and drc > 0 and not listed(rows, level, "routing"):
+        failures.append(f"{level}: {drc:.0f} router violations at {stage}, and signoff/pending lists no {level}:routing")
 
     # FLOW ERRORS
     text = log.read_text()
@@ -60,7 +71,8 @@ def check_level(build, level, stage, rows):
         match = re.search(pattern, text, re.IGNORECASE)
         if match:
             failures.append(f"{level}: {log} shows {what}: {text[match.start():match.start() + 120].splitlines()[0]}")
-    print(f"{level} {stage}: WNS {wns:.1f} ps, TNS {figures.get('tns_ps', float('nan')):.1f} ps")
+    extra = "".join(f", {key} {figures[key]:g}" for key in ("whs_ps", "drc_violations") if key in figures)
+    print(f"{level} {stage}: WNS {wns:.1f} ps, TNS {figures.get('tns_ps', float('nan')):.1f} ps{extra}")
     return failures
 
 
@@ -69,14 +81,15 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--stage", default="place")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL:STAGE")
     args = parser.parse_args()
 
     rows = read_pending(args.pending)
     failures = []
-    for level in args.levels:
+    for word in args.levels:
+        level, _, stage = word.partition(":")
         try:
-            failures += check_level(args.build, level, args.stage, rows)
+            failures += check_level(args.build, level, stage or args.stage, rows)
         except (OSError, ValueError) as error:
             failures.append(f"{level}: {error}")
     for failure in failures:
