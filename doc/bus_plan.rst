@@ -186,6 +186,131 @@ All repeaters are in channels A and B, the strip or the SE block. The bus plan
 needs no feedthrough pair, so none is reserved in the partition.
 
 
+Partition budgets
+-----------------
+
+The partition's port budgets are derived from its four placed contexts at
+the top. The run is the placed top of commit df09386, timed at SS with the
+partitions by their slow view, ideal clocks and placement parasitics
+(``make budgets``). For an input the figure is the latest arrival at the
+partition pin after the clock edge. For an output it is the period less the
+earliest required time at the pin, so it holds the wire, the capturing
+register's setup and the 21 ps setup uncertainty. The partition's own
+constraints apply that uncertainty again, so the output budgets keep it in
+reserve.
+
+Each budget is the worst of the four contexts plus 71 ps (10% of the period)
+for the clock tree and the routing still to come, rounded up to 5 ps. The
+last column is the share of the period that the partition's own placed paths
+need beside it: pin to register with setup and uncertainty for an input,
+clock to pin for an output. A budget holds when every context fits it and
+the budget and the partition's share together fit in 709 ps.
+
+.. list-table:: Partition port budgets at SS (ps)
+   :header-rows: 1
+   :widths: 18 12 11 11 11 11 10 16
+
+   * - Port group
+     - Direction
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+     - Budget
+     - Partition
+   * - ``tone_valid``
+     - in
+     - 208.2
+     - 200.1
+     - 379.3
+     - 435.4
+     - 510
+     - 93.2
+   * - ``tone_data``
+     - in
+     - 325.8
+     - 324.0
+     - 521.1
+     - 523.1
+     - 595
+     - 128.6
+   * - ``tone_tag``
+     - in
+     - 328.8
+     - 327.7
+     - 501.9
+     - 499.7
+     - 575
+     - 148.4
+   * - ``occ_cmd``
+     - in
+     - 304.3
+     - 307.5
+     - 443.8
+     - 446.7
+     - 520
+     - 151.3
+   * - ``occ_param``
+     - in
+     - 322.6
+     - 331.6
+     - 471.2
+     - 469.3
+     - 545
+     - 237.7
+   * - ``rst_core_n``
+     - in
+     - 332.8
+     - 328.9
+     - 491.0
+     - 487.0
+     - 565
+     - 97.4
+   * - ``ret_valid``
+     - out
+     - 123.1
+     - -
+     - -
+     - -
+     - 195
+     - 131.0
+   * - ``ret_data``
+     - out
+     - 93.1
+     - 86.2
+     - 88.9
+     - 92.2
+     - 165
+     - 153.9
+   * - ``sts_busy``
+     - out
+     - 207.7
+     - 207.9
+     - 395.4
+     - 392.7
+     - 470
+     - 146.2
+   * - ``sts_error``
+     - out
+     - 203.6
+     - 210.5
+     - 388.3
+     - 382.4
+     - 460
+     - 155.7
+
+The budgets of ``tone_data``, ``tone_tag`` and ``occ_param`` leave the
+partition 15, 14 and 74 ps too little, so the check fails on these three
+groups. Without the margin all ten fit, ``occ_param`` by 0.1 ps. The
+contexts of ``u_part2`` and ``u_part3`` are about 135 to 235 ps longer than
+those of ``u_part0`` and ``u_part1`` on every input bus and on the status
+flags, and they set the budgets of these groups.
+
+* ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, so
+  its figure comes from ``u_part0`` alone.
+* ``tone_tag[15]`` has no check in the partition's view and is left out.
+
+
 Fallback
 --------
 
