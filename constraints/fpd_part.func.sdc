@@ -22,28 +22,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Each budget is the worst of the partition's four placed contexts at the top plus 10% of the period for the
-# clock tree and routing still to come (Haderslev-FPD bus plan, section Partition budgets).
+# Each bus crosses from a top station to a partition port register in one cycle, and the cycle is split evenly
+# between the station's side and the partition's side.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # TONE BUS
-set_input_delay {*}$core_outside -max 510 [get_ports tone_valid]
-set_input_delay {*}$core_outside -max 595 [get_ports {tone_data[*]}]
-set_input_delay {*}$core_outside -max 575 [get_ports {tone_tag[*]}]
+set_input_delay {*}$core_outside -max 355 [get_ports {tone_valid tone_data[*] tone_tag[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {tone_valid tone_data[*] tone_tag[*]}]
 
 # OCCASION BUS AND RESET
-set_input_delay {*}$core_outside -max 520 [get_ports {occ_cmd[*]}]
-set_input_delay {*}$core_outside -max 545 [get_ports {occ_param[*]}]
-set_input_delay {*}$core_outside -max 565 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -max 355 [get_ports {occ_cmd[*] occ_param[*] rst_core_n}]
 set_input_delay {*}$core_outside -min 0 [get_ports {occ_cmd[*] occ_param[*] rst_core_n}]
 
 # RETURN BUS AND STATUS
-set_output_delay {*}$core_outside -max 195 [get_ports ret_valid]
-set_output_delay {*}$core_outside -max 165 [get_ports {ret_data[*]}]
-set_output_delay {*}$core_outside -max 470 [get_ports sts_busy]
-set_output_delay {*}$core_outside -max 460 [get_ports sts_error]
+set_output_delay {*}$core_outside -max 355 [get_ports {ret_valid ret_data[*] sts_busy sts_error}]
 set_output_delay {*}$core_outside -min 0 [get_ports {ret_valid ret_data[*] sts_busy sts_error}]
 
 # SCAN AND TEST

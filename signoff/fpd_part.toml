@@ -25,59 +25,13 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # PORT BUDGETS
-# Each budget is the worst of the partition's four placed contexts at the top plus 10% of the period for the
-# clock tree and routing still to come (Haderslev-FPD bus plan, section Partition budgets).
-[[timing.port]]
-name = ["tone_valid"]
-modes = ["func"]
-input_ns = [0.0, 0.510]
-
-[[timing.port]]
-name = ["tone_data"]
-modes = ["func"]
-input_ns = [0.0, 0.595]
-
-[[timing.port]]
-name = ["tone_tag"]
-modes = ["func"]
-input_ns = [0.0, 0.575]
-
-[[timing.port]]
-name = ["occ_cmd"]
-modes = ["func"]
-input_ns = [0.0, 0.520]
-
-[[timing.port]]
-name = ["occ_param"]
-modes = ["func"]
-input_ns = [0.0, 0.545]
-
-[[timing.port]]
-name = ["rst_core_n"]
-modes = ["func"]
-input_ns = [0.0, 0.565]
-
-[[timing.port]]
-name = ["ret_valid"]
-modes = ["func"]
-output_ns = [0.0, 0.195]
-
-[[timing.port]]
-name = ["ret_data"]
-modes = ["func"]
-output_ns = [0.0, 0.165]
-
-[[timing.port]]
-name = ["sts_busy"]
-modes = ["func"]
-output_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = ["sts_error"]
-modes = ["func"]
-output_ns = [0.0, 0.460]
-
-# Scan and test ports are not timed at the top in functional mode and keep 355 ps, as does any other port.
+# Every bus runs from a top station to a partition port register in two cycles with one station, so the path
+# between the station and the partition has one period of 709 ps, 688 ps after the setup uncertainty. Outside,
+# it holds the station's clock-to-output and up to about 90 um of channel wire with one repeater (about 160 ps
+# at the slow corner with derates). Inside, the partition registers every bus at its pins, which leaves an
+# input buffer and a fanout tree (about 120 ps). We split the period evenly, 355 ps to each side, so both keep
+# about twice their estimate. These budgets come from the bus plan and are to be derived again from the four
+# placed contexts at the top.
 [[timing.port]]
 name = "*"
 modes = ["func"]
