@@ -306,6 +306,12 @@ contexts of ``u_part2`` and ``u_part3`` are about 135 to 235 ps longer than
 those of ``u_part0`` and ``u_part1`` on every input bus and on the status
 flags, and they set the budgets of these groups.
 
+Because of that, the derived budgets are not applied yet. The partition is
+still constrained with the even 355 ps split of the bus plan, which eight of
+the ten groups exceed in the ``u_part2`` and ``u_part3`` contexts. The channel
+B side of the top must be shortened first (station placement and the path
+from the strip to the partition pins), and the budgets then derived again.
+
 * ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, so
   its figure comes from ``u_part0`` alone.
 * ``tone_tag[15]`` has no check in the partition's view and is left out.
