@@ -269,6 +269,12 @@ Found while writing the specification
        (start, abort and forward-substitution arms) survive the top bench, 13 of 20 caught
        against the required 14.
      - medium
-     - Open: the top bench needs runs that reach those arms; listed as pending.
+     - The top bench now holds ``fh_tready`` low until the image resent after a reset can
+       have arrived, and a case with port 1 turned from port 0 drives Rn(1,0) to its clamp:
+       14 of 20 control mutants caught, exactly the bar. Four of the remaining survivors
+       change no output (start state of a phase counter, an arm that cannot be reached, a
+       constant comb select, a rounding flag that follows its shift), and two need
+       stimulus that the top cannot give (a partition abort while it waits, idle lane
+       operations).
      - Top sign-off mutants check.
 

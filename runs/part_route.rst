@@ -55,3 +55,61 @@ The 19 router violations have two causes:
 Both are floorplan faults: the M5 straps must stop short of the pin edge, and
 the stacked macros need a gap. Not run yet: filler, routed timing views, GDS
 and a sign-off run.
+
+Second run, after the floorplan fixes
+-------------------------------------
+
+The M5 straps now stop at the core edge and the ports keep at least 0.3 um
+from every strap position. The upper macro of each covariance stack sits six
+M4 tracks higher (y = 104.928 um). The first rerun left three overflowing
+boxes at global route, so the M2 and M3 adjustments were lowered to 0.2 and
+0.15 (ad4434b). A final stage (4cfff5e) adds filler, writes the database, DEF,
+netlist, abstract, merged GDS and one timing view per corner, each corner in a
+session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Run time
+   * - placement
+     - +12.6
+     - 0
+     - -
+     - 85,051
+     - 47 s
+   * - clock tree
+     - +4.9
+     - 0
+     - +10.0
+     - 87,233
+     - 69 s
+   * - global route (overflow 0)
+     - -7.5
+     - -9.1
+     - +10.2
+     - 88,924
+     - 33 s
+   * - detailed route (0 violations)
+     - +2.6
+     - 0
+     - +13.7
+     - 90,178
+     - 50 s
+   * - final views (SS setup, FF hold)
+     - +2.59
+     - -
+     - +13.49
+     - 90,178
+     - 78 s
+
+A sign-off run of the placement, macros, grid and routing checks on the final
+database passed all four (placement 4/4, macros 11/11, grid 7/7, routing 6/6,
+utilisation 65.7%, wire length 720,712 um). The fakeram macros have no layout
+in the kit, so the GDS holds them as empty cells. The setup margin after
+routing is 2.6 ps, in the lane arithmetic. Not run: the timing, power, IR,
+DRC and LVS checks of a whole sign-off run.

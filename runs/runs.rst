@@ -99,3 +99,14 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 19
      - 90,983
      - -
+   * - route run on ad4434b (part_route.rst)
+     - fpd_part
+     - detailed route
+     - +2.6
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 90,178
+     - 13,155
+
