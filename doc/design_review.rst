@@ -271,8 +271,8 @@ Found while writing the specification
      - medium
      - The top bench now holds ``fh_tready`` low until the image resent after a reset can
        have arrived, and a case with port 1 turned from port 0 drives Rn(1,0) to its clamp:
-       14 of 20 control mutants caught, exactly the bar. Four of the remaining survivors
-       change no output (start state of a phase counter, an arm that cannot be reached, a
+       14 of 20 control mutants caught, exactly the bar. By reading the RTL, four survivors
+       appear to change no output, which the tool did not prove (start state of a phase counter, an arm that cannot be reached, a
        constant comb select, a rounding flag that follows its shift), and two need
        stimulus that the top cannot give (a partition abort while it waits, idle lane
        operations).
