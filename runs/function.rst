@@ -13,22 +13,22 @@ the partition's RTL, so the top's mutants are drawn over both levels.
      - Bench
      - Lines, branches
      - Mutants (all, control)
-   * - RTL 62f8b4a
+   * - first run, before the fixes
      - fpd_part
      - 10 of 10
      - pass
      - pass, 3 survivors
-   * - RTL 62f8b4a
+   * - first run, before the fixes
      - fpd_top
      - 14 of 14
      - pass
      - 29 of 30, 13 of 20 (fail, 70% needed)
-   * - bench 1b1a24f to f3194cb
+   * - after the bench fixes (1b1a24f to f3194cb)
      - fpd_part
      - 11 of 11
      - pass
      - 26 of 30, 20 of 20
-   * - bench 1b1a24f to f3194cb
+   * - after the bench fixes (1b1a24f to f3194cb)
      - fpd_top
      - 14 of 14
      - pass
