@@ -109,4 +109,24 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 90,178
      - 13,155
+   * - CI run on f1a4933
+     - fpd_part
+     - final
+     - +2.6
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 90,178
+     - 13,155
+   * - CI run on f1a4933
+     - fpd_top
+     - placement
+     - -11.9
+     - -22.6
+     - -
+     - -
+     - -
+     - 32,143
+     - 5,245
 

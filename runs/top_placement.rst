@@ -23,6 +23,10 @@ partition's slow view, at SS with ideal clocks.
      - -27.1
      - -72
      - ``u_backend.u_cfar.product3[29]``
+   * - CI run on f1a4933 (partition floorplan of ad4434b)
+     - -11.9
+     - -22.6
+     - see below
 
 First run. The crossing bound of 709 ps from ``rst_fabric_n`` to the core's
 synchronizer included the port's 1.1 ns fabric input delay, so it could never
@@ -46,8 +50,10 @@ built one factor bit a cycle, the CFAR product gets two stages and the divider
 takes two cycles a bit (6818c21 to 7828087). occasion_cycles grew from 31,155
 to 31,236.
 
-The last run's worst ends are the CFAR product stage (-27.1 ps) and the
-fronthaul ready flop (-2.7 ps); the miss is listed in signoff/pending. The
+The run on f99ac11 had its worst ends in the CFAR product stage (-27.1 ps)
+and at the fronthaul ready flop (-2.7 ps). The run on f1a4933 differs only in
+the partition's abstract (new pin positions after the partition's floorplan
+fixes) and gave -11.9 ps; the miss is listed in signoff/pending. The
 early sign-off of this layout passes its constraint checks (sdc 23/23,
 constrained 12/12, exceptions 3/3), with no partition views, so paths into the
 partitions were not judged there. No clock tree or routing was run at the top.
