@@ -26,7 +26,7 @@ partition's slow view, at SS with ideal clocks.
    * - CI run on f1a4933 (partition floorplan of ad4434b)
      - -11.9
      - -22.6
-     - see below
+     - ``u_fh_rx.ready``
 
 First run. The crossing bound of 709 ps from ``rst_fabric_n`` to the core's
 synchronizer included the port's 1.1 ns fabric input delay, so it could never
@@ -53,7 +53,8 @@ to 31,236.
 The run on f99ac11 had its worst ends in the CFAR product stage (-27.1 ps)
 and at the fronthaul ready flop (-2.7 ps). The run on f1a4933 differs only in
 the partition's abstract (new pin positions after the partition's floorplan
-fixes) and gave -11.9 ps; the miss is listed in signoff/pending. The
+fixes) and gave -11.9 ps at the fronthaul ready flop and -8.1 ps in the CFAR
+product stage; the miss is listed in signoff/pending. The
 early sign-off of this layout passes its constraint checks (sdc 23/23,
 constrained 12/12, exceptions 3/3), with no partition views, so paths into the
 partitions were not judged there. No clock tree or routing was run at the top.
