@@ -1,0 +1,66 @@
+Bus register stages
+===================
+
+``make bus-stages`` traces every bus of the bus plan's table through the gate
+netlists of both levels, from the source register through the top's station
+registers to the destination register, and compares the count with the plan.
+It was run on the placed top (``build/fpd_top/place/fpd_top.v``, sha256
+4e9a0ea7) and the partition's final netlist at commit 9525c0f. The top has not
+routed yet, so the routed netlist still has to be checked the same way
+(``TOP_NETLIST`` picks the final or routed netlist once it exists).
+
+.. list-table:: Cycles found (all four partitions)
+   :header-rows: 1
+
+   * - Buses
+     - Stations
+     - Cycles
+     - Plan
+     - Limit
+     - Result
+   * - ``tone0`` to ``tone3``
+     - ``u_tone_station_a``, ``u_tone_station_b``
+     - 2
+     - 2
+     - equal
+     - PASS
+   * - ``occ0`` to ``occ3``
+     - ``u_occ_station_a``, ``u_occ_station_b``
+     - 2
+     - 2
+     - 3, equal
+     - PASS
+   * - ``ret0`` to ``ret3``, ``sts0`` to ``sts3``
+     - ``u_ret_station0`` to ``u_ret_station3``
+     - 2
+     - 2
+     - 4, equal
+     - PASS
+   * - scan in, scan out, test
+     - none
+     - 0
+     - 0
+     - none
+     - PASS
+
+Two planned bits end at no register, and the check accepts only these two:
+
+- ``tone_tag[15]`` has its station register at the top, but the partition
+  has no port register for it, so the station's two ``out_tag[15]``
+  registers drive pins that go nowhere.
+- ``ret_valid`` of ``u_part1`` to ``u_part3`` has no station register,
+  because the combiner reads the valid of ``u_part0`` only. The plan still
+  lists it on ``ret1`` to ``ret3``.
+
+To see the check fail, the script wrote a copy of the placed top in which the
+98 registers of ``u_ret_station2`` are replaced by inverters from D to QN::
+
+  python3 scripts/bus_stages.py --top build/fpd_top/place/fpd_top.v \
+    --part build/fpd_part/final/fpd_part.v --bypass u_ret_station2 --bypass-out BYPASSED.v
+  make bus-stages TOP_NETLIST=BYPASSED.v
+
+It ended with ``BUS STAGES FAIL`` and exit status 1: ``ret2`` and ``sts2``
+took 1 cycle without a station against 2 planned, and the return and status
+groups were no longer equal (2, 2, 1, 2). A copy with one station input cut
+(``ret_data[3]`` of ``u_part1``), one with an unknown cell and one with an
+unparsable line failed as well.
