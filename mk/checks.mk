@@ -2,7 +2,7 @@
 # Both checks read the latest stage present of each level, and neither has the stages as prerequisites, so a
 # check never rebuilds the layout it reads.
 CHECKS_DIR ?= build/checks
-latest_stage = $(firstword $(wildcard $(foreach stage,final route place,$(1)/$(stage)/$(2))))
+latest_stage = $(firstword $(wildcard $(foreach stage,final route grt cts place,$(1)/$(stage)/$(2))))
 TOP_NETLIST ?= $(or $(call latest_stage,$(TOP_DIR),fpd_top.v),$(TOP_DIR)/place/fpd_top.v)
 PART_NETLIST ?= $(PART_DIR)/final/fpd_part.v
 TOP_DB ?= $(or $(call latest_stage,$(TOP_DIR),fpd_top.odb),$(TOP_DIR)/place/fpd_top.odb)

@@ -58,6 +58,9 @@ area. It is a target of 63% and passes within 4 points.
      - 12 um at most
      - FAIL
 
+After the clock tree (``build/fpd_top/cts``) the top has 1,735 SLVT cells of
+33,111 (5.2%), the whole chip stays at 12.5%, and the channels are unchanged.
+
 The strip is 0.248 um too wide. The partitions stand at x = 4.752, the 5 um
 margin snapped down to the 0.432 um grid, while the notch is placed from the
 unsnapped margin (5 + 254.448 + 12 = 271.448). The margins to the die edge are
