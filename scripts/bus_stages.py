@@ -721,6 +721,10 @@ def print_table(header, lines):
 # BYPASS COPY
 # Writes a copy of a netlist in which every register of one station is replaced by an inverter from D to
 # QN (and a buffer to Q), so the station's stage drops out and the check can be seen to fail.
+def verilog_name(net):
+    return net if re.match(r"[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?$", net) else f"\\{net} "
+
+
 def write_bypass(netlist, library, station, out_path):
     pieces = []
     last = 0
@@ -735,10 +739,11 @@ def write_bypass(netlist, library, station, out_path):
         if not data:
             raise CheckError(f"{name} has no D connection")
         text = []
-        for pin, gate, out in (("QN", "INVx1_ASAP7_75t_R", "Y"), ("Q", "BUFx2_ASAP7_75t_R", "Y")):
+        for pin, gate in (("QN", "INVx1_ASAP7_75t_R"), ("Q", "BUFx2_ASAP7_75t_R")):
             nets = connections.get(pin)
             if nets:
-                text.append(f"{gate} \\{name}_bypass_{pin} (.A({data[0]}), .{out}({nets[0]}))")
+                text.append(f"{gate} \\{name}_bypass_{pin} (.A({verilog_name(data[0])}), "
+                            f".Y({verilog_name(nets[0])}))")
         pieces.append(netlist.text[last:start])
         pieces.append(";\n ".join(text) + ";")
         last = end
