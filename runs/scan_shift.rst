@@ -45,4 +45,6 @@ they must::
     SCAN SHIFT FAIL
 
 The partition copy (chain 5 crossed to chain 6) failed on chain 5 alone in
-the same way.
+the same way. A further partition copy, in which ``ret_data[42]`` takes the
+scan input of ``ret_data[36]`` and so bypasses it, failed on chain 5 with a
+length of 1626 against 1627 in the report.
