@@ -31,7 +31,9 @@ read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages
+# The effort is set by level: the top's deep arithmetic gains from the longer search.
+set effort [expr {[info exists ::env(FLOW_SYNTH_EFFORT)] ? $::env(FLOW_SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 report_results
 report_cell_usage -flat
 write_netlist $out_dir/$top.v
