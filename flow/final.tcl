@@ -39,6 +39,11 @@ write_def $out_dir/$level.def
 write_verilog $out_dir/$level.v
 write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 
+# PARASITICS
+# The platform's extraction rules hold one model, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/$level.spef
+
 # TIMING CONSTRAINTS FOR THE VIEWS
 # The views are written without set_driving_cell, whose driver would otherwise count in every arc of the model.
 set source_sdc [open $::env(FLOW_SDC) r]

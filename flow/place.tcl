@@ -11,6 +11,28 @@ source flow/scan_stitch.tcl
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -virtual_cts -density $place_density -skip_initial_place
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port meets a buffer of its own. They are kept from the repairs, which would otherwise take some of
+# them out again and leave logic at a port.
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set terms [$net getITerms]
+  if {[llength $terms] != 1} {
+    continue
+  }
+  set cell [[lindex $terms 0] getInst]
+  if {[string match BUF* [[$cell getMaster] getName]]} {
+    lappend port_buffers [$cell getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept"
 repair_design
 detailed_placement
 improve_placement

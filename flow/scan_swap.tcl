@@ -1,7 +1,9 @@
 # SCAN FLOPS
 # Each plain flop becomes its scan twin of the same edge, drive and threshold, keeping its name, nets and
 # placement region.
-# Flops with an asynchronous reset have no twin and stay out of the chains.
+# Flops with an asynchronous reset have no twin and stay out of the chains. So do both stages of every
+# synchronizer (the instances u_*_sync of the synchronizer wrapper), which keep their plain flops, so that
+# no shift or capture ever lands on them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -13,9 +15,14 @@ if {$scan_enable eq "NULL"} {
 }
 
 set swapped 0
+set kept_plain 0
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $plain -> edge drive vt]} {
+    continue
+  }
+  if {[regexp {(^|\.)u_[A-Za-z0-9_]*_sync\.(meta|q)\M} [$inst getName]]} {
+    incr kept_plain
     continue
   }
   set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
@@ -38,4 +45,4 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan flops: $swapped swapped"
+puts "scan flops: $swapped swapped, $kept_plain synchronizer flops kept plain"

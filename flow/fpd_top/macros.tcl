@@ -42,18 +42,20 @@ create_blockage -soft -region [list [expr {$sram_column_x - $sram_pin_keepout}] 
 # REGIONS
 # Stations sit in the channel where their partitions' pins are, at its east end, and the rest of the top
 # logic in the SE block. Channel C and the strip are left to repeaters.
-proc make_region {block name box members} {
+proc make_region {block name boxes members} {
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts "region $name: [llength $members] cells in $box"
+  puts "region $name: [llength $members] cells in $boxes"
 }
 
 proc cells_under {block prefixes} {
@@ -80,10 +82,82 @@ set station_a_prefixes {u_tone_station_a u_occ_station_a u_ret_station0 u_ret_st
 set station_b_prefixes {u_tone_station_b u_occ_station_b u_ret_station2 u_ret_station3}
 set station_a_cells [cells_under $block $station_a_prefixes]
 set station_b_cells [cells_under $block $station_b_prefixes]
-make_region $block channel_a [list $channel_west [expr {$channel_a_y + 0.54}] $channel_east \
-  [expr {[lindex $partition_y 1] - 0.54}]] $station_a_cells
-make_region $block channel_b [list $channel_west [expr {$channel_b_y + 0.54}] $channel_east \
-  [expr {[lindex $partition_y 3] - 0.54}]] $station_b_cells
+
+# Synthesis leaves the gates between a station and its partitions (inverters after the stations' QN
+# outputs, the status gating) at the top of the hierarchy. A gate whose every other pin belongs to one
+# channel's stations and partitions joins that channel, so the last stretch to the partition pins stays short.
+proc channel_of_net_ends {inst side_of} {
+  set sides {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      set name [$other_inst getName]
+      if {![dict exists $side_of $name]} {
+        return ""
+      }
+      dict set sides [dict get $side_of $name] 1
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+  }
+  if {[dict size $sides] != 1} {
+    return ""
+  }
+  return [lindex [dict keys $sides] 0]
+}
+
+set side_of {}
+foreach inst $station_a_cells {
+  dict set side_of [$inst getName] a
+}
+foreach inst $station_b_cells {
+  dict set side_of [$inst getName] b
+}
+foreach name {u_part0 u_part1} {
+  dict set side_of $name a
+}
+foreach name {u_part2 u_part3} {
+  dict set side_of $name b
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isBlock] || [dict exists $side_of $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set side [channel_of_net_ends $inst $side_of]
+    if {$side eq "a"} {
+      lappend station_a_cells $inst
+    } elseif {$side eq "b"} {
+      lappend station_b_cells $inst
+    } else {
+      continue
+    }
+    dict set side_of $name $side
+    incr joined
+  }
+  puts "channel gates, pass $pass: $joined joined"
+}
+make_region $block channel_a [list [list $channel_west [expr {$channel_a_y + 0.54}] $channel_east \
+  [expr {[lindex $partition_y 1] - 0.54}]]] $station_a_cells
+make_region $block channel_b [list [list $channel_west [expr {$channel_b_y + 0.54}] $channel_east \
+  [expr {[lindex $partition_y 3] - 0.54}]]] $station_b_cells
+
+# The fronthaul receive stage holds the fronthaul port registers, which sit at the notch's inner corner
+# beside their pins.
+set fronthaul_cells [cells_under $block {u_fh_rx}]
+set fronthaul_box [list $notch_x [expr {$notch_y - $fronthaul_span}] [expr {$notch_x + $fronthaul_span}] \
+  [expr {$notch_y - $core_inset}]]
+make_region $block fronthaul [list $fronthaul_box] $fronthaul_cells
 
 set se_cells {}
 foreach inst [$block getInsts] {
@@ -91,5 +165,8 @@ foreach inst [$block getInsts] {
     lappend se_cells $inst
   }
 }
-make_region $block se_block [list $notch_x $core_inset [expr {$die_width - $core_inset}] \
-  [expr {$notch_y - $core_inset}]] $se_cells
+# The SE block's region leaves out the fronthaul corner.
+make_region $block se_block [list \
+  [list $notch_x $core_inset [expr {$die_width - $core_inset}] [expr {$notch_y - $fronthaul_span}]] \
+  [list [expr {$notch_x + $fronthaul_span}] [expr {$notch_y - $fronthaul_span}] [expr {$die_width - $core_inset}] \
+    [expr {$notch_y - $core_inset}]]] $se_cells
