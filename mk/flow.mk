@@ -66,6 +66,8 @@ PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count
   flow/views.tcl tools/pnr.mk
 CTS_FILES := flow/load_corners.tcl flow/cts.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk
+TOP_CTS_FILES := flow/load_corners.tcl flow/cts_top.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+  tools/pnr.mk
 GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_count.tcl flow/stage_reports.tcl \
   flow/picture.tcl tools/pnr.mk
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
@@ -83,9 +85,16 @@ PART_CTS_KEY := $(call content_key,$(CTS_FILES) $(wildcard flow/fpd_part/*.tcl),
 PART_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_CTS_KEY))
 PART_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_GLOBAL_ROUTE_KEY))
 PART_FINAL_KEY := $(call content_key,$(FINAL_FILES) $(PART_SDC),$(PART_ROUTE_KEY) $(TT_LIBS) $(CELL_GDS))
-TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY))
+# The top's arithmetic in the back end is deep for its period, and a longer search of synthesis pays there.
+TOP_SYNTH_EFFORT ?= high
+TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY) \
+  $(TOP_SYNTH_EFFORT))
 TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_top),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top),$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY := $(call content_key,$(TOP_CTS_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_PLACE_KEY) $(FF_LIBS) $(PART_FINAL_KEY))
+TOP_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_GLOBAL_ROUTE_KEY))
+TOP_FINAL_KEY := $(call content_key,$(FINAL_FILES) $(TOP_SDC),$(TOP_ROUTE_KEY) $(TT_LIBS) $(CELL_GDS))
 
 PART_SYNTH_DONE := $(call stamp,$(PART_DIR)/synth,$(PART_SYNTH_KEY))
 PART_FLOORPLAN_DONE := $(call stamp,$(PART_DIR)/floorplan,$(PART_FLOORPLAN_KEY))
@@ -97,6 +106,10 @@ PART_FINAL_DONE := $(call stamp,$(PART_DIR)/final,$(PART_FINAL_KEY))
 TOP_SYNTH_DONE := $(call stamp,$(TOP_DIR)/synth,$(TOP_SYNTH_KEY))
 TOP_FLOORPLAN_DONE := $(call stamp,$(TOP_DIR)/floorplan,$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
+TOP_CTS_DONE := $(call stamp,$(TOP_DIR)/cts,$(TOP_CTS_KEY))
+TOP_GLOBAL_ROUTE_DONE := $(call stamp,$(TOP_DIR)/grt,$(TOP_GLOBAL_ROUTE_KEY))
+TOP_ROUTE_DONE := $(call stamp,$(TOP_DIR)/route,$(TOP_ROUTE_KEY))
+TOP_FINAL_DONE := $(call stamp,$(TOP_DIR)/final,$(TOP_FINAL_KEY))
 
 # COMMON ENVIRONMENT
 export FLOW_LEF := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
@@ -109,7 +122,7 @@ pinned = taskset -c $(PNR_CPUS)
 picture = FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 .PHONY: synth-part floorplan-part place-part cts-part grt-part route-part final-part synth-top floorplan-top place-top \
-  check-floorplan
+  cts-top grt-top route-top final-top check-floorplan
 synth-part: $(PART_SYNTH_DONE)
 floorplan-part: $(PART_FLOORPLAN_DONE)
 place-part: $(PART_PLACE_DONE)
@@ -120,6 +133,10 @@ final-part: $(PART_FINAL_DONE)
 synth-top: $(TOP_SYNTH_DONE)
 floorplan-top: $(TOP_FLOORPLAN_DONE)
 place-top: $(TOP_PLACE_DONE)
+cts-top: $(TOP_CTS_DONE)
+grt-top: $(TOP_GLOBAL_ROUTE_DONE)
+route-top: $(TOP_ROUTE_DONE)
+final-top: $(TOP_FINAL_DONE)
 
 # PARTITION
 $(PART_SYNTH_DONE):
@@ -199,6 +216,7 @@ $(PART_FINAL_DONE): $(PART_ROUTE_DONE)
 $(TOP_SYNTH_DONE): $(PART_PLACE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_TOP=fpd_top FLOW_OUT=$(@D) FLOW_RTL="$(TOP_RTL)" FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_LIBERTY)" \
+	  FLOW_SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
 	  timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 	touch $@
 
@@ -216,6 +234,60 @@ $(TOP_PLACE_DONE): $(TOP_FLOORPLAN_DONE)
 	  FLOW_LIBERTY="$(TOP_LIBERTY)" FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef \
 	  timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
 	FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
+	touch $@
+
+# TOP CLOCK TREE AND ROUTING
+# From the clock tree on, the top times the partitions by the views of the routed partition, one corner
+# each, and its picture and GDS take the partition's abstract and layout.
+PART_FINAL_LEF = $(PART_DIR)/final/fpd_part.lef
+TOP_STAGE_ENV = FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) \
+  FLOW_LIBERTY="$(SS_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_ss.lib" \
+  FLOW_FAST_LIBERTY="$(FF_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_ff.lib"
+top_picture = FLOW_BLOCK_LEF=$(PART_FINAL_LEF) $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
+$(TOP_CTS_DONE) $(TOP_GLOBAL_ROUTE_DONE): PNR_DEADLINE = 1200
+$(TOP_ROUTE_DONE): PNR_DEADLINE = 2700
+
+$(TOP_CTS_DONE): $(TOP_PLACE_DONE) $(PART_FINAL_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/place timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/cts_top.tcl \
+	  > $(@D)/cts.log 2>&1
+	$(top_picture)
+	touch $@
+
+$(TOP_GLOBAL_ROUTE_DONE): $(TOP_CTS_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/cts timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/global_route.tcl \
+	  > $(@D)/grt.log 2>&1
+	$(top_picture)
+	touch $@
+
+$(TOP_ROUTE_DONE): $(TOP_GLOBAL_ROUTE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/grt timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/route.tcl \
+	  > $(@D)/route.log 2>&1
+	$(top_picture)
+	touch $@
+
+# TOP FINAL
+# As for the partition, with the partition's layout merged into the GDS.
+TOP_VIEW_LIBS_ss := $(SS_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_ss.lib
+TOP_VIEW_LIBS_tt := $(TT_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_tt.lib
+TOP_VIEW_LIBS_ff := $(FF_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_ff.lib
+$(TOP_FINAL_DONE): PNR_DEADLINE = 1200
+top_view = FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_CORNER=$(1) FLOW_LIBERTY="$(TOP_VIEW_LIBS_$(1))" \
+  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final_views.tcl > $(@D)/views_$(1).log 2>&1
+
+$(TOP_FINAL_DONE): $(TOP_ROUTE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/route FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_VIEW_LIBS_ss)" \
+	  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
+	$(call top_view,ss)
+	$(call top_view,tt)
+	$(call top_view,ff)
+	timeout $(STAGE_TIMEOUT) klayout -zz -r flow/stream.py -rd tech=$(KLAYOUT_TECH) -rd def=$(@D)/fpd_top.def \
+	  -rd top=fpd_top -rd lefs="$(FLOW_LEF) $(PART_FINAL_LEF)" -rd gds="$(CELL_GDS) $(PART_DIR)/final/fpd_part.gds" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(@D)/fpd_top.gds > $(@D)/stream.log 2>&1
+	$(top_picture)
 	touch $@
 
 # FLOORPLAN CHECK

@@ -1,0 +1,236 @@
+source flow/load_corners.tcl
+read_sdc $::env(FLOW_SDC)
+source flow/cell_count.tcl
+source flow/stage_reports.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM CLOCK PINS
+# As in the partition, the profile SRAMs leave the tree builder's macro tree and are hung on register
+# leaves afterwards. The partitions stay on the tree as sinks with the insertion delay of their views.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# SRAMS ON THE REGISTER TREE
+# The SRAM pins face west into the SE block. Each SRAM gets a buffer just west of its clock pin, fed from
+# the ungated tree above its nearest leaf buffer, at the level that brings it nearest its aim.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc ungated {net} {
+  for {set driver [driver_of $net]} {$driver ne ""} {set driver [driver_of $net]} {
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc root_of {net} {
+  for {set driver [driver_of $net]} {$driver ne ""} {set driver [driver_of $net]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc slow_rise_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 1 [get_pins $pin_name]]
+  if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising clk_core arrival at $pin_name: $text"
+  }
+  return $late
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] && [ungated $net] \
+    && [root_of $net] eq "clk_core"} {
+    dict set leaf_buffers [$driver getName] $driver
+  }
+}
+
+# Leaves of the SE block stand for the registers that talk to the SRAMs.
+set leaf_sample {}
+set count 0
+set se_x0 [expr {round($notch_x * $dbu)}]
+dict for {name leaf} $leaf_buffers {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {$leaf_x >= $se_x0 && $count % 4 == 0} {
+    lappend leaf_sample $name/Y
+  }
+  incr count
+}
+proc leaf_mean {} {
+  set arrivals [lmap pin_name $::leaf_sample {slow_rise_arrival $pin_name}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_feeds {}
+set index 0
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  set box [$pin getBBox]
+  set x [expr {[[$sram getBBox] xMin] - round($sram_buffer_gap * $dbu) - [$sram_clock_master getWidth]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best_distance -1
+  dict for {name leaf} $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+  }
+  set feeds {}
+  set driver $best_leaf
+  while {$driver ne "" && [llength $feeds] < $sram_feed_levels} {
+    set feed [[$driver findITerm A] getNet]
+    set driver [driver_of $feed]
+    if {$driver ne ""} {
+      lappend feeds $feed
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_clock_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $feeds 0]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # Cells outside the SE block's group are legalized out of its region, so the buffer joins it.
+  [$block findGroup se_block] addInst $buffer
+  lappend sram_feeds [list $pin $buffer $feeds]
+  incr index
+}
+global_connect
+detailed_placement
+
+foreach entry $sram_feeds {
+  lassign $entry pin buffer feeds
+  # The database keeps the brackets of the generate names escaped, which the pin search needs as well.
+  set pin_name [[$pin getInst] getName]/clk
+  set best_gap -1
+  foreach feed $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set lead [expr {[leaf_mean] - [slow_rise_arrival $pin_name]}]
+    set gap [expr {abs($lead - $sram_clock_lead)}]
+    if {$best_gap < 0 || $gap < $best_gap} {
+      set best_gap $gap
+      set best_feed $feed
+      set best_lead $lead
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best_feed
+  puts [format "%s by %s from %s, %.1f ps ahead of the leaves at the slow corner" $pin_name \
+    [$buffer getName] [$best_feed getName] $best_lead]
+}
+set_dont_touch [get_cells clkbuf_sram_*]
+
+# CONSTRAINTS WITH THE TREE
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_clock_report $out_dir/clock_tree.txt
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# PORT REGISTERS
+# Clock arrivals of the registers behind each clock's data ports, against their mean (30 ps at most).
+proc write_port_register_report {path} {
+  set channel [open $path w]
+  foreach clock {clk_core clk_fabric} {
+    set registers {}
+    foreach port [get_ports -filter "direction == input"] {
+      set name [get_full_name $port]
+      if {[regexp {^(clk_|rst_|scan_|test_mode)} $name]} {
+        continue
+      }
+      foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+        lappend registers [get_full_name $cell]
+      }
+    }
+    foreach port [get_ports -filter "direction == output"] {
+      set name [get_full_name $port]
+      if {[regexp {^scan_} $name]} {
+        continue
+      }
+      foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+        lappend registers [get_full_name $cell]
+      }
+    }
+    foreach scene {slow fast} {
+      set arrivals {}
+      foreach register [lsort -unique $registers] {
+        if {$register eq ""} {
+          continue
+        }
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {$clock_pin eq ""} {
+          continue
+        }
+        with_output_to_variable text [list report_arrival -scene $scene -digits 1 $clock_pin]
+        if {[regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late]} {
+          lappend arrivals $late
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        puts $channel "$clock $scene registers 0"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      puts $channel [format "%s %s registers %d mean %.1f below %.1f above %.1f" $clock $scene \
+        [llength $arrivals] $mean [expr {$mean - $low}] [expr {$high - $mean}]]
+    }
+  }
+  close $channel
+}
+
+# REPORTS
+estimate_parasitics -placement
+write_port_register_report $out_dir/port_registers.txt
+write_clock_report $out_dir/clock.txt
+write_stage_reports $out_dir
+write_cell_count $out_dir/cells.txt
+report_design_area
+
+# SAVE
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def
