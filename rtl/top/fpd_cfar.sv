@@ -23,6 +23,8 @@ module fpd_cfar (
   output logic        e_detect
 );
 
+  localparam int LAST = 9;           // stage of the cell stream outputs
+
   logic        array_clk;
   logic [31:0] profile [64];
   logic [5:0]  load_count;
@@ -30,54 +32,61 @@ module fpd_cfar (
   logic [5:0]  scan_index;
   logic [4:0]  n;
   logic [5:0]  guard_n;            // G + N
-  logic [36:0] right_init;
+  logic [5:0]  far_guard;          // 63 - G
+  logic [5:0]  far_guard_n;        // 63 - G - N
   logic        in_right;
-  logic [5:0]  valid;
+  logic        right_first;
+  logic [31:0] right_addend;
+  logic [36:0] right_init;
+  logic [LAST:0] valid;
   logic        first0;
+  logic        first1;
   logic [5:0]  index0;
-  logic [5:0]  index1;
-  logic [5:0]  index2;
-  logic [5:0]  index3;
-  logic [5:0]  index4;
+  logic [5:0]  index [LAST:1];
   logic [31:0] add_left;
   logic [31:0] sub_left;
   logic [31:0] add_right;
   logic [31:0] sub_right;
-  logic [31:0] power1;
-  logic [31:0] power2;
-  logic [31:0] power3;
-  logic [31:0] power4;
-  logic [31:0] prev1;
-  logic [31:0] prev2;
-  logic [31:0] prev3;
-  logic [31:0] prev4;
-  logic [31:0] next1;
-  logic [31:0] next2;
-  logic [31:0] next3;
-  logic [31:0] next4;
-  logic [36:0] left_sum;
-  logic [36:0] right_sum;
+  logic [6:0]  left_gap;
+  logic [6:0]  right_gap;
   logic [5:0]  left_count;
   logic [5:0]  right_count;
-  logic [5:0]  count2;
-  logic [5:0]  count3;
-  logic [5:0]  count4;
-  logic [37:0] sum2;
-  logic [37:0] sum3;
-  logic [37:0] sum4;
-  logic [37:0] product3;
-  logic [37:0] product4;
-  logic [45:0] row [8];
-  logic [45:0] tree_sum [6];
-  logic [45:0] tree_carry [6];
-  logic [45:0] reference_sum3;    // factor * S in carry-save form
-  logic [45:0] reference_carry3;
-  logic [45:0] reference_side4;
+  logic [5:0]  count [LAST:1];
+  logic [32:0] delta_left;
+  logic [32:0] delta_right;
+  logic [31:0] power [LAST:1];
+  logic [31:0] prev [LAST:1];
+  logic [31:0] next [LAST:1];
+  logic [36:0] left_sum;
+  logic [36:0] right_sum;
+  logic [37:0] sum [LAST:3];
+  logic [45:0] reference_tree [3][8];
+  logic [45:0] reference_part [4];
+  logic [45:0] reference_row [2];
+  logic [37:0] product_tree [3][6];
+  logic [37:0] product_part [3];
+  logic [37:0] product_row [2];
+  logic [23:0] cell_low;           // 16 P(u) cnt(u), low 23 bits and the carry out
+  logic [23:0] reference_low;      // factor * S, the same
+  logic [22:0] cell_high_sum;
+  logic [22:0] cell_high_carry;
+  logic [22:0] reference_high_sum;
+  logic [22:0] reference_high_carry;
+  logic [45:0] cell_side;
+  logic [45:0] reference_side;
+  logic        high_above;
+  logic        high_equal;
+  logic        low_above;
 
-  // REFERENCE COUNT
-  // A reference count of 0 acts as 1.
-  assign n = (ref_count == 5'd0) ? 5'd1 : ref_count;
-  assign guard_n = {3'd0, guard} + {1'b0, n};
+  // OCCASION SETTINGS
+  // A reference count of 0 acts as 1. The derived values are registered, and they settle long before the
+  // first power arrives.
+  always_ff @(posedge gclk) begin
+    n <= (ref_count == 5'd0) ? 5'd1 : ref_count;
+    guard_n <= {3'd0, guard} + {1'b0, n};
+    far_guard <= 6'd63 - {3'd0, guard};
+    far_guard_n <= 6'd63 - guard_n;
+  end
 
   // PROFILE ARRAY
   // The array shifts in the 64 powers, then rotates once per scan step so that
@@ -119,13 +128,14 @@ module fpd_cfar (
   end
 
   // RIGHT WINDOW BEFORE TAP 0
-  // The right running sum starts from P(G) + ... + P(G + N - 1), gathered while the powers arrive.
+  // The right running sum starts from P(G) + ... + P(G + N - 1), gathered while the powers arrive. Powers
+  // come at most every fourth cycle, so the sum can trail the array by a cycle.
   assign in_right = (load_count >= {3'd0, guard}) && (load_count < guard_n);
 
   always_ff @(posedge gclk) begin
-    if (p_valid) begin
-      right_init <= ((load_count == 6'd0) ? 37'd0 : right_init) + (in_right ? 37'(p_value) : 37'd0);
-    end
+    right_first <= p_valid && (load_count == 6'd0);
+    right_addend <= (p_valid && in_right) ? p_value : 32'd0;
+    right_init <= (right_first ? 37'd0 : right_init) + 37'(right_addend);
   end
 
   // VALID PIPELINE
@@ -133,116 +143,168 @@ module fpd_cfar (
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[4:0], scanning};
+      valid <= {valid[LAST-1:0], scanning};
     end
   end
 
-  assign e_valid = valid[5];
+  assign e_valid = valid[LAST];
 
-  // STAGE 0, REFERENCE TAPS
+  // STAGE 0, REFERENCE TAPS AND COUNTS
+  // The taps at 63 - G and G are read with 3-bit indexes, so that each is an 8-way multiplexer.
+  // cnt(u) = min(N, max(0, u - G)) on the left and min(N, max(0, 63 - u - G)) on the right.
+  assign left_gap = {1'b0, scan_index} - {4'd0, guard};
+  assign right_gap = {1'b0, far_guard} - {1'b0, scan_index};
+
   always_ff @(posedge gclk) begin
     first0 <= scan_index == 6'd0;
     index0 <= scan_index;
-    add_left <= ({1'b0, scan_index} >= {4'd0, guard} + 7'd1) ? profile[6'd63 - {3'd0, guard}] : 32'd0;
-    sub_left <= ({1'b0, scan_index} >= {1'b0, guard_n} + 7'd1) ? profile[6'd63 - guard_n] : 32'd0;
-    sub_right <= ({1'b0, scan_index} + {4'd0, guard} <= 7'd63) ? profile[{3'd0, guard}] : 32'd0;
-    add_right <= ({1'b0, scan_index} + {1'b0, guard_n} <= 7'd63) ? profile[guard_n] : 32'd0;
-  end
-
-  // STAGE 1, RUNNING SUMS AND CELL TAPS
-  // The cell taps are read one step after the reference taps, from the array rotated once more, so that
-  // the reference sum is a stage ahead of the cell and has two stages for its product with the factor.
-  // After the last step the array stops with P(63) at position 63.
-  always_ff @(posedge gclk) begin
-    left_sum <= (first0 ? 37'd0 : left_sum) + 37'(add_left) - 37'(sub_left);
-    right_sum <= (first0 ? right_init : right_sum) + 37'(add_right) - 37'(sub_right);
-    index1 <= index0;
-    power1 <= profile[63];
-    prev1 <= (index0 != 6'd0) ? profile[62] : 32'd0;
-    next1 <= (index0 != 6'd63) ? profile[0] : 32'd0;
-  end
-
-  // STAGE 2, REFERENCE SUM AND COUNT
-  always_comb begin
-    if (index1 > {3'd0, guard}) begin
-      left_count = ((index1 - {3'd0, guard}) > {1'b0, n}) ? {1'b0, n} : index1 - {3'd0, guard};
+    add_left <= (scan_index > {3'd0, guard}) ? profile[{3'b111, far_guard[2:0]}] : 32'd0;
+    sub_left <= (scan_index > guard_n) ? profile[far_guard_n] : 32'd0;
+    sub_right <= (scan_index <= far_guard) ? profile[{3'd0, guard}] : 32'd0;
+    add_right <= (scan_index <= far_guard_n) ? profile[guard_n] : 32'd0;
+    if (left_gap[6] || (left_gap == 7'd0)) begin
+      left_count <= '0;
     end else begin
-      left_count = '0;
+      left_count <= (left_gap[5:0] > {1'b0, n}) ? {1'b0, n} : left_gap[5:0];
     end
-    if ((6'd63 - index1) > {3'd0, guard}) begin
-      right_count = ((6'd63 - index1 - {3'd0, guard}) > {1'b0, n}) ? {1'b0, n} : 6'd63 - index1 - {3'd0, guard};
+    if (right_gap[6] || (right_gap == 7'd0)) begin
+      right_count <= '0;
     end else begin
-      right_count = '0;
+      right_count <= (right_gap[5:0] > {1'b0, n}) ? {1'b0, n} : right_gap[5:0];
     end
   end
 
+  // STAGE 1, WINDOW STEPS
   always_ff @(posedge gclk) begin
-    sum2 <= 38'(left_sum) + 38'(right_sum);
-    count2 <= left_count + right_count;
-    index2 <= index1;
-    power2 <= power1;
-    prev2 <= prev1;
-    next2 <= next1;
+    first1 <= first0;
+    delta_left <= 33'(add_left) - 33'(sub_left);
+    delta_right <= 33'(add_right) - 33'(sub_right);
   end
 
-  // STAGE 3, FACTOR PRODUCT IN CARRY-SAVE FORM AND CELL PRODUCT
-  // The eight rows of factor * S go through four levels of full adders here, and the last two rows are
-  // added in the next stage.
+  // STAGE 2, RUNNING SUMS
+  always_ff @(posedge gclk) begin
+    left_sum <= (first1 ? 37'd0 : left_sum) + 37'(signed'(delta_left));
+    right_sum <= (first1 ? right_init : right_sum) + 37'(signed'(delta_right));
+  end
+
+  // CARRY-SAVE ADDERS
+  function automatic logic [45:0] sum_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    return a ^ b ^ c;
+  endfunction
+
   function automatic logic [45:0] carry_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // STAGE 4, PRODUCT ROWS AND TWO ADDER LEVELS
+  // factor * S has eight rows and P(u) * cnt(u) six. Both products are non-negative, so every row fits the
+  // width of its product.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      row[k] = factor[k] ? (46'(sum2) << k) : 46'd0;
+      reference_tree[0][k] = factor[k] ? (46'(sum[3]) << k) : 46'd0;
+      reference_tree[1][k] = '0;
+      reference_tree[2][k] = '0;
     end
-    tree_sum[0] = row[0] ^ row[1] ^ row[2];
-    tree_carry[0] = carry_of(row[0], row[1], row[2]);
-    tree_sum[1] = row[3] ^ row[4] ^ row[5];
-    tree_carry[1] = carry_of(row[3], row[4], row[5]);
-    tree_sum[2] = tree_sum[0] ^ tree_carry[0] ^ tree_sum[1];
-    tree_carry[2] = carry_of(tree_sum[0], tree_carry[0], tree_sum[1]);
-    tree_sum[3] = tree_carry[1] ^ row[6] ^ row[7];
-    tree_carry[3] = carry_of(tree_carry[1], row[6], row[7]);
-    tree_sum[4] = tree_sum[2] ^ tree_carry[2] ^ tree_sum[3];
-    tree_carry[4] = carry_of(tree_sum[2], tree_carry[2], tree_sum[3]);
-    tree_sum[5] = tree_sum[4] ^ tree_carry[4] ^ tree_carry[3];
-    tree_carry[5] = carry_of(tree_sum[4], tree_carry[4], tree_carry[3]);
+    for (int g = 0; g < 2; g++) begin
+      reference_tree[1][2 * g] = sum_of(reference_tree[0][3 * g], reference_tree[0][3 * g + 1], reference_tree[0][3 * g + 2]);
+      reference_tree[1][2 * g + 1] = carry_of(reference_tree[0][3 * g], reference_tree[0][3 * g + 1], reference_tree[0][3 * g + 2]);
+    end
+    reference_tree[1][4] = reference_tree[0][6];
+    reference_tree[1][5] = reference_tree[0][7];
+    for (int g = 0; g < 2; g++) begin
+      reference_tree[2][2 * g] = sum_of(reference_tree[1][3 * g], reference_tree[1][3 * g + 1], reference_tree[1][3 * g + 2]);
+      reference_tree[2][2 * g + 1] = carry_of(reference_tree[1][3 * g], reference_tree[1][3 * g + 1], reference_tree[1][3 * g + 2]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      product_tree[0][k] = count[3][k] ? (38'(power[3]) << k) : 38'd0;
+      product_tree[1][k] = '0;
+      product_tree[2][k] = '0;
+    end
+    for (int g = 0; g < 2; g++) begin
+      product_tree[1][2 * g] = 38'(sum_of(46'(product_tree[0][3 * g]), 46'(product_tree[0][3 * g + 1]), 46'(product_tree[0][3 * g + 2])));
+      product_tree[1][2 * g + 1] = 38'(carry_of(46'(product_tree[0][3 * g]), 46'(product_tree[0][3 * g + 1]), 46'(product_tree[0][3 * g + 2])));
+    end
+    product_tree[2][0] = 38'(sum_of(46'(product_tree[1][0]), 46'(product_tree[1][1]), 46'(product_tree[1][2])));
+    product_tree[2][1] = 38'(carry_of(46'(product_tree[1][0]), 46'(product_tree[1][1]), 46'(product_tree[1][2])));
+    product_tree[2][2] = product_tree[1][3];
   end
 
   always_ff @(posedge gclk) begin
-    reference_sum3 <= tree_sum[5];
-    reference_carry3 <= tree_carry[5];
-    sum3 <= sum2;
-    product3 <= 38'(power2) * 38'(count2);
-    count3 <= count2;
-    index3 <= index2;
-    power3 <= power2;
-    prev3 <= prev2;
-    next3 <= next2;
+    for (int r = 0; r < 4; r++) begin
+      reference_part[r] <= reference_tree[2][r];
+    end
+    for (int r = 0; r < 3; r++) begin
+      product_part[r] <= product_tree[2][r];
+    end
   end
 
-  // STAGE 4, THRESHOLD PRODUCT
+  // STAGE 5, LAST ADDER LEVELS
   always_ff @(posedge gclk) begin
-    reference_side4 <= reference_sum3 + reference_carry3;
-    product4 <= product3;
-    sum4 <= sum3;
-    count4 <= count3;
-    index4 <= index3;
-    power4 <= power3;
-    prev4 <= prev3;
-    next4 <= next3;
+    reference_row[0] <= sum_of(sum_of(reference_part[0], reference_part[1], reference_part[2]),
+                               carry_of(reference_part[0], reference_part[1], reference_part[2]), reference_part[3]);
+    reference_row[1] <= carry_of(sum_of(reference_part[0], reference_part[1], reference_part[2]),
+                                 carry_of(reference_part[0], reference_part[1], reference_part[2]), reference_part[3]);
+    product_row[0] <= 38'(sum_of(46'(product_part[0]), 46'(product_part[1]), 46'(product_part[2])));
+    product_row[1] <= 38'(carry_of(46'(product_part[0]), 46'(product_part[1]), 46'(product_part[2])));
   end
 
-  // STAGE 5, DETECTION
+  // STAGES 6 AND 7, CARRY-SAVE TO BINARY
+  // The cell side is 16 P(u) cnt(u). The low 23 bits of both sides are added one cycle ahead of the rest.
   always_ff @(posedge gclk) begin
-    e_detect <= (count4 != 6'd0) && ({4'd0, product4, 4'd0} > reference_side4);
-    e_sum <= sum4;
-    e_count <= count4;
-    e_index <= index4;
-    e_power <= power4;
-    e_prev_power <= prev4;
-    e_next_power <= next4;
+    cell_low <= 24'({product_row[0][18:0], 4'd0}) + 24'({product_row[1][18:0], 4'd0});
+    reference_low <= 24'(reference_row[0][22:0]) + 24'(reference_row[1][22:0]);
+    cell_high_sum <= {4'd0, product_row[0][37:19]};
+    cell_high_carry <= {4'd0, product_row[1][37:19]};
+    reference_high_sum <= reference_row[0][45:23];
+    reference_high_carry <= reference_row[1][45:23];
   end
+
+  always_ff @(posedge gclk) begin
+    cell_side <= {cell_high_sum + cell_high_carry + 23'(cell_low[23]), cell_low[22:0]};
+    reference_side <= {reference_high_sum + reference_high_carry + 23'(reference_low[23]), reference_low[22:0]};
+  end
+
+  // STAGES 8 AND 9, DETECTION
+  always_ff @(posedge gclk) begin
+    high_above <= cell_side[45:23] > reference_side[45:23];
+    high_equal <= cell_side[45:23] == reference_side[45:23];
+    low_above <= cell_side[22:0] > reference_side[22:0];
+  end
+
+  always_ff @(posedge gclk) begin
+    e_detect <= (count[LAST-1] != 6'd0) && (high_above || (high_equal && low_above));
+  end
+
+  // CELL VALUES BESIDE THE DETECTION
+  // The cell taps are read in stage 1, one step after the reference taps, from the array rotated once more.
+  // After the last step the array stops with P(63) at position 63. The reference sum S is formed in stage 3.
+  always_ff @(posedge gclk) begin
+    index[1] <= index0;
+    count[1] <= left_count + right_count;
+    power[1] <= profile[63];
+    prev[1] <= (index0 != 6'd0) ? profile[62] : 32'd0;
+    next[1] <= (index0 != 6'd63) ? profile[0] : 32'd0;
+    sum[3] <= 38'(left_sum) + 38'(right_sum);
+    for (int s = 1; s < LAST; s++) begin
+      index[s + 1] <= index[s];
+      count[s + 1] <= count[s];
+      power[s + 1] <= power[s];
+      prev[s + 1] <= prev[s];
+      next[s + 1] <= next[s];
+    end
+    for (int s = 3; s < LAST; s++) begin
+      sum[s + 1] <= sum[s];
+    end
+  end
+
+  assign e_index = index[LAST];
+  assign e_power = power[LAST];
+  assign e_prev_power = prev[LAST];
+  assign e_next_power = next[LAST];
+  assign e_sum = sum[LAST];
+  assign e_count = count[LAST];
 
 endmodule
