@@ -34,6 +34,8 @@ module fpd_backend (
   typedef enum logic [3:0] {
     IDLE,
     SCAN,
+    NEIGHBOURS,
+    CURVATURE,
     INTERPOLATE,
     DIVIDE_FRAC,
     DIVIDE_NOISE,
@@ -81,11 +83,16 @@ module fpd_backend (
   logic        edge_flag;
   logic        unresolved;
   logic        below_neighbour;         // P(up) < P(up - 1) or P(up) < P(up + 1)
-  logic        flat;                    // 2 P(up) - P(up - 1) - P(up + 1) == 0
   logic        rising;
   logic        falling;
+  logic [32:0] neighbour_sum;           // P(up - 1) + P(up + 1)
+  logic [31:0] rise;                    // P(up + 1) - P(up - 1)
+  logic [31:0] fall;                    // P(up - 1) - P(up + 1)
   logic [34:0] curvature;
   logic [31:0] slope;
+  logic [10:0] window_tap;              // t0 + up
+  logic [7:0]  factor_bits;
+  logic        noise_operands;
   logic        divide_start;
   logic [39:0] divide_numerator;
   logic [33:0] divide_denominator;
@@ -147,8 +154,14 @@ module fpd_backend (
         end
         SCAN: begin
           if (pick_done) begin
-            state <= INTERPOLATE;
+            state <= NEIGHBOURS;
           end
+        end
+        NEIGHBOURS: begin
+          state <= CURVATURE;
+        end
+        CURVATURE: begin
+          state <= INTERPOLATE;
         end
         INTERPOLATE: begin
           state <= DIVIDE_FRAC;
@@ -284,33 +297,31 @@ module fpd_backend (
   );
 
   // INTERPOLATION TERMS
-  // The peak tests are taken as the pick finishes, a cycle ahead of the flags that use them.
+  // The pick result holds from the end of the scan until the next half starts, so the terms run freely
+  // without enables. The neighbour tests and sums are ready in CURVATURE, the curvature and slope in
+  // INTERPOLATE, so that no adder follows another in one cycle.
   always_ff @(posedge gclk) begin
-    if ((state == SCAN) && pick_done) begin
-      below_neighbour <= (power < prev_power) || (power < next_power);
-      flat <= curvature == 35'd0;
-    end
-    if (state == INTERPOLATE) begin
-      edge_flag <= found && ((up == 6'd0) || (up == 6'd63));
-      unresolved <= found && (up != 6'd0) && (up != 6'd63) && (below_neighbour || flat);
-      rising <= next_power > prev_power;
-      falling <= next_power < prev_power;
-    end
+    below_neighbour <= (power < prev_power) || (power < next_power);
+    rising <= next_power > prev_power;
+    falling <= next_power < prev_power;
+    neighbour_sum <= {1'b0, prev_power} + {1'b0, next_power};
+    rise <= next_power - prev_power;
+    fall <= prev_power - next_power;
+    edge_flag <= found && ((up == 6'd0) || (up == 6'd63));
+    window_tap <= {1'b0, t0} + {5'd0, up};
+    curvature <= {2'b00, power, 1'b0} - {2'b00, neighbour_sum};
+    slope <= rising ? rise : fall;
+    unresolved <= found && !edge_flag && (below_neighbour || (curvature == 35'd0));
   end
 
-  assign curvature = {2'b00, power, 1'b0} - {3'b000, prev_power} - {3'b000, next_power};
-  assign slope = (next_power > prev_power) ? next_power - prev_power : prev_power - next_power;
-
   // DIVIDER
-  // One divider serves the interpolation, 128 |c - a| / (2b - a - c), and the noise, S / cnt.
-  always_comb begin
-    if (state == DIVIDE_FRAC) begin
-      divide_numerator = {1'b0, slope, 7'd0};
-      divide_denominator = curvature[33:0];
-    end else begin
-      divide_numerator = {2'b00, sum};
-      divide_denominator = {28'd0, count};
-    end
+  // One divider serves the interpolation, 128 |c - a| / (2b - a - c), and the noise, S / cnt. The divider
+  // takes its operands only at its start, so the noise operands replace the interpolation ones once the
+  // first division runs.
+  always_ff @(posedge gclk) begin
+    noise_operands <= (state == DIVIDE_FRAC) || (state == DIVIDE_NOISE);
+    divide_numerator <= noise_operands ? {2'b00, sum} : {1'b0, slope, 7'd0};
+    divide_denominator <= noise_operands ? {28'd0, count} : curvature[33:0];
   end
 
   fpd_divider #(
@@ -340,7 +351,7 @@ module fpd_backend (
       noise <= (count == 6'd0) ? 32'd0 : quotient[31:0];
     end
     if (state == THRESHOLD) begin
-      position <= found ? {2'd0, t0, 8'd0} + {6'd0, up, 8'd0} + {{11{frac[8]}}, frac} : 20'd0;
+      position <= found ? {1'b0, window_tap, 8'd0} + {{11{frac[8]}}, frac} : 20'd0;
     end
   end
 
@@ -351,10 +362,12 @@ module fpd_backend (
     if (state == THRESHOLD) begin
       threshold_product <= '0;
       threshold_addend <= factor[7] ? noise : 32'd0;
+      factor_bits <= {factor[6:0], 1'b0};
     end
     if (state == READ_PORTS) begin
       threshold_product <= {threshold_product[38:0], 1'b0} + 40'(threshold_addend);
-      threshold_addend <= factor[3'd6 - read_count] ? noise : 32'd0;
+      threshold_addend <= factor_bits[7] ? noise : 32'd0;
+      factor_bits <= {factor_bits[6:0], 1'b0};
     end
   end
 
