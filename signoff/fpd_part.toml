@@ -66,3 +66,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out low"
+
+# POWER
+# The top's bump sites over u_part0 (origin 4.752, 5.13, MX), each on the nearest M6 strap of its net, made by
+# scripts/partition_sources.py from the final DEF. The partition is fed at these points alone, not over its whole grid.
+[power]
+sources.VDD = [["M6", 20.248, 129.330], ["M6", 20.248, 80.730], ["M6", 20.248, 32.130], ["M6", 70.248, 129.330], ["M6", 70.248, 80.730], ["M6", 70.248, 32.130], ["M6", 120.248, 129.330], ["M6", 120.248, 80.730], ["M6", 120.248, 32.130], ["M6", 170.248, 129.330], ["M6", 170.248, 80.730], ["M6", 170.248, 32.130], ["M6", 220.248, 129.330], ["M6", 220.248, 80.730], ["M6", 220.248, 32.130]]
+sources.VSS = [["M6", 45.248, 105.030], ["M6", 45.248, 56.430], ["M6", 45.248, 2.430], ["M6", 95.248, 105.030], ["M6", 95.248, 56.430], ["M6", 95.248, 2.430], ["M6", 145.248, 105.030], ["M6", 145.248, 56.430], ["M6", 145.248, 2.430], ["M6", 195.248, 105.030], ["M6", 195.248, 56.430], ["M6", 195.248, 2.430], ["M6", 245.248, 105.030], ["M6", 245.248, 56.430], ["M6", 245.248, 2.430]]

@@ -66,24 +66,25 @@ reason = "holding registers stay still while their request toggle crosses, and t
 
 # POWER
 # Bump sites on M9, 50 um apart for each rail, VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 50 + 50 j),
-# outside the notch at x >= 247, y >= 322.
+# at least 8 um inside the die and outside the notch (x >= 271.4, y >= 355.0).
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 25.0, 575.0],
-  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 75.0, 575.0],
-  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 125.0, 575.0],
-  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 175.0, 575.0],
-  ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 225.0, 525.0], ["M9", 225.0, 575.0],
-  ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0],
-  ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0],
-  ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0]
+  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 25.0, 575.0], ["M9", 25.0, 625.0],
+  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 75.0, 575.0], ["M9", 75.0, 625.0],
+  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 125.0, 575.0], ["M9", 125.0, 625.0],
+  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 175.0, 575.0], ["M9", 175.0, 625.0],
+  ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 225.0, 525.0], ["M9", 225.0, 575.0], ["M9", 225.0, 625.0],
+  ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0], ["M9", 275.0, 325.0],
+  ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0], ["M9", 325.0, 325.0],
+  ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0],
+  ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0], ["M9", 425.0, 225.0], ["M9", 425.0, 275.0], ["M9", 425.0, 325.0]
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0], ["M9", 50.0, 350.0], ["M9", 50.0, 400.0], ["M9", 50.0, 450.0], ["M9", 50.0, 500.0], ["M9", 50.0, 550.0],
-  ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0], ["M9", 100.0, 350.0], ["M9", 100.0, 400.0], ["M9", 100.0, 450.0], ["M9", 100.0, 500.0], ["M9", 100.0, 550.0],
-  ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0], ["M9", 150.0, 300.0], ["M9", 150.0, 350.0], ["M9", 150.0, 400.0], ["M9", 150.0, 450.0], ["M9", 150.0, 500.0], ["M9", 150.0, 550.0],
-  ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0], ["M9", 200.0, 350.0], ["M9", 200.0, 400.0], ["M9", 200.0, 450.0], ["M9", 200.0, 500.0], ["M9", 200.0, 550.0],
-  ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0],
+  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0], ["M9", 50.0, 350.0], ["M9", 50.0, 400.0], ["M9", 50.0, 450.0], ["M9", 50.0, 500.0], ["M9", 50.0, 550.0], ["M9", 50.0, 600.0],
+  ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0], ["M9", 100.0, 350.0], ["M9", 100.0, 400.0], ["M9", 100.0, 450.0], ["M9", 100.0, 500.0], ["M9", 100.0, 550.0], ["M9", 100.0, 600.0],
+  ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0], ["M9", 150.0, 300.0], ["M9", 150.0, 350.0], ["M9", 150.0, 400.0], ["M9", 150.0, 450.0], ["M9", 150.0, 500.0], ["M9", 150.0, 550.0], ["M9", 150.0, 600.0],
+  ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0], ["M9", 200.0, 350.0], ["M9", 200.0, 400.0], ["M9", 200.0, 450.0], ["M9", 200.0, 500.0], ["M9", 200.0, 550.0], ["M9", 200.0, 600.0],
+  ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0], ["M9", 250.0, 350.0], ["M9", 250.0, 400.0], ["M9", 250.0, 450.0], ["M9", 250.0, 500.0], ["M9", 250.0, 550.0], ["M9", 250.0, 600.0],
   ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0], ["M9", 300.0, 250.0], ["M9", 300.0, 300.0],
   ["M9", 350.0, 50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 350.0, 300.0],
   ["M9", 400.0, 50.0], ["M9", 400.0, 100.0], ["M9", 400.0, 150.0], ["M9", 400.0, 200.0], ["M9", 400.0, 250.0], ["M9", 400.0, 300.0]
