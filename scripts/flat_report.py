@@ -30,7 +30,10 @@ def read_session(folder, needed, files):
     status = code.read_text().strip()
     if status != "0":
         meaning = {"124": "timed out", "5": "stopped at its deadline"}.get(status, f"ended with code {status}")
-        faults.append(meaning)
+        log = folder / "session.log"
+        stops = [line.strip() for line in log.read_text(errors="replace").splitlines()
+                 if line.startswith(("FLAT FAIL", "Error"))] if log.is_file() else []
+        return {}, [meaning + (f" ({stops[0]})" if stops else "")]
     facts = {}
     if (folder / "facts.tsv").is_file():
         facts = {row["key"]: row["value"] for row in read_rows(folder / "facts.tsv")}
