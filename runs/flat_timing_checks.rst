@@ -1,0 +1,67 @@
+Flat timing and partition budget checks
+=======================================
+
+``make flat-timing`` and ``make flat-budgets`` time the top netlist with the
+partition netlist in its four places and each level's SPEF, in four sessions
+(setup at SS and hold at FF, in the func and shift modes). Every run below used
+the checks of e38e442, the partition's final stage of 01:06 with its own SPEF,
+and a copy of the top's clock tree stage of 00:49, whose netlist and parasitics
+were estimated from its database (``FLAT_DEVELOPMENT=1 FLAT_TOP_STAGE=cts``).
+The top has no routed SPEF yet, so none of these runs signs anything off.
+
+Runs on bad inputs
+------------------
+
+Each of these must fail, and each did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Target
+     - Result
+   * - ``TOP_SPEF`` empty, no development flag
+     - flat-timing
+     - FAIL, every session stops with "no SPEF is given for the top"
+   * - ``TOP_SPEF`` naming a file that does not exist
+     - flat-timing
+     - FAIL, every session stops with "... is missing"
+   * - the estimated top SPEF without the development flag
+     - flat-timing
+     - FAIL, every session stops with "holds estimated parasitics"
+   * - the partition SPEF extracted from the final stage of 22:37, read with
+       the netlist of 01:06
+     - flat-timing
+     - FAIL, "3081 drivers of u_part0 have no parasitics"
+   * - a copy of the functional SDC with clk_core at 600 ps, read in all four
+       sessions
+     - flat-timing
+     - FAIL, setup WNS -265.0 ps over 21417 endpoints, and the worst path from a
+       partition to the top went from 16.5 ps to -92.5 ps
+   * - ``FLAT_TIMEOUT=20s``
+     - flat-timing
+     - FAIL, all four sessions "timed out"
+   * - finished sessions with ``boundary.tsv`` of func_ss and the closing line
+       of func_ff deleted, report run again
+     - flat-timing
+     - FAIL, "func_ss: no boundary.tsv" and "func_ff: no complete"
+   * - a copy of ``signoff/fpd_part.toml`` with 200 ps budgets in func and a
+       50 ps least input delay in shift
+     - flat-budgets
+     - FAIL on 17 group and session pairs, among them tone_data at 259 ps
+       against 200 ps in u_part0 to u_part2
+
+Development baseline
+--------------------
+
+On the same inputs with the committed constraints and budgets, both checks
+fail. The worst setup path runs from the top port ``fh_tvalid`` (-156.0 ps)
+because the top's port delays refer to an SRAM clock pin inside u_part2, which
+arrives 774 ps late at SS against a mean of about 680 ps for the top's own
+registers. With no LEF read, the SDC helper cannot tell the SRAMs from
+registers. The boundary paths meet setup (16.5 ps from a partition to the top,
+182.6 ps into a partition), but hold into u_part2 and u_part3 misses by up to
+4.9 ps at FF. The budget check finds sts_busy and sts_error at 382 and 455 ps
+against 355 ps in u_part2 and u_part3, and tone_data, tone_tag and occ_param
+arriving up to 9 ps before the mean clock of u_part2 and u_part3 at FF, under
+the 0 ps least input delay.
