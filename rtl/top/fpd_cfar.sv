@@ -23,7 +23,7 @@ module fpd_cfar (
   output logic        e_detect
 );
 
-  localparam int LAST = 9;           // stage of the cell stream outputs
+  localparam int LAST = 10;          // stage of the cell stream outputs
 
   logic        array_clk;
   logic [31:0] profile [64];
@@ -37,10 +37,10 @@ module fpd_cfar (
   logic        in_right;
   logic        right_first;
   logic [31:0] right_addend;
-  logic [36:0] right_init;
+  logic [37:0] right_init_sum;     // running sums in carry-save form, modulo 2^38
+  logic [37:0] right_init_carry;
   logic [LAST:0] valid;
   logic        first0;
-  logic        first1;
   logic [5:0]  index0;
   logic [5:0]  index [LAST:1];
   logic [31:0] add_left;
@@ -52,14 +52,20 @@ module fpd_cfar (
   logic [5:0]  left_count;
   logic [5:0]  right_count;
   logic [5:0]  count [LAST:1];
-  logic [32:0] delta_left;
-  logic [32:0] delta_right;
   logic [31:0] power [LAST:1];
   logic [31:0] prev [LAST:1];
   logic [31:0] next [LAST:1];
-  logic [36:0] left_sum;
-  logic [36:0] right_sum;
-  logic [37:0] sum [LAST:3];
+  logic [37:0] left_row [2];
+  logic [37:0] right_row [2];
+  logic [37:0] left_first [2];
+  logic [37:0] right_first_rows [2];
+  logic [37:0] left_step [2];
+  logic [37:0] right_step [2];
+  logic [37:0] window_row [2];
+  logic [19:0] window_low;         // low 19 bits of S and the carry out
+  logic [18:0] window_high_sum;
+  logic [18:0] window_high_carry;
+  logic [37:0] sum [LAST:4];
   logic [45:0] reference_tree [3][8];
   logic [45:0] reference_part [4];
   logic [45:0] reference_row [2];
@@ -127,6 +133,15 @@ module fpd_cfar (
     end
   end
 
+  // CARRY-SAVE ADDERS
+  function automatic logic [45:0] sum_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [45:0] carry_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   // RIGHT WINDOW BEFORE TAP 0
   // The right running sum starts from P(G) + ... + P(G + N - 1), gathered while the powers arrive. Powers
   // come at most every fourth cycle, so the sum can trail the array by a cycle.
@@ -135,7 +150,8 @@ module fpd_cfar (
   always_ff @(posedge gclk) begin
     right_first <= p_valid && (load_count == 6'd0);
     right_addend <= (p_valid && in_right) ? p_value : 32'd0;
-    right_init <= (right_first ? 37'd0 : right_init) + 37'(right_addend);
+    right_init_sum <= 38'(sum_of(right_first ? 46'd0 : 46'(right_init_sum), right_first ? 46'd0 : 46'(right_init_carry), 46'(right_addend)));
+    right_init_carry <= 38'(carry_of(right_first ? 46'd0 : 46'(right_init_sum), right_first ? 46'd0 : 46'(right_init_carry), 46'(right_addend)));
   end
 
   // VALID PIPELINE
@@ -174,34 +190,49 @@ module fpd_cfar (
     end
   end
 
-  // STAGE 1, WINDOW STEPS
-  always_ff @(posedge gclk) begin
-    first1 <= first0;
-    delta_left <= 33'(add_left) - 33'(sub_left);
-    delta_right <= 33'(add_right) - 33'(sub_right);
+  // STAGE 1, RUNNING SUMS
+  // Each window sum stays in carry-save form and takes its added tap and the complement of its dropped tap
+  // through two adder levels, with the +1 of the complement in the free low bit of the carry. The sums are
+  // exact modulo 2^38, which holds every window sum.
+  always_comb begin
+    left_first[0] = first0 ? 38'd0 : left_row[0];
+    left_first[1] = first0 ? 38'd0 : left_row[1];
+    right_first_rows[0] = first0 ? right_init_sum : right_row[0];
+    right_first_rows[1] = first0 ? right_init_carry : right_row[1];
+    left_step[0] = 38'(sum_of(46'(left_first[0]), 46'(left_first[1]), 46'(add_left)));
+    left_step[1] = 38'(carry_of(46'(left_first[0]), 46'(left_first[1]), 46'(add_left)));
+    right_step[0] = 38'(sum_of(46'(right_first_rows[0]), 46'(right_first_rows[1]), 46'(add_right)));
+    right_step[1] = 38'(carry_of(46'(right_first_rows[0]), 46'(right_first_rows[1]), 46'(add_right)));
   end
 
-  // STAGE 2, RUNNING SUMS
   always_ff @(posedge gclk) begin
-    left_sum <= (first1 ? 37'd0 : left_sum) + 37'(signed'(delta_left));
-    right_sum <= (first1 ? right_init : right_sum) + 37'(signed'(delta_right));
+    left_row[0] <= 38'(sum_of(46'(left_step[0]), 46'(left_step[1]), 46'(~{6'd0, sub_left})));
+    left_row[1] <= 38'(carry_of(46'(left_step[0]), 46'(left_step[1]), 46'(~{6'd0, sub_left}))) | 38'd1;
+    right_row[0] <= 38'(sum_of(46'(right_step[0]), 46'(right_step[1]), 46'(~{6'd0, sub_right})));
+    right_row[1] <= 38'(carry_of(46'(right_step[0]), 46'(right_step[1]), 46'(~{6'd0, sub_right}))) | 38'd1;
   end
 
-  // CARRY-SAVE ADDERS
-  function automatic logic [45:0] sum_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
-    return a ^ b ^ c;
-  endfunction
+  // STAGES 2 TO 4, REFERENCE SUM
+  // S = left + right, two adder levels, then the low 19 bits a cycle ahead of the high 19.
+  always_ff @(posedge gclk) begin
+    window_row[0] <= 38'(sum_of(sum_of(46'(left_row[0]), 46'(left_row[1]), 46'(right_row[0])),
+                                carry_of(46'(left_row[0]), 46'(left_row[1]), 46'(right_row[0])), 46'(right_row[1])));
+    window_row[1] <= 38'(carry_of(sum_of(46'(left_row[0]), 46'(left_row[1]), 46'(right_row[0])),
+                                  carry_of(46'(left_row[0]), 46'(left_row[1]), 46'(right_row[0])), 46'(right_row[1])));
+  end
 
-  function automatic logic [45:0] carry_of(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
+  always_ff @(posedge gclk) begin
+    window_low <= 20'(window_row[0][18:0]) + 20'(window_row[1][18:0]);
+    window_high_sum <= window_row[0][37:19];
+    window_high_carry <= window_row[1][37:19];
+  end
 
-  // STAGE 4, PRODUCT ROWS AND TWO ADDER LEVELS
+  // STAGE 5, PRODUCT ROWS AND TWO ADDER LEVELS
   // factor * S has eight rows and P(u) * cnt(u) six. Both products are non-negative, so every row fits the
   // width of its product.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      reference_tree[0][k] = factor[k] ? (46'(sum[3]) << k) : 46'd0;
+      reference_tree[0][k] = factor[k] ? (46'(sum[4]) << k) : 46'd0;
       reference_tree[1][k] = '0;
       reference_tree[2][k] = '0;
     end
@@ -219,7 +250,7 @@ module fpd_cfar (
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      product_tree[0][k] = count[3][k] ? (38'(power[3]) << k) : 38'd0;
+      product_tree[0][k] = count[4][k] ? (38'(power[4]) << k) : 38'd0;
       product_tree[1][k] = '0;
       product_tree[2][k] = '0;
     end
@@ -241,7 +272,7 @@ module fpd_cfar (
     end
   end
 
-  // STAGE 5, LAST ADDER LEVELS
+  // STAGE 6, LAST ADDER LEVELS
   always_ff @(posedge gclk) begin
     reference_row[0] <= sum_of(sum_of(reference_part[0], reference_part[1], reference_part[2]),
                                carry_of(reference_part[0], reference_part[1], reference_part[2]), reference_part[3]);
@@ -251,7 +282,7 @@ module fpd_cfar (
     product_row[1] <= 38'(carry_of(46'(product_part[0]), 46'(product_part[1]), 46'(product_part[2])));
   end
 
-  // STAGES 6 AND 7, CARRY-SAVE TO BINARY
+  // STAGES 7 AND 8, CARRY-SAVE TO BINARY
   // The cell side is 16 P(u) cnt(u). The low 23 bits of both sides are added one cycle ahead of the rest.
   always_ff @(posedge gclk) begin
     cell_low <= 24'({product_row[0][18:0], 4'd0}) + 24'({product_row[1][18:0], 4'd0});
@@ -267,7 +298,7 @@ module fpd_cfar (
     reference_side <= {reference_high_sum + reference_high_carry + 23'(reference_low[23]), reference_low[22:0]};
   end
 
-  // STAGES 8 AND 9, DETECTION
+  // STAGES 9 AND 10, DETECTION
   always_ff @(posedge gclk) begin
     high_above <= cell_side[45:23] > reference_side[45:23];
     high_equal <= cell_side[45:23] == reference_side[45:23];
@@ -280,14 +311,14 @@ module fpd_cfar (
 
   // CELL VALUES BESIDE THE DETECTION
   // The cell taps are read in stage 1, one step after the reference taps, from the array rotated once more.
-  // After the last step the array stops with P(63) at position 63. The reference sum S is formed in stage 3.
+  // After the last step the array stops with P(63) at position 63. The reference sum S is complete in stage 4.
   always_ff @(posedge gclk) begin
     index[1] <= index0;
     count[1] <= left_count + right_count;
     power[1] <= profile[63];
     prev[1] <= (index0 != 6'd0) ? profile[62] : 32'd0;
     next[1] <= (index0 != 6'd63) ? profile[0] : 32'd0;
-    sum[3] <= 38'(left_sum) + 38'(right_sum);
+    sum[4] <= {window_high_sum + window_high_carry + 19'(window_low[19]), window_low[18:0]};
     for (int s = 1; s < LAST; s++) begin
       index[s + 1] <= index[s];
       count[s + 1] <= count[s];
@@ -295,7 +326,7 @@ module fpd_cfar (
       prev[s + 1] <= prev[s];
       next[s + 1] <= next[s];
     end
-    for (int s = 3; s < LAST; s++) begin
+    for (int s = 4; s < LAST; s++) begin
       sum[s + 1] <= sum[s];
     end
   end
