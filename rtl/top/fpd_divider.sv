@@ -1,4 +1,4 @@
-// Iterative restoring divider, one quotient bit every two cycles.
+// Iterative restoring divider, one quotient bit every three cycles.
 module fpd_divider #(
   parameter int NUM_WIDTH = 40,
   parameter int DEN_WIDTH = 34
@@ -13,31 +13,36 @@ module fpd_divider #(
 );
 
   localparam int COUNT_WIDTH = $clog2(NUM_WIDTH + 1);
+  localparam int LOW_WIDTH = (DEN_WIDTH + 1) / 2;
+  localparam int HIGH_WIDTH = DEN_WIDTH + 1 - LOW_WIDTH;
 
   logic                   busy;
-  logic                   select;      // second cycle of a quotient bit
+  logic [1:0]             phase;       // low half, high half, select
   logic [COUNT_WIDTH-1:0] remaining;
   logic [DEN_WIDTH-1:0]   divisor;
   logic [DEN_WIDTH-1:0]   remainder;
   logic [DEN_WIDTH:0]     trial;
+  logic [DEN_WIDTH:0]     extended_divisor;
+  logic [LOW_WIDTH:0]     low_difference;     // top bit is the borrow
+  logic [HIGH_WIDTH-1:0]  high_difference;
   logic [DEN_WIDTH:0]     difference;
 
   // CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
-      select <= 1'b0;
+      phase <= '0;
       done <= 1'b0;
       remaining <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        select <= 1'b0;
+        phase <= '0;
         remaining <= COUNT_WIDTH'(NUM_WIDTH);
       end else if (busy) begin
-        select <= !select;
-        if (select) begin
+        phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+        if (phase == 2'd2) begin
           remaining <= remaining - 1'b1;
           if (remaining == COUNT_WIDTH'(1)) begin
             busy <= 1'b0;
@@ -50,12 +55,19 @@ module fpd_divider #(
 
   // SHIFT AND SUBTRACT
   // The quotient register also holds the numerator bits still to be shifted in. The trial difference is
-  // registered in the first cycle of a bit and selects the new remainder in the second.
+  // formed in two halves, the low half and its borrow in the first cycle of a bit and the high half in the
+  // second, and its sign selects the new remainder in the third.
   assign trial = {remainder, quotient[NUM_WIDTH-1]};
+  assign extended_divisor = {1'b0, divisor};
+  assign difference = {high_difference, low_difference[LOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
-    if (busy) begin
-      difference <= trial - {1'b0, divisor};
+    if (busy && (phase == 2'd0)) begin
+      low_difference <= {1'b0, trial[LOW_WIDTH-1:0]} - {1'b0, extended_divisor[LOW_WIDTH-1:0]};
+    end
+    if (busy && (phase == 2'd1)) begin
+      high_difference <= trial[DEN_WIDTH:LOW_WIDTH] - extended_divisor[DEN_WIDTH:LOW_WIDTH]
+                       - HIGH_WIDTH'(low_difference[LOW_WIDTH]);
     end
   end
 
@@ -64,7 +76,7 @@ module fpd_divider #(
       remainder <= '0;
       divisor <= denominator;
       quotient <= numerator;
-    end else if (busy && select) begin
+    end else if (busy && (phase == 2'd2)) begin
       if (!difference[DEN_WIDTH]) begin
         remainder <= difference[DEN_WIDTH-1:0];
         quotient <= {quotient[NUM_WIDTH-2:0], 1'b1};
