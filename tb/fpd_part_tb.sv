@@ -4,6 +4,7 @@ module fpd_part_tb;
   import fpd_pkg::*;
 
   localparam int MAX_ERRORS = 20;
+  localparam real INPUT_SKEW_NS = 0.1;
   localparam int BUSY_LATENCY = 4;                           // cycles for sts_busy to follow a command or the last beat
   localparam int TONES = PORTS * PART_BEATS_PER_PORT;
 
@@ -51,18 +52,41 @@ module fpd_part_tb;
   wire sts_busy;
   wire sts_error;
 
+  // INPUT SKEW
+  // Inputs reach the design 100 ps after the bench sets them, so no register samples an input in the same
+  // time step as the bench changes it, which a zero-delay simulation of a netlist resolves either way.
+  wire rst_core_n_at_dut;
+  wire test_mode_at_dut;
+  wire scan_en_at_dut;
+  wire [7:0] scan_in_at_dut;
+  wire tone_valid_at_dut;
+  wire [63:0] tone_data_at_dut;
+  wire [15:0] tone_tag_at_dut;
+  wire [1:0] occ_cmd_at_dut;
+  wire [15:0] occ_param_at_dut;
+
+  assign #(INPUT_SKEW_NS) rst_core_n_at_dut = rst_core_n;
+  assign #(INPUT_SKEW_NS) test_mode_at_dut = test_mode;
+  assign #(INPUT_SKEW_NS) scan_en_at_dut = scan_en;
+  assign #(INPUT_SKEW_NS) scan_in_at_dut = scan_in;
+  assign #(INPUT_SKEW_NS) tone_valid_at_dut = tone_valid;
+  assign #(INPUT_SKEW_NS) tone_data_at_dut = tone_data;
+  assign #(INPUT_SKEW_NS) tone_tag_at_dut = tone_tag;
+  assign #(INPUT_SKEW_NS) occ_cmd_at_dut = occ_cmd;
+  assign #(INPUT_SKEW_NS) occ_param_at_dut = occ_param;
+
   fpd_part dut (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .rst_core_n(rst_core_n_at_dut),
+    .test_mode(test_mode_at_dut),
+    .scan_en(scan_en_at_dut),
+    .scan_in(scan_in_at_dut),
     .scan_out(scan_out),
-    .tone_valid(tone_valid),
-    .tone_data(tone_data),
-    .tone_tag(tone_tag),
-    .occ_cmd(occ_cmd),
-    .occ_param(occ_param),
+    .tone_valid(tone_valid_at_dut),
+    .tone_data(tone_data_at_dut),
+    .tone_tag(tone_tag_at_dut),
+    .occ_cmd(occ_cmd_at_dut),
+    .occ_param(occ_param_at_dut),
     .ret_valid(ret_valid),
     .ret_data(ret_data),
     .sts_busy(sts_busy),
