@@ -164,68 +164,89 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_clock_report $out_dir/clock_tree.txt
 
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival at all registers of a clock, and the port registers must lie
+# within 30 ps of it. Their spread is reported after the tree and after repair.
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} {
+      continue
+    }
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      lappend registers [get_full_name $cell]
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[regexp {^scan_} [get_full_name $port]]} {
+      continue
+    }
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+      lappend registers [get_full_name $cell]
+    }
+  }
+  set pins {}
+  foreach register [lsort -unique $registers] {
+    if {$register ne ""} {
+      lappend pins {*}[get_pins -quiet $register/CLK]
+    }
+  }
+  return $pins
+}
+
+# Arrivals are taken midway between early and late, as the port budgets' mean is.
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
+  if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc port_arrivals {pins clock scene} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc write_port_register_report {path pins} {
+  set channel [open $path w]
+  foreach clock {clk_core clk_fabric} {
+    foreach scene {slow fast} {
+      set values [dict values [port_arrivals $pins $clock $scene]]
+      if {[llength $values] == 0} {
+        puts $channel "$clock $scene registers 0"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set reference [mean_clock_arrival $clock $scene]
+      puts $channel [format "%s %s all registers mean %.1f" $clock $scene $reference]
+      puts $channel [format "%s %s registers %d mean %.1f below %.1f above %.1f" $clock $scene \
+        [llength $values] $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] \
+        [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    }
+  }
+  close $channel
+}
+
+set port_clock_pins [port_registers]
+estimate_parasitics -placement
+write_port_register_report $out_dir/port_registers_tree.txt $port_clock_pins
+
 # SETUP AND HOLD REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
-# PORT REGISTERS
-# Clock arrivals of the registers behind each clock's data ports, against their mean (30 ps at most).
-proc write_port_register_report {path} {
-  set channel [open $path w]
-  foreach clock {clk_core clk_fabric} {
-    set registers {}
-    foreach port [get_ports -filter "direction == input"] {
-      set name [get_full_name $port]
-      if {[regexp {^(clk_|rst_|scan_|test_mode)} $name]} {
-        continue
-      }
-      foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
-        lappend registers [get_full_name $cell]
-      }
-    }
-    foreach port [get_ports -filter "direction == output"] {
-      set name [get_full_name $port]
-      if {[regexp {^scan_} $name]} {
-        continue
-      }
-      foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
-        lappend registers [get_full_name $cell]
-      }
-    }
-    foreach scene {slow fast} {
-      set arrivals {}
-      foreach register [lsort -unique $registers] {
-        if {$register eq ""} {
-          continue
-        }
-        set clock_pin [get_pins -quiet $register/CLK]
-        if {$clock_pin eq ""} {
-          continue
-        }
-        with_output_to_variable text [list report_arrival -scene $scene -digits 1 $clock_pin]
-        if {[regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late]} {
-          lappend arrivals $late
-        }
-      }
-      if {[llength $arrivals] == 0} {
-        puts $channel "$clock $scene registers 0"
-        continue
-      }
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      puts $channel [format "%s %s registers %d mean %.1f below %.1f above %.1f" $clock $scene \
-        [llength $arrivals] $mean [expr {$mean - $low}] [expr {$high - $mean}]]
-    }
-  }
-  close $channel
-}
-
 # REPORTS
 estimate_parasitics -placement
-write_port_register_report $out_dir/port_registers.txt
+write_port_register_report $out_dir/port_registers.txt $port_clock_pins
 write_clock_report $out_dir/clock.txt
 write_stage_reports $out_dir
 write_cell_count $out_dir/cells.txt

@@ -29,6 +29,20 @@ foreach port [[ord::get_db_block] getBTerms] {
   set cell [[lindex $terms 0] getInst]
   if {[string match BUF* [[$cell getMaster] getName]]} {
     lappend port_buffers [$cell getName]
+    # A port buffer joins the region of the logic it meets, or legalization moves it out of that region.
+    foreach term [$cell getITerms] {
+      set inner [$term getNet]
+      if {$inner eq "NULL" || $inner eq $net || [$cell getGroup] ne "NULL"} {
+        continue
+      }
+      foreach other [$inner getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $cell
+          break
+        }
+      }
+    }
   }
 }
 set_dont_touch [get_cells $port_buffers]

@@ -86,11 +86,12 @@ set station_b_cells [cells_under $block $station_b_prefixes]
 # Synthesis leaves the gates between a station and its partitions (inverters after the stations' QN
 # outputs, the status gating) at the top of the hierarchy. A gate whose every other pin belongs to one
 # channel's stations and partitions joins that channel, so the last stretch to the partition pins stays short.
+# Nets of wide fanout, such as the reset, are not buffered yet and do not count.
 proc channel_of_net_ends {inst side_of} {
   set sides {}
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $::channel_fanout_limit} {
       continue
     }
     foreach other [$net getITerms] {
@@ -114,6 +115,7 @@ proc channel_of_net_ends {inst side_of} {
   return [lindex [dict keys $sides] 0]
 }
 
+set channel_fanout_limit 32
 set side_of {}
 foreach inst $station_a_cells {
   dict set side_of [$inst getName] a
