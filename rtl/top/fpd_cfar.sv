@@ -47,11 +47,16 @@ module fpd_cfar (
   logic [31:0] sub_left;
   logic [31:0] add_right;
   logic [31:0] sub_right;
+  logic [5:0]  next_index;
+  logic        add_left_on;
+  logic        sub_left_on;
+  logic        add_right_on;
+  logic        sub_right_on;
   logic [6:0]  left_gap;
   logic [6:0]  right_gap;
   logic [5:0]  left_count;
   logic [5:0]  right_count;
-  logic [5:0]  count [LAST:1];
+  logic [5:0]  count [LAST:2];
   logic [31:0] power [LAST:1];
   logic [31:0] prev [LAST:1];
   logic [31:0] next [LAST:1];
@@ -165,19 +170,34 @@ module fpd_cfar (
 
   assign e_valid = valid[LAST];
 
-  // STAGE 0, REFERENCE TAPS AND COUNTS
-  // The taps at 63 - G and G are read with 3-bit indexes, so that each is an 8-way multiplexer.
-  // cnt(u) = min(N, max(0, u - G)) on the left and min(N, max(0, 63 - u - G)) on the right.
-  assign left_gap = {1'b0, scan_index} - {4'd0, guard};
-  assign right_gap = {1'b0, far_guard} - {1'b0, scan_index};
+  // TAP TESTS
+  // Whether each reference tap lies inside the window is tested a cycle ahead, on the index of the next step.
+  assign next_index = scanning ? scan_index + 6'd1 : 6'd0;
 
+  always_ff @(posedge gclk) begin
+    add_left_on <= next_index > {3'd0, guard};
+    sub_left_on <= next_index > guard_n;
+    sub_right_on <= next_index <= far_guard;
+    add_right_on <= next_index <= far_guard_n;
+  end
+
+  // STAGE 0, REFERENCE TAPS
+  // The taps at 63 - G and G are read with 3-bit indexes, so that each is an 8-way multiplexer.
   always_ff @(posedge gclk) begin
     first0 <= scan_index == 6'd0;
     index0 <= scan_index;
-    add_left <= (scan_index > {3'd0, guard}) ? profile[{3'b111, far_guard[2:0]}] : 32'd0;
-    sub_left <= (scan_index > guard_n) ? profile[far_guard_n] : 32'd0;
-    sub_right <= (scan_index <= far_guard) ? profile[{3'd0, guard}] : 32'd0;
-    add_right <= (scan_index <= far_guard_n) ? profile[guard_n] : 32'd0;
+    add_left <= add_left_on ? profile[{3'b111, far_guard[2:0]}] : 32'd0;
+    sub_left <= sub_left_on ? profile[far_guard_n] : 32'd0;
+    sub_right <= sub_right_on ? profile[{3'd0, guard}] : 32'd0;
+    add_right <= add_right_on ? profile[guard_n] : 32'd0;
+  end
+
+  // STAGE 1, CELL COUNTS
+  // cnt(u) = min(N, max(0, u - G)) on the left and min(N, max(0, 63 - u - G)) on the right.
+  assign left_gap = {1'b0, index0} - {4'd0, guard};
+  assign right_gap = {1'b0, far_guard} - {1'b0, index0};
+
+  always_ff @(posedge gclk) begin
     if (left_gap[6] || (left_gap == 7'd0)) begin
       left_count <= '0;
     end else begin
@@ -314,14 +334,16 @@ module fpd_cfar (
   // After the last step the array stops with P(63) at position 63. The reference sum S is complete in stage 4.
   always_ff @(posedge gclk) begin
     index[1] <= index0;
-    count[1] <= left_count + right_count;
+    count[2] <= left_count + right_count;
     power[1] <= profile[63];
     prev[1] <= (index0 != 6'd0) ? profile[62] : 32'd0;
     next[1] <= (index0 != 6'd63) ? profile[0] : 32'd0;
     sum[4] <= {window_high_sum + window_high_carry + 19'(window_low[19]), window_low[18:0]};
+    for (int s = 2; s < LAST; s++) begin
+      count[s + 1] <= count[s];
+    end
     for (int s = 1; s < LAST; s++) begin
       index[s + 1] <= index[s];
-      count[s + 1] <= count[s];
       power[s + 1] <= power[s];
       prev[s + 1] <= prev[s];
       next[s + 1] <= next[s];
