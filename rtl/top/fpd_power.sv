@@ -30,6 +30,7 @@ module fpd_power (
   logic [4:0]  stage_valid;
   logic [4:0]  stage_first;
   logic [4:0]  stage_last;
+  logic [1:0]  restart;              // copies of stage_first[3], one for each accumulator row
   logic [4:0]  complete;             // sum, low half, total, coarse shift, fine shift of a finished tap
   logic [25:0] operand [4];
   logic [24:0] magnitude [4];
@@ -82,6 +83,7 @@ module fpd_power (
       stage_valid <= '0;
       stage_first <= '0;
       stage_last <= '0;
+      restart <= '0;
       complete <= '0;
       p_valid <= 1'b0;
     end else begin
@@ -91,6 +93,7 @@ module fpd_power (
       stage_valid <= {stage_valid[3:0], data_valid[2]};
       stage_first <= {stage_first[3:0], data_first[2]};
       stage_last <= {stage_last[3:0], data_last[2]};
+      restart <= {2{stage_first[2]}};
       complete <= {complete[3:0], stage_valid[3] && stage_last[3]};
       p_valid <= complete[4];
     end
@@ -236,15 +239,16 @@ module fpd_power (
 
   // SUM OVER PORTS
   // The running sum stays in carry-save form. The first step of a tap starts it from zero, and between
-  // taps it takes whatever the pipeline holds, since only a finished sum is used.
+  // taps it takes whatever the pipeline holds, since only a finished sum is used. The first-step flag is
+  // kept in two copies to halve its load.
   always_comb begin
     for (int level = 0; level < 4; level++) begin
       for (int r = 0; r < STEP_ROWS + 2; r++) begin
         total_tree[level][r] = '0;
       end
     end
-    total_tree[0][0] = stage_first[3] ? 55'd0 : total_sum;
-    total_tree[0][1] = stage_first[3] ? 55'd0 : total_carry;
+    total_tree[0][0] = restart[0] ? 55'd0 : total_sum;
+    total_tree[0][1] = restart[1] ? 55'd0 : total_carry;
     for (int r = 0; r < STEP_ROWS; r++) begin
       total_tree[0][r + 2] = 55'(step_row[r]);
     end
