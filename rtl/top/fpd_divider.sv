@@ -17,7 +17,7 @@ module fpd_divider #(
   localparam int HIGH_WIDTH = DEN_WIDTH + 1 - LOW_WIDTH;
 
   logic                   busy;
-  logic [1:0]             phase;       // low half, high half, select
+  logic [2:0]             phase;       // one-hot: low half, high half, select
   logic [COUNT_WIDTH-1:0] remaining;
   logic [DEN_WIDTH-1:0]   divisor;
   logic [DEN_WIDTH-1:0]   remainder;
@@ -38,14 +38,15 @@ module fpd_divider #(
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        phase <= '0;
+        phase <= 3'b001;
         remaining <= COUNT_WIDTH'(NUM_WIDTH);
       end else if (busy) begin
-        phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-        if (phase == 2'd2) begin
+        phase <= {phase[1:0], phase[2]};
+        if (phase[2]) begin
           remaining <= remaining - 1'b1;
           if (remaining == COUNT_WIDTH'(1)) begin
             busy <= 1'b0;
+            phase <= '0;
             done <= 1'b1;
           end
         end
@@ -62,10 +63,10 @@ module fpd_divider #(
   assign difference = {high_difference, low_difference[LOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
-    if (busy && (phase == 2'd0)) begin
+    if (phase[0]) begin
       low_difference <= {1'b0, trial[LOW_WIDTH-1:0]} - {1'b0, extended_divisor[LOW_WIDTH-1:0]};
     end
-    if (busy && (phase == 2'd1)) begin
+    if (phase[1]) begin
       high_difference <= trial[DEN_WIDTH:LOW_WIDTH] - extended_divisor[DEN_WIDTH:LOW_WIDTH]
                        - HIGH_WIDTH'(low_difference[LOW_WIDTH]);
     end
@@ -76,7 +77,7 @@ module fpd_divider #(
       remainder <= '0;
       divisor <= denominator;
       quotient <= numerator;
-    end else if (busy && (phase == 2'd2)) begin
+    end else if (phase[2]) begin
       if (!difference[DEN_WIDTH]) begin
         remainder <= difference[DEN_WIDTH-1:0];
         quotient <= {quotient[NUM_WIDTH-2:0], 1'b1};
