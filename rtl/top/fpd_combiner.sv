@@ -24,6 +24,7 @@ module fpd_combiner (
 
   localparam int PAIRS = LANES / 2;
   localparam int DEPTH = 4;
+  localparam logic ONE_BLOCK = LANES >= TAPS;   // the first tap block is also the last
 
   typedef struct packed {
     logic        last;
@@ -50,6 +51,7 @@ module fpd_combiner (
   logic [5:0]  tap_base;
   logic [2:0]  pair;
   logic [5:0]  tap_a;
+  logic        block_last;           // the tap block holds tap 63
   logic        pair_last;
   logic        beat_last;
   logic [25:0] field [4];
@@ -58,6 +60,7 @@ module fpd_combiner (
   logic [25:0] second_sum [4];
   logic [25:0] second_carry [4];
   partial_t    partial;
+  logic        partial_valid;
   beat_t       sum;
   logic        sum_valid;
   beat_t       fifo [DEPTH];
@@ -87,26 +90,38 @@ module fpd_combiner (
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (ret_valid == 4'b0000) || (ret_valid == 4'b1111));
 
   // RETURN ORDER
-  // Beats run over tap blocks (outer), ports and tap pairs. Pairs past tap 63 are not sent.
-  assign tap_a = tap_base + {2'd0, pair, 1'b0};
+  // Beats run over tap blocks (outer), ports and tap pairs. Pairs past tap 63 are not sent. Tap A and the
+  // last-block flag are counted in registers of their own, so that the end tests need no adder.
   assign pair_last = (pair == 3'(PAIRS - 1)) || (tap_a >= 6'(TAPS - 2));
-  assign beat_last = pair_last && (port == 3'(PORTS - 1)) && ({1'b0, tap_base} + 7'(LANES) >= 7'(TAPS));
+  assign beat_last = pair_last && (port == 3'(PORTS - 1)) && block_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port <= '0;
       tap_base <= '0;
       pair <= '0;
+      tap_a <= '0;
+      block_last <= ONE_BLOCK;
     end else if (in_valid) begin
       if (!pair_last) begin
         pair <= pair + 3'd1;
+        tap_a <= tap_a + 6'd2;
       end else begin
         pair <= '0;
         if (port != 3'(PORTS - 1)) begin
           port <= port + 3'd1;
+          tap_a <= tap_base;
         end else begin
           port <= '0;
-          tap_base <= beat_last ? 6'd0 : tap_base + 6'(LANES);
+          if (block_last) begin
+            tap_base <= '0;
+            tap_a <= '0;
+            block_last <= ONE_BLOCK;
+          end else begin
+            tap_base <= tap_base + 6'(LANES);
+            tap_a <= tap_base + 6'(LANES);
+            block_last <= ({1'b0, tap_base} + 7'(2 * LANES)) >= 7'(TAPS);
+          end
         end
       end
     end
@@ -115,14 +130,16 @@ module fpd_combiner (
   // SUM OF FOUR PARTITIONS
   always_ff @(posedge clk) begin
     if (rst) begin
+      partial_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= in_valid;
+      partial_valid <= in_valid;
+      sum_valid <= partial_valid;
     end
   end
 
   // The four fields of each beat go through two levels of full adders here, and the two rows left are
-  // added as the beat enters the buffer.
+  // added in the next stage, ahead of the buffer.
   function automatic logic [25:0] carry_of(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
@@ -149,14 +166,14 @@ module fpd_combiner (
     end
   end
 
-  always_comb begin
-    sum.last = partial.last;
-    sum.port = partial.port;
-    sum.pair_index = partial.pair_index;
-    sum.a_re = partial.sum[0] + partial.carry[0];
-    sum.a_im = partial.sum[1] + partial.carry[1];
-    sum.b_re = partial.sum[2] + partial.carry[2];
-    sum.b_im = partial.sum[3] + partial.carry[3];
+  always_ff @(posedge clk) begin
+    sum.last <= partial.last;
+    sum.port <= partial.port;
+    sum.pair_index <= partial.pair_index;
+    sum.a_re <= partial.sum[0] + partial.carry[0];
+    sum.a_im <= partial.sum[1] + partial.carry[1];
+    sum.b_re <= partial.sum[2] + partial.carry[2];
+    sum.b_im <= partial.sum[3] + partial.carry[3];
   end
 
   // BEAT BUFFER
