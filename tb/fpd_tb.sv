@@ -26,6 +26,7 @@ module fpd_tb;
   localparam int RESET_CYCLES = 16;
   localparam int SYNC_EDGES = 3;                             // two synchronizer flops, then the output flop
   localparam int MAX_ERRORS = 20;
+  localparam real INPUT_SKEW_NS = 0.1;
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -103,31 +104,70 @@ module fpd_tb;
 
   assign ahb_hready = ahb_hready_hold ? 1'b0 : ahb_hreadyout;
 
+  // INPUT SKEW
+  // Inputs reach the design 100 ps after the bench sets them, so no register samples an input in the same
+  // time step as the bench changes it, which a zero-delay simulation of a netlist resolves either way.
+  wire rst_core_n_at_dut;
+  wire rst_fabric_n_at_dut;
+  wire test_mode_at_dut;
+  wire scan_en_at_dut;
+  wire [35:0] scan_in_at_dut;
+  wire fh_tvalid_at_dut;
+  wire [63:0] fh_tdata_at_dut;
+  wire [7:0] fh_tuser_at_dut;
+  wire fh_tlast_at_dut;
+  wire rpt_tready_at_dut;
+  wire ahb_hsel_at_dut;
+  wire [11:0] ahb_haddr_at_dut;
+  wire [1:0] ahb_htrans_at_dut;
+  wire ahb_hwrite_at_dut;
+  wire [2:0] ahb_hsize_at_dut;
+  wire [31:0] ahb_hwdata_at_dut;
+  wire ahb_hready_at_dut;
+
+  assign #(INPUT_SKEW_NS) rst_core_n_at_dut = rst_core_n;
+  assign #(INPUT_SKEW_NS) rst_fabric_n_at_dut = rst_fabric_n;
+  assign #(INPUT_SKEW_NS) test_mode_at_dut = test_mode;
+  assign #(INPUT_SKEW_NS) scan_en_at_dut = scan_en;
+  assign #(INPUT_SKEW_NS) scan_in_at_dut = scan_in;
+  assign #(INPUT_SKEW_NS) fh_tvalid_at_dut = fh_tvalid;
+  assign #(INPUT_SKEW_NS) fh_tdata_at_dut = fh_tdata;
+  assign #(INPUT_SKEW_NS) fh_tuser_at_dut = fh_tuser;
+  assign #(INPUT_SKEW_NS) fh_tlast_at_dut = fh_tlast;
+  assign #(INPUT_SKEW_NS) rpt_tready_at_dut = rpt_tready;
+  assign #(INPUT_SKEW_NS) ahb_hsel_at_dut = ahb_hsel;
+  assign #(INPUT_SKEW_NS) ahb_haddr_at_dut = ahb_haddr;
+  assign #(INPUT_SKEW_NS) ahb_htrans_at_dut = ahb_htrans;
+  assign #(INPUT_SKEW_NS) ahb_hwrite_at_dut = ahb_hwrite;
+  assign #(INPUT_SKEW_NS) ahb_hsize_at_dut = ahb_hsize;
+  assign #(INPUT_SKEW_NS) ahb_hwdata_at_dut = ahb_hwdata;
+  assign #(INPUT_SKEW_NS) ahb_hready_at_dut = ahb_hready;
+
   fpd_top dut (
     .clk_core(clk_core),
     .clk_fabric(clk_fabric),
-    .rst_core_n(rst_core_n),
-    .rst_fabric_n(rst_fabric_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .rst_core_n(rst_core_n_at_dut),
+    .rst_fabric_n(rst_fabric_n_at_dut),
+    .test_mode(test_mode_at_dut),
+    .scan_en(scan_en_at_dut),
+    .scan_in(scan_in_at_dut),
     .scan_out(scan_out),
-    .fh_tvalid(fh_tvalid),
+    .fh_tvalid(fh_tvalid_at_dut),
     .fh_tready(fh_tready),
-    .fh_tdata(fh_tdata),
-    .fh_tuser(fh_tuser),
-    .fh_tlast(fh_tlast),
+    .fh_tdata(fh_tdata_at_dut),
+    .fh_tuser(fh_tuser_at_dut),
+    .fh_tlast(fh_tlast_at_dut),
     .rpt_tvalid(rpt_tvalid),
-    .rpt_tready(rpt_tready),
+    .rpt_tready(rpt_tready_at_dut),
     .rpt_tdata(rpt_tdata),
     .rpt_tlast(rpt_tlast),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hready),
+    .ahb_hsel(ahb_hsel_at_dut),
+    .ahb_haddr(ahb_haddr_at_dut),
+    .ahb_htrans(ahb_htrans_at_dut),
+    .ahb_hwrite(ahb_hwrite_at_dut),
+    .ahb_hsize(ahb_hsize_at_dut),
+    .ahb_hwdata(ahb_hwdata_at_dut),
+    .ahb_hready(ahb_hready_at_dut),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp)
@@ -584,6 +624,8 @@ module fpd_tb;
     malformed_since_reset = 0;
     fork
       begin
+        // Edges count from the fall as the design sees it, after the input skew.
+        wait (rst_core_n_at_dut === 1'b0);
         repeat (SYNC_EDGES) @(core_edge);
         #0.05;
         if (fh_tready !== 1'b0 || rpt_tvalid !== 1'b0)
