@@ -1,0 +1,71 @@
+Partition sign-off run
+======================
+
+``signoff run signoff/fpd_part.toml -j 8 --record`` on commit 5d63a91, with the
+partition built by ``make final-part`` from that commit (90,637 cells, routed,
+filled, GDS and per-corner views). Wall time 35 minutes. The verdict was
+SIGNOFF FAIL with ``ir`` as the only failing check; the drop is now listed in
+``signoff/pending`` as ``fpd_part:ir``, so the same layout ends OPEN.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, structure, design, grid, macros
+     - pass
+   * - equiv, rtl (13,016 registers, 1,134 SRAM inputs proved equal to the RTL)
+     - pass
+   * - crossings, exceptions, constrained, clocks, sdc, corners, parasitics
+     - pass
+   * - bench (11/11), coverage (lines 90.8%, branches 90.8%), mutants (86.7%, control 100%)
+     - pass
+   * - gatesim (16 of 16 runs on the synthesized and the final netlist)
+     - pass
+   * - slack (36 of 36 items), electrical (13 of 13)
+     - pass
+   * - lvs, routing (0 router violations), drc (258 rules, 0 judged markers)
+     - pass
+   * - power: 107.7 mW at TT on ``test=part,part=0`` (65.4 mW in the SRAMs)
+     - pass
+   * - ir: 17.2% on VDD, 19.5% on VSS against 1%
+     - fail, listed
+   * - levels, goals, faults, frozen, rebuilt, antenna
+     - not applicable
+
+Timing excerpt
+--------------
+
+::
+
+    pass setup/func/SS: 0.01016 ns, g_lane[2].u_twiddle.u_cmul.rr_two[4] to ...u_cmul.sum_re[18]
+    pass hold/func/SS: 0.034041 ns, g_lane[1].u_lane.select_product[2] to ...acc_im[1][18] (scan input)
+    pass hold/func/FF: 0.013312 ns, u_whiten.g_cov[2].u_bank.peak[0][5] to u_whiten.u_fwd.tag_pipe[3][18] (scan input)
+    pass setup/shift/SS: 6.7215 ns
+    pass port_skew/func/SS/clk_core: 0.019206 ns (at most 0.03545), 0 of 206 port registers over
+    pass slew/func/SS: worst 0.3002 ns (at most 0.32)
+
+IR drop
+-------
+
+The partition is fed only at the 15 bump sites of each rail that lie over
+``u_part0``, each moved onto the nearest M6 strap of its net
+(``scripts/partition_sources.py``). The grid ends on M6 (0.288 um straps every
+5.4 um, M5 straps every 10.8 um), so the current of a 50 um bump cell runs
+sideways in M6 and M5::
+
+    fail drop/VDD: 17.188 % (at most 1), 120 mV at clkbuf_leaf_52_clk_core (141.534, 2.97)
+    fail drop/VSS: 19.47 % (at most 1), 136 mV at clkbuf_leaf_187_clk_core (213.948, 145.8)
+
+Earlier run
+-----------
+
+The first whole run of this session (commit 49d3752's layout) failed
+``structure`` on two unread inputs, ``electrical`` on three ports without a
+buffer and ``gatesim`` on the final netlist, where the partition bench set its
+inputs in the time step of the clock edge. The first two were fixed in the flow
+and the sign-off configuration, the third in the bench (inputs 100 ps after the
+edge).
