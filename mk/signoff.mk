@@ -3,7 +3,9 @@
 # what the command does not measure. Every step runs even when one before it fails, and the target fails at
 # the end if any did; a run whose misses are all on the pending list ends OPEN and counts as run.
 SIGNOFF_OUT ?= build/signoff
-OWN_CHECKS := scan-shift reset-sim bus-stages layout-targets flat-timing flat-budgets
+# Each own check with its row in signoff/pending, which lists it while it fails.
+OWN_CHECKS := scan-shift=scan_shift reset-sim=reset_four_state bus-stages=bus_stage_count \
+  layout-targets=layout_targets flat-timing=flat_timing flat-budgets=partition_budgets
 SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
 
 .PHONY: signoff signoff-part signoff-top own-checks handoff
@@ -15,11 +17,7 @@ signoff-top: final-top
 	signoff run signoff/fpd_top.toml --out $(SIGNOFF_OUT)/fpd_top
 
 own-checks: final-part final-top
-	@mkdir -p $(SIGNOFF_OUT)
-	@failed=""; for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
-			echo "PASS  $$check"; else echo "FAIL  $$check (see $(SIGNOFF_OUT)/$$check.log)"; failed="$$failed $$check"; fi; \
-	done; test -z "$$failed"
+	python3 scripts/run_checks.py $(SIGNOFF_OUT)/own $(OWN_CHECKS)
 
 signoff: final-part final-top
 	@mkdir -p $(SIGNOFF_OUT)
@@ -30,7 +28,7 @@ signoff: final-part final-top
 		else verdict=failed; status=1; fi; \
 		echo "$$step: $$verdict, $$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(SIGNOFF_OUT)/$$step.log | tail -1)" \
 			| tee -a $(SIGNOFF_SUMMARY); \
-		grep -E '^(PASS|FAIL)  ' $(SIGNOFF_OUT)/$$step.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY); \
+		grep -E '^(PASS|FAIL|OPEN)  ' $(SIGNOFF_OUT)/$$step.log | sed 's/^/  /' | tee -a $(SIGNOFF_SUMMARY); \
 	done; exit $$status
 
 # HAND-OFF VIEWS
