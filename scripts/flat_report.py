@@ -106,11 +106,12 @@ def timing(folder):
         verdict += " (development run, no sign-off)"
     lines = ["Flat timing", "===========", ""] + development_note(all_facts)
     lines += ["Worst slack in ps of each session, of the paths that cross a partition boundary by class, and of "
-              "the paths that end in each partition.", ""]
+              "the paths that start or end at a top port or end in each partition.", ""]
     lines += table(["session", "check", "wns_ps", "tns_ps", "violating", "part_to_top", "top_to_part",
                     "part_to_part", "verdict"], rows)
-    lines += [""] + table(["session"] + INSTANCES,
-                          [[session] + [facts.get(f"{instance}_wns_ps", "-") for instance in INSTANCES]
+    lines += [""] + table(["session", "top_ports"] + INSTANCES,
+                          [[session, facts.get("ports_wns_ps", "-")]
+                           + [facts.get(f"{instance}_wns_ps", "-") for instance in INSTANCES]
                            for session, facts in zip(SESSIONS, all_facts)])
     references = sorted({(facts["port_reference"], facts["port_reference_late_ps"]) for facts in all_facts
                          if "port_reference" in facts})

@@ -40,6 +40,15 @@ if {$reference ne "clk_core" && [regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)
   puts $facts "port_reference_late_ps\t$late"
 }
 
+# TOP PORTS
+set slacks {}
+foreach way {-from -to} ports {all_inputs all_outputs} {
+  set text [report_text report_checks -path_delay $delay $way [$ports] -group_path_count 1 -sort_by_slack \
+    -format summary -digits 1]
+  lappend slacks {*}[lmap {match slack} [regexp -all -inline -line {\s(-?[0-9.]+)$} $text] {set slack}]
+}
+puts $facts "ports_wns_ps\t[expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "-"}]"
+
 # PARTITION ENDPOINTS
 set data_pins [lmap pin [all_registers -data_pins] {get_full_name $pin}]
 foreach instance $instances {
