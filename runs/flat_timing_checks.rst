@@ -65,3 +65,49 @@ registers. The boundary paths meet setup (16.5 ps from a partition to the top,
 against 355 ps in u_part2 and u_part3, and tone_data, tone_tag and occ_param
 arriving up to 9 ps before the mean clock of u_part2 and u_part3 at FF, under
 the 0 ps least input delay.
+
+A later development run, with the checks of aacac37, the top's clock tree stage
+of 02:34 and the partition's final stage of 02:38, fails on the top's ports
+alone.
+
+.. list-table:: Worst slack in ps, flat timing
+   :header-rows: 1
+
+   * - Session
+     - All paths
+     - Partition to top
+     - Top to partition
+     - Top ports
+     - Ending in a partition
+   * - func, SS, setup
+     - -41.1
+     - 331.4
+     - 200.5
+     - -41.1
+     - 4.3
+   * - func, FF, hold
+     - -7.6
+     - 28.2
+     - 29.0
+     - -7.6
+     - 13.5
+   * - shift, SS, setup
+     - 470.8
+     - 6030.5
+     - 6151.2
+     - 636.7
+     - 6151.2
+   * - shift, FF, hold
+     - -7.6
+     - 28.2
+     - 29.0
+     - -7.6
+     - 13.5
+
+The port paths (``rpt_tready`` at SS, ``rpt_tdata[52]`` at FF) meet at the top's
+own clock tree stage. Here the port delays refer to a partition register 724 ps
+late at SS, against a mean of 685 ps for the top's registers. No path runs from
+one partition to another. The partition budgets pass in all four sessions: the
+largest late figure is tone_data at 227 ps against 355 ps, and the smallest
+early one is tone_data at 8 ps in u_part3 against 0 ps.
+
