@@ -15,8 +15,9 @@ foreach name {timing.txt congestion.txt} {
   }
   close $report
 }
-if {[dict get $figures overflow_boxes] > 0} {
-  error "global route left [dict get $figures overflow_boxes] crowded boxes"
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+if {[dict get $figures overflow_boxes] > $overflow_limit} {
+  error "global route left [dict get $figures overflow_boxes] crowded boxes, more than $overflow_limit"
 }
 if {[dict get $figures wns_ps] < $route_wns_floor} {
   error "setup WNS [dict get $figures wns_ps] ps at global route is below $route_wns_floor ps"

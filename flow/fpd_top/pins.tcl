@@ -20,12 +20,15 @@ proc on_track {value offset pitch} {
 }
 
 set pin_length 0.48
+# The router keeps wires off the notch as off the die, and counts a pin that touches its edge as a short
+# with it, so the notch pins end a little inside.
+set notch_pin_inset 0.1
 set step [expr {($fronthaul_span - 4.0) / [llength $data_ports]}]
 set index 0
 foreach name $data_ports {
   set x [on_track [expr {$notch_x + 2 + ($index + 0.5) * $step}] 0.012 0.048]
   place_pin -pin_name $name -layer [lindex $notch_pin_layers 0] -pin_size [list 0.024 $pin_length] \
-    -location [list $x [expr {$notch_y - $pin_length / 2}]]
+    -location [list $x [expr {$notch_y - $notch_pin_inset - $pin_length / 2}]]
   incr index
 }
 set step [expr {($fronthaul_span - 4.0) / [llength $control_ports]}]
@@ -33,7 +36,7 @@ set index 0
 foreach name $control_ports {
   set y [on_track [expr {$notch_y + 2 + ($index + 0.5) * $step}] 0.012 0.048]
   place_pin -pin_name $name -layer [lindex $notch_pin_layers 1] -pin_size [list $pin_length 0.024] \
-    -location [list [expr {$notch_x - $pin_length / 2}] $y]
+    -location [list [expr {$notch_x - $notch_pin_inset - $pin_length / 2}] $y]
   incr index
 }
 

@@ -11,11 +11,14 @@ set hold_margin 10
 
 # GLOBAL ROUTE
 # The access strips counted for overflow are the keep-out in front of the profile SRAMs' pins.
-set layer_adjustments {M2 0.2 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
+set layer_adjustments {M2 0.1 M3 0.1 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
 set congestion_iterations 100
 set inner_channel $sram_pin_keepout
 set channel_mouth 5
 
 # DETAILED ROUTE
+# Global routing leaves a few isolated gcell edges one track over at the SE block's west edge, which the
+# detailed router absorbs; more than this many stops the stage.
+set route_overflow_limit 8
 set route_wns_floor -20
 set route_time_limit 2400

@@ -40,7 +40,8 @@ for {set i 1} {$i < 4} {incr i} {
 # SRAMS
 # The four profile SRAMs stand in one column at the east edge of the SE block, pins facing west to the logic.
 set sram_column_x [expr {floor(($die_width - 2 * $core_inset - 16.72) / 0.054) * 0.054}]
-set sram_column_y 80.04
+# The column's foot lies on the M4 track grid (0.048), so every SRAM pin, on M4 at the west edge, meets a track.
+set sram_column_y 79.92
 set sram_pin_keepout 5
 
 # MACROS
@@ -74,4 +75,4 @@ set scan_chains 4
 set scan_chain_offset 32
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.55
