@@ -111,3 +111,19 @@ one partition to another. The partition budgets pass in all four sessions: the
 largest late figure is tone_data at 227 ps against 355 ps, and the smallest
 early one is tone_data at 8 ps in u_part3 against 0 ps.
 
+
+Routed top
+----------
+
+The top's routed stage of 02:51 was timed with a SPEF extracted from its
+database with the platform's rules, without the development flag. The
+partition budgets pass in all four sessions (largest late figure ret_data at
+332 ps in u_part1, smallest early one ret_data at 19 ps in u_part0). Flat
+timing fails on two top port paths only: setup from ``rpt_tready`` at -0.2 ps
+(one endpoint) and hold to ``rpt_tdata[0]`` at -3.8 ps (seven endpoints in
+func, nine in shift). The boundary paths meet with 132.3 ps (setup, into
+u_part0) and 28.5 ps (hold, from u_part1), and paths ending in a partition with
+4.3 ps and 13.5 ps, as in the partition's own run. The port delays refer to a
+u_part0 register 25 ps later than the mean of the top's registers at both
+corners, which accounts for the two misses, since the routed stage alone meets
+with 27.1 ps setup and 10.2 ps hold.
