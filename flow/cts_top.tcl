@@ -4,10 +4,120 @@ source flow/cell_count.tcl
 source flow/stage_reports.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival at all registers of a clock, and DR11 holds the port
+# registers within 30 ps of it. The tree builder reaches the fronthaul corner late, so the core's port
+# registers on the ungated root leave the tree too, and are hung on it afterwards in groups of nearby
+# registers, each by a buffer of its own at the level that brings them nearest the mean.
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} {
+      continue
+    }
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      lappend registers [get_full_name $cell]
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[regexp {^scan_} [get_full_name $port]]} {
+      continue
+    }
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+      lappend registers [get_full_name $cell]
+    }
+  }
+  set pins {}
+  foreach register [lsort -unique $registers] {
+    if {$register ne ""} {
+      lappend pins {*}[get_pins -quiet $register/CLK]
+    }
+  }
+  return $pins
+}
+
+# Arrivals are taken midway between early and late, as the port budgets' mean is.
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
+  if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc port_arrivals {pins clock scene} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc write_port_register_report {path pins} {
+  set channel [open $path w]
+  foreach clock {clk_core clk_fabric} {
+    foreach scene {slow fast} {
+      set values [dict values [port_arrivals $pins $clock $scene]]
+      if {[llength $values] == 0} {
+        puts $channel "$clock $scene registers 0"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set reference [mean_clock_arrival $clock $scene]
+      puts $channel [format "%s %s all registers mean %.1f" $clock $scene $reference]
+      puts $channel [format "%s %s registers %d mean %.1f below %.1f above %.1f" $clock $scene \
+        [llength $values] $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] \
+        [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    }
+  }
+  close $channel
+}
+
+# The timer names brackets plainly, the database keeps them escaped.
+proc db_instance {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  return $inst
+}
+
+set block [ord::get_db_block]
+set port_clock_pins [port_registers]
+set port_groups {}
+foreach pin $port_clock_pins {
+  set inst [db_instance $block [file dirname [get_full_name $pin]]]
+  set term [$inst findITerm CLK]
+  if {[[$term getNet] getName] ne "clk_core"} {
+    continue
+  }
+  set group [$inst getGroup]
+  dict lappend port_groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $inst
+}
+set port_chunks {}
+dict for {group_name members} $port_groups {
+  set keyed [lmap inst $members {list [lindex [$inst getLocation] 0] $inst}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $port_chunk_size} {
+    lappend port_chunks [lrange $sorted $first [expr {$first + $port_chunk_size - 1}]]
+  }
+}
+foreach chunk $port_chunks {
+  foreach inst $chunk {
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "port registers: [tcl::mathop::+ {*}[lmap chunk $port_chunks {llength $chunk}]] on the core's root in [llength $port_chunks] groups"
+
 # SRAM CLOCK PINS
 # As in the partition, the profile SRAMs leave the tree builder's macro tree and are hung on register
 # leaves afterwards. The partitions stay on the tree as sinks with the insertion delay of their views.
-set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -156,6 +266,125 @@ foreach entry $sram_feeds {
 }
 set_dont_touch [get_cells clkbuf_sram_*]
 
+# PORT REGISTERS ON THE TREE
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set port_aim [mean_clock_arrival clk_core slow]
+set port_clock_master [[ord::get_db] findMaster $port_clock_buffer]
+set port_feeds {}
+set index 0
+foreach chunk $port_chunks {
+  set xs [lmap inst $chunk {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $chunk {lindex [$inst getLocation] 1}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set best_distance -1
+  dict for {name leaf} $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+  }
+  set feeds [list [[$best_leaf findITerm Y] getNet]]
+  set driver $best_leaf
+  while {$driver ne "" && [llength $feeds] < $port_feed_levels} {
+    set feed [[$driver findITerm A] getNet]
+    set driver [driver_of $feed]
+    if {$driver ne ""} {
+      lappend feeds $feed
+    }
+  }
+  set buffer [odb::dbInst_create $block $port_clock_master clkbuf_port_$index]
+  set net [odb::dbNet_create $block clknet_port_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $feeds 0]
+  [$buffer findITerm Y] connect $net
+  foreach inst $chunk {
+    [$inst findITerm CLK] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group [[lindex $chunk 0] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  lappend port_feeds [list $chunk $buffer $feeds]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Each group takes the latest feed that is not late, and delay buffers ahead of its own buffer then bring it
+# to the mean.
+proc port_offset {chunk aim} {
+  estimate_parasitics -placement
+  set arrivals [lmap inst $chunk {clock_arrival [get_pins [$inst getName]/CLK] clk_core slow}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $aim}]
+}
+
+set pad_master [[ord::get_db] findMaster $port_pad_buffer]
+set pad_index 0
+foreach entry $port_feeds {
+  lassign $entry chunk buffer feeds
+  set offsets {}
+  foreach feed $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    lappend offsets [port_offset $chunk $port_aim]
+  }
+  set best_feed ""
+  foreach feed $feeds offset $offsets {
+    if {$offset <= $port_tolerance && ($best_feed eq "" || $offset > $best_offset)} {
+      set best_feed $feed
+      set best_offset $offset
+    }
+  }
+  if {$best_feed eq ""} {
+    set best_offset [tcl::mathfunc::min {*}$offsets]
+    set best_feed [lindex $feeds [lsearch -exact $offsets $best_offset]]
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best_feed
+  set pads 0
+  set feed $best_feed
+  set group [$buffer getGroup]
+  lassign [$buffer getLocation] x y
+  while {$best_offset < -$port_tolerance && $pads < $port_pad_limit} {
+    set pad [odb::dbInst_create $block $pad_master clkpad_port_$pad_index]
+    set pad_net [odb::dbNet_create $block clknet_pad_$pad_index]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $pad_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $pad_net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $pad
+    }
+    set offset [port_offset $chunk $port_aim]
+    if {$offset > $port_tolerance} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      break
+    }
+    set feed $pad_net
+    set best_offset $offset
+    incr pads
+    incr pad_index
+  }
+  puts [format "%d port registers by %s from %s and %d delay buffers, %+.1f ps from the mean of all registers" \
+    [llength $chunk] [$buffer getName] [$best_feed getName] $pads $best_offset]
+}
+global_connect
+detailed_placement
+set port_clock_cells [get_cells -quiet {clkbuf_port_* clkpad_port_*}]
+set_dont_touch $port_clock_cells
+
 # CONSTRAINTS WITH THE TREE
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -164,77 +393,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_clock_report $out_dir/clock_tree.txt
 
-# PORT REGISTERS
-# Port budgets count from the mean clock arrival at all registers of a clock, and the port registers must lie
-# within 30 ps of it. Their spread is reported after the tree and after repair.
-proc port_registers {} {
-  set registers {}
-  foreach port [get_ports -filter "direction == input"] {
-    if {[regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} {
-      continue
-    }
-    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
-      lappend registers [get_full_name $cell]
-    }
-  }
-  foreach port [get_ports -filter "direction == output"] {
-    if {[regexp {^scan_} [get_full_name $port]]} {
-      continue
-    }
-    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
-      lappend registers [get_full_name $cell]
-    }
-  }
-  set pins {}
-  foreach register [lsort -unique $registers] {
-    if {$register ne ""} {
-      lappend pins {*}[get_pins -quiet $register/CLK]
-    }
-  }
-  return $pins
-}
-
-# Arrivals are taken midway between early and late, as the port budgets' mean is.
-proc clock_arrival {pin clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
-  if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-proc port_arrivals {pins clock scene} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [clock_arrival $pin $clock $scene]
-    if {$arrival ne ""} {
-      dict set arrivals [get_full_name $pin] $arrival
-    }
-  }
-  return $arrivals
-}
-
-proc write_port_register_report {path pins} {
-  set channel [open $path w]
-  foreach clock {clk_core clk_fabric} {
-    foreach scene {slow fast} {
-      set values [dict values [port_arrivals $pins $clock $scene]]
-      if {[llength $values] == 0} {
-        puts $channel "$clock $scene registers 0"
-        continue
-      }
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set reference [mean_clock_arrival $clock $scene]
-      puts $channel [format "%s %s all registers mean %.1f" $clock $scene $reference]
-      puts $channel [format "%s %s registers %d mean %.1f below %.1f above %.1f" $clock $scene \
-        [llength $values] $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] \
-        [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
-    }
-  }
-  close $channel
-}
-
-set port_clock_pins [port_registers]
 estimate_parasitics -placement
 write_port_register_report $out_dir/port_registers_tree.txt $port_clock_pins
 

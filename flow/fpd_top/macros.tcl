@@ -33,7 +33,7 @@ set y $sram_column_y
 foreach inst $srams {
   place_macro -macro_name [$inst getName] -location [list $sram_column_x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  set y [expr {$y + 42}]
+  set y [expr {$y + [[$inst getMaster] getHeight] / double([$block getDbUnitsPerMicron]) + $sram_stack_gap}]
 }
 # The SRAM pins face west, so the placer keeps a strip in front of them free for their wires. The blockage
 # is soft, because the row ends there hold taps and the legalizer may still put hold buffers in it.

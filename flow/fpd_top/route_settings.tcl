@@ -5,6 +5,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_buffer_gap 1
 set sram_feed_levels 6
 set sram_clock_lead 30
+set port_clock_buffer BUFx8_ASAP7_75t_R
+set port_chunk_size 24
+set port_feed_levels 7
+set port_pad_buffer BUFx2_ASAP7_75t_R
+set port_pad_limit 4
+set port_tolerance 8
 
 # REPAIR
 set hold_margin 10

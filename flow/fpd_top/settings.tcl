@@ -42,6 +42,8 @@ for {set i 1} {$i < 4} {incr i} {
 set sram_column_x [expr {floor(($die_width - 2 * $core_inset - 16.72) / 0.054) * 0.054}]
 # The column's foot lies on the M4 track grid (0.048), so every SRAM pin, on M4 at the west edge, meets a track.
 set sram_column_y 79.92
+# The SRAMs stand six M4 tracks apart, so a pin at one's top corner keeps clear of the next one's obstruction.
+set sram_stack_gap 0.288
 set sram_pin_keepout 5
 
 # MACROS
