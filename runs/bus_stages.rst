@@ -4,10 +4,12 @@ Bus register stages
 ``make bus-stages`` traces every bus of the bus plan's table through the gate
 netlists of both levels, from the source register through the top's station
 registers to the destination register, and compares the count with the plan.
-It was run on the placed top (``build/fpd_top/place/fpd_top.v``, sha256
-4e9a0ea7) and the partition's final netlist at commit 9525c0f. The top has not
-routed yet, so the routed netlist still has to be checked the same way
-(``TOP_NETLIST`` picks the final or routed netlist once it exists).
+It was first run on the placed top (``build/fpd_top/place/fpd_top.v``,
+sha256 4e9a0ea7) and the partition's final netlist at commit 9525c0f, and
+again on the routed top (``build/fpd_top/route/fpd_top.v``, sha256 4b1527c1)
+and the partition's final netlist (sha256 cbe4408e) at commit d68dae6.
+``TOP_NETLIST`` takes the latest stage present, so the top's final netlist will
+be checked by the same command. Both runs gave the same table.
 
 .. list-table:: Cycles found (all four partitions)
    :header-rows: 1
@@ -59,7 +61,7 @@ To see the check fail, the script wrote a copy of the placed top in which the
     --part build/fpd_part/final/fpd_part.v --bypass u_ret_station2 --bypass-out BYPASSED.v
   make bus-stages TOP_NETLIST=BYPASSED.v
 
-It ended with ``BUS STAGES FAIL`` and exit status 1: ``ret2`` and ``sts2``
+It ended with ``BUS STAGES FAIL`` on the placed and on the routed top: ``ret2`` and ``sts2``
 took 1 cycle without a station against 2 planned, and the return and status
 groups were no longer equal (2, 2, 1, 2). A copy with one station input cut
 (``ret_data[3]`` of ``u_part1``), one with an unknown cell and one with an

@@ -4,9 +4,9 @@ Layout targets
 ``make layout-targets`` reads the layout database of each level in the layout
 tool and measures the SLVT share, the partition's utilization and aspect ratio,
 and the channel widths at the top. It was run on the partition's final
-database and the placed top (``build/fpd_top/place/fpd_top.odb``) at commit
-dadfb82. The top's final database still has to be checked (``TOP_DB`` picks it
-once it exists).
+database and the routed top (``build/fpd_top/route/fpd_top.odb``) at commit
+d68dae6. ``TOP_DB`` takes the latest stage present, so the top's final
+database will be checked by the same command.
 
 We count a cell as SLVT when its master ends in ``_SL``. The share is taken
 over logic cells, clock buffers and tie cells included. Fill, decap and tap
@@ -23,13 +23,13 @@ area. It is a target of 63% and passes within 4 points.
      - Target
      - Result
    * - ``fpd_part``
-     - SLVT share (11,893 of 90,178 logic cells, 29,199 of 257,350 physical)
-     - 13.2%
+     - SLVT share (12,225 of 90,637 logic cells, 26,875 of 255,862 physical)
+     - 13.5%
      - 32% at most
      - PASS
    * - ``fpd_part``
-     - utilization (24,464 of 37,260 um2)
-     - 65.7%
+     - utilization (24,508 of 37,260 um2)
+     - 65.8%
      - 63%, 59 to 67
      - PASS
    * - ``fpd_part``
@@ -38,13 +38,13 @@ area. It is a target of 63% and passes within 4 points.
      - 1.5 to 2.0
      - PASS
    * - ``fpd_top``
-     - SLVT share (1,437 of 31,365 logic cells, none of 15,561 physical)
-     - 4.6%
+     - SLVT share (2,016 of 42,176 logic cells, none of 15,565 physical)
+     - 4.8%
      - 32% at most
      - PASS
    * - all
      - SLVT share, top and four partitions
-     - 12.5%
+     - 12.6%
      - 32% at most
      - PASS
    * - ``fpd_top``
@@ -58,15 +58,16 @@ area. It is a target of 63% and passes within 4 points.
      - 12 um at most
      - FAIL
 
-After the clock tree (``build/fpd_top/cts``) the top has 1,735 SLVT cells of
-33,111 (5.2%), the whole chip stays at 12.5%, and the channels are unchanged.
+The placed top of commit dadfb82 gave 4.6% (1,437 of 31,365) and the same
+channel and strip widths.
 
 The strip is 0.248 um too wide. The partitions stand at x = 4.752, the 5 um
 margin snapped down to the 0.432 um grid, while the notch is placed from the
 unsnapped margin (5 + 254.448 + 12 = 271.448). The margins to the die edge are
 4.752 um west, 5.130 um south and 5.230 um north.
 
-To see the channel figures fail, the script wrote a copy of the placed top with
+To see the channel figures fail, the script wrote a copy of the placed top of
+commit dadfb82 with
 ``u_part1`` moved 3 um north (``$(PNR)`` is the layout tool that tools/ names)::
 
   LAYOUT_LEVEL=fpd_top LAYOUT_MOVE="u_part1 0 3" LAYOUT_MOVE_OUT=MOVED.odb \

@@ -132,6 +132,7 @@ if {$level eq "fpd_part"} {
   # Fill and decap only take the room that the rest leaves, so the cell area is logic, taps and SRAMs.
   set cell_area [expr {[dict get $counts logic_area] + [dict get $counts tap_area] + [dict get $counts block_area]}]
   set utilization [share_pct $cell_area $core_area]
+  puts [format "NOTE cell area %.1f um2 over %.1f um2 of core" $cell_area $core_area]
   set low [expr {$utilization_target_pct - $utilization_band_pct}]
   set high [expr {$utilization_target_pct + $utilization_band_pct}]
   figure "utilization" [format %.1f%% $utilization] [format "%.0f%% (%.0f-%.0f)" $utilization_target_pct $low $high] \
