@@ -54,15 +54,15 @@ Two planned bits end at no register, and the check accepts only these two:
   because the combiner reads the valid of ``u_part0`` only. The plan still
   lists it on ``ret1`` to ``ret3``.
 
-To see the check fail, the script wrote a copy of the placed top in which the
+To see the check fail, the script wrote a copy of the top netlist in which the
 98 registers of ``u_ret_station2`` are replaced by inverters from D to QN::
 
   python3 scripts/bus_stages.py --top build/fpd_top/place/fpd_top.v \
     --part build/fpd_part/final/fpd_part.v --bypass u_ret_station2 --bypass-out BYPASSED.v
   make bus-stages TOP_NETLIST=BYPASSED.v
 
-It ended with ``BUS STAGES FAIL`` on the placed and on the routed top: ``ret2`` and ``sts2``
-took 1 cycle without a station against 2 planned, and the return and status
-groups were no longer equal (2, 2, 1, 2). A copy with one station input cut
-(``ret_data[3]`` of ``u_part1``), one with an unknown cell and one with an
-unparsable line failed as well.
+On the placed and on the routed top it ended with ``BUS STAGES FAIL`` and a
+non-zero exit: ``ret2`` and ``sts2`` took 1 cycle without a station against 2
+planned, and the return and status groups were no longer equal (2, 2, 1, 2).
+A copy with one station input cut (``ret_data[3]`` of ``u_part1``), one with
+an unknown cell and one with an unparsable line failed as well.
