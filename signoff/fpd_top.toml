@@ -66,7 +66,7 @@ reason = "holding registers stay still while their request toggle crosses, and t
 
 # POWER
 # Bump sites on M9, 50 um apart for each rail, VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 50 + 50 j),
-# at least 8 um inside the die and outside the notch (x >= 271.4, y >= 355.0).
+# at least 8 um inside the die and outside the notch (x >= 271.2, y >= 355.0).
 [power]
 sources.VDD = [
   ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 25.0, 575.0], ["M9", 25.0, 625.0],

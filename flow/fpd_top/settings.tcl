@@ -12,7 +12,9 @@ set margin 5
 set channel_width 12
 set se_block_width 165
 set leg_height [expr {2 * $margin + 4 * $partition_height + 3 * $channel_width}]
-set strip_x [expr {$margin + $partition_width}]
+# The partitions stand on the M5 track and site grid (0.432), and the strip is measured from their edge.
+set partition_x [expr {floor($margin / 0.432) * 0.432}]
+set strip_x [expr {$partition_x + $partition_width}]
 set notch_x [expr {$strip_x + $channel_width}]
 set die_width [expr {$notch_x + $se_block_width}]
 set notch_y [expr {round(0.55 * $leg_height)}]
@@ -30,7 +32,6 @@ set site asap7sc7p5t
 # Pairs face each other across channels A and B, where their pins are. Positions are snapped so that the
 # partitions' M5 pins meet the top's M5 tracks (0.048) on the site grid (0.054), and rows stay whole (0.27).
 set partition_orients {MX R0 MX R0}
-set partition_x [expr {floor($margin / 0.432) * 0.432}]
 # Each channel is rounded down to the row grid, so none is wider than 12 um.
 set partition_y [list [expr {round($margin / 0.27) * 0.27}]]
 for {set i 1} {$i < 4} {incr i} {
