@@ -35,6 +35,29 @@ lef = "build/fpd_part/$part_stage/fpd_part.lef"
 gds = "build/fpd_part/final/fpd_part.gds"
 lib = { slow = "build/fpd_part/$part_stage/fpd_part_ss.lib", typical = "build/fpd_part/$part_stage/fpd_part_tt.lib", fast = "build/fpd_part/$part_stage/fpd_part_ff.lib" }
 
+# UNREAD INPUTS AND CONSTANT OUTPUTS
+# The interface's AHB slave takes only word accesses without wait states or errors, and the fronthaul's
+# reserved tuser bit is ignored.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a 32-bit word at a word address, and htrans[1] alone tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "these bits are reserved in every writable register, and reserved bits ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["fh_tuser[7]"]
+reason = "bit 7 of the fronthaul's tuser is reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave inserts no wait state and answers every transfer OKAY"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
