@@ -269,7 +269,9 @@ $(TOP_ROUTE_DONE): $(TOP_GLOBAL_ROUTE_DONE)
 	touch $@
 
 # TOP FINAL
-# As for the partition, with the partition's layout merged into the GDS.
+# As for the partition, with the partition's layout merged into the GDS. The stream takes its LEF paths from
+# the DEF's folder, so the partition's abstract is given in full; without it the mirrored partitions were
+# placed without their height.
 TOP_VIEW_LIBS_ss := $(SS_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_ss.lib
 TOP_VIEW_LIBS_tt := $(TT_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_tt.lib
 TOP_VIEW_LIBS_ff := $(FF_LIBS) $(SRAM_LIBS) $(PART_DIR)/final/fpd_part_ff.lib
@@ -285,7 +287,7 @@ $(TOP_FINAL_DONE): $(TOP_ROUTE_DONE)
 	$(call top_view,tt)
 	$(call top_view,ff)
 	timeout $(STAGE_TIMEOUT) klayout -zz -r flow/stream.py -rd tech=$(KLAYOUT_TECH) -rd def=$(@D)/fpd_top.def \
-	  -rd top=fpd_top -rd lefs="$(FLOW_LEF) $(PART_FINAL_LEF)" -rd gds="$(CELL_GDS) $(PART_DIR)/final/fpd_part.gds" \
+	  -rd top=fpd_top -rd lefs="$(FLOW_LEF) $(abspath $(PART_FINAL_LEF))" -rd gds="$(CELL_GDS) $(PART_DIR)/final/fpd_part.gds" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(@D)/fpd_top.gds > $(@D)/stream.log 2>&1
 	$(top_picture)
 	touch $@
