@@ -76,6 +76,14 @@ scheme = "synchroniser"
 from = ["fabric_reset_flop_n"]
 reason = "the fabric reset, taken by a clk_fabric flop, enters a two-flop synchronizer in the core domain"
 
+# SCAN INPUTS
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "in func every scan flop holds scan_en = 0 and takes its functional input, so the partition chains' scan inputs carry nothing; only shift, which is timed on its own, uses them"
+
 # IMAGE HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
