@@ -189,26 +189,22 @@ needs no feedthrough pair, so none is reserved in the partition.
 Partition budgets
 -----------------
 
-The partition's port budgets are derived from its four placed contexts at
-the top. The run is the placed top of commit df09386, timed at SS with the
-partitions by their slow view, ideal clocks and placement parasitics
-(``make budgets``). For an input the figure is the latest arrival at the
-partition pin after the clock edge. For an output it is the period less the
-earliest required time at the pin, so it holds the wire, the capturing
-register's setup and the 21 ps setup uncertainty. The partition's own
-constraints apply that uncertainty again, so the output budgets keep it in
-reserve.
+The partition keeps the bus plan's even split: 355 ps of the 709 ps period
+outside it for every input and output group at the slow corner, and 0 ps as
+the least outside delay for hold. We check the budgets in two ways.
 
-Each budget is the worst of the four contexts plus 71 ps (10% of the period)
-for the clock tree and the routing still to come, rounded up to 5 ps. The
-last column is the share of the period that the partition's own placed paths
-need beside it: pin to register with setup and uncertainty for an input,
-clock to pin for an output. A budget holds when every context fits it and
-the budget and the partition's share together fit in 709 ps.
+``make budgets`` times the four placed contexts at the top with the partitions
+by their slow view, ideal clocks and placement parasitics. For an input the
+figure is the latest arrival at the partition pin after the clock edge, for an
+output the period less the earliest required time at the pin. On the placed
+top of commit 0674c6f every context fits with at least 89 ps to spare, once
+the gates between the channel B stations and their partitions were kept in
+channel B (before that, the ``u_part2`` and ``u_part3`` contexts were 135 to
+235 ps longer than the others).
 
-.. list-table:: Partition port budgets at SS (ps)
+.. list-table:: Placed contexts against the 355 ps budgets at SS (ps)
    :header-rows: 1
-   :widths: 18 12 11 11 11 11 10 16
+   :widths: 18 12 11 11 11 11
 
    * - Port group
      - Direction
@@ -216,105 +212,80 @@ the budget and the partition's share together fit in 709 ps.
      - ``u_part1``
      - ``u_part2``
      - ``u_part3``
-     - Budget
-     - Partition
    * - ``tone_valid``
      - in
-     - 208.2
-     - 200.1
-     - 379.3
-     - 435.4
-     - 510
-     - 93.2
+     - 235.0
+     - 147.7
+     - 149.4
+     - 247.8
    * - ``tone_data``
      - in
-     - 325.8
-     - 324.0
-     - 521.1
-     - 523.1
-     - 595
-     - 128.6
+     - 256.6
+     - 255.8
+     - 258.6
+     - 259.3
    * - ``tone_tag``
      - in
-     - 328.8
-     - 327.7
-     - 501.9
-     - 499.7
-     - 575
-     - 148.4
+     - 223.0
+     - 222.5
+     - 224.9
+     - 225.6
    * - ``occ_cmd``
      - in
-     - 304.3
-     - 307.5
-     - 443.8
-     - 446.7
-     - 520
-     - 151.3
+     - 243.0
+     - 242.2
+     - 244.0
+     - 245.1
    * - ``occ_param``
      - in
-     - 322.6
-     - 331.6
-     - 471.2
-     - 469.3
-     - 545
-     - 237.7
+     - 266.1
+     - 266.0
+     - 249.7
+     - 250.5
    * - ``rst_core_n``
      - in
-     - 332.8
-     - 328.9
-     - 491.0
-     - 487.0
-     - 565
-     - 97.4
+     - 230.9
+     - 230.4
+     - 167.6
+     - 168.3
    * - ``ret_valid``
      - out
-     - 123.1
+     - 107.5
      - -
      - -
      - -
-     - 195
-     - 131.0
    * - ``ret_data``
      - out
-     - 93.1
-     - 86.2
-     - 88.9
-     - 92.2
-     - 165
-     - 153.9
+     - 71.0
+     - 67.8
+     - 66.9
+     - 74.1
    * - ``sts_busy``
      - out
-     - 207.7
-     - 207.9
-     - 395.4
-     - 392.7
-     - 470
-     - 146.2
+     - 127.6
+     - 97.6
+     - 87.8
+     - 109.3
    * - ``sts_error``
      - out
-     - 203.6
-     - 210.5
-     - 388.3
-     - 382.4
-     - 460
-     - 155.7
+     - 127.5
+     - 139.4
+     - 88.7
+     - 89.5
 
-The budgets of ``tone_data``, ``tone_tag`` and ``occ_param`` leave the
-partition 15, 14 and 74 ps too little, so the check fails on these three
-groups. Without the margin all ten fit, ``occ_param`` by 0.1 ps. The
-contexts of ``u_part2`` and ``u_part3`` are about 135 to 235 ps longer than
-those of ``u_part0`` and ``u_part1`` on every input bus and on the status
-flags, and they set the budgets of these groups.
+``make flat-budgets`` measures the same groups in the flat run of the final
+levels, against the mean clock arrival at each partition's own registers, at
+SS for setup and FF for hold (``runs/flat_timing.rst``). Every late figure fits
+its 355 ps. Two early figures do not: ``tone_data`` and ``tone_tag`` reach
+``u_part2`` and ``u_part3`` 6 to 7 ps before the partition's mean clock at FF,
+against the least budget of 0 ps. Hold into those port registers still meets
+by 14.4 ps in the flat run, so the partition has the margin, but its
+budget does not state it. The item is open.
 
-Because of that, the derived budgets are not applied yet. The partition is
-still constrained with the even 355 ps split of the bus plan, which eight of
-the ten groups exceed in the ``u_part2`` and ``u_part3`` contexts. The channel
-B side of the top must be shortened first (station placement and the path
-from the strip to the partition pins), and the budgets then derived again.
-
-* ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, so
-  its figure comes from ``u_part0`` alone.
-* ``tone_tag[15]`` has no check in the partition's view and is left out.
+* ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, since
+  the combiner reads ``ret_valid`` of ``u_part0`` alone, so its figure comes
+  from ``u_part0``.
+* ``tone_tag[15]`` has no check in the partition and is left out.
 
 
 Fallback

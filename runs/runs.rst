@@ -130,3 +130,33 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 32,143
      - 5,245
 
+   * - make final-part on 5d63a91 (part_signoff.rst)
+     - fpd_part
+     - final
+     - +4.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 90,637
+     - 13,198
+   * - make final-top on 0674c6f (top_route.rst)
+     - fpd_top
+     - global route
+     - +3.6
+     - 0
+     - +3.9
+     - 2
+     - -
+     - -
+     - -
+   * - make final-top on 0674c6f (top_route.rst)
+     - fpd_top
+     - final
+     - +3.5
+     - 0
+     - +9.6
+     - 2
+     - 0
+     - 39,427
+     - 6,883
