@@ -9,4 +9,6 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help
 help:
 	@echo "make test      benches, model tests and own checks"
-	@echo "make signoff   every level from synthesis to GDS, then the sign-off command"
+	@echo "make signoff   every level from synthesis to GDS, then the sign-off command and the own checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "make ci-flow   what CI runs after make test"
