@@ -57,3 +57,20 @@ What stays weak: both levels are exactly at the bar of one draw (26 of 30 and
 14 of 20), and the top bench's runs take about 63 s of CPU on a loaded machine
 against the 40 s guide, which the command notes as slowing gatesim and
 mutants.
+
+Top run on 0674c6f
+------------------
+
+The top's whole sign-off run on commit 0674c6f drew new mutants, over the
+pipelined back end: all 29 of 30 caught (96.7%), control 14 of 20 (70%, exactly
+the bar). The partition run on 5d63a91 caught 26 of 30 and 20 of 20. These
+survived in the top run and still need a better test; why each one survives
+was not examined in this session::
+
+    2,all,"rtl/top/fpd_power.sv:274: u_backend.u_power.total_sum[5] stuck at 0 in '29'(total_sum[27:0]) + 29'(total_carry[27:0])', in the logic of u_backend.u_power.low_total (Yosys's $add, pin A, bit 5 of 28)"
+    95,control,"rtl/part/fpd_whiten_chol.sv:344: bit 3 of a constant inverted in 'if (phase == 7'd19) begin', in the logic of u_part1.u_whiten.g_chol[0].u_chol.phase (Yosys's $mux, pin B, bit 3 of 7)"
+    97,control,"rtl/part/fpd_whiten.sv:120: the arm 'FWD_START: begin' is never taken, in the logic of u_part2.u_whiten.fwd_mode (Yosys's $pmux, pin S, bit 1 of 2)"
+    98,control,"rtl/part/fpd_whiten.sv:543: 'chol_op_load[GROUP] && lane_used[l]' stuck at 1 in 'fwd_mode ? fwd_load_q : chol_op_load[GROUP] && lane_used[l]', in the logic of u_part1.u_whiten.g_lane[0].u_lane.op_load"
+    100,control,"rtl/part/fpd_whiten.sv:99: u_part2.u_whiten.start inverted as the condition of 'if (start) begin', in the logic of u_part2.u_whiten.comb"
+    101,control,"rtl/part/fpd_seq.sv:52: '!abort_command' stuck at 1 in 'state == WAIT && wait_count == '0 && !open_command && !abort_command', in the logic of u_part3.u_seq.whiten_start"
+    103,control,"rtl/part/fpd_whiten_lane.sv:236: u_part3.u_whiten.g_lane[0].u_lane.gain_shift stuck at 1 as the condition of 'if (gain_left) begin', in the logic of u_part3.u_whiten.g_lane[0].u_lane.gain_shifted"
