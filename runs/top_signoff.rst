@@ -41,3 +41,21 @@ failed ``structure`` (unread AHB and tuser inputs, constant AHB outputs, now
 listed with reasons), ``lvs`` (u_part0 and u_part2, mirrored, out of place in
 the GDS, since fixed in the stream) and ``crossings`` (scan inputs into the
 partitions, now listed).
+
+Timing beside the run
+---------------------
+
+The timing-only run had written its reports for func at SS, TT and FF and for
+shift at SS when the session ended; it had not printed its verdicts. From
+those reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``)::
+
+    Startpoint: rpt_tready (input port clocked by clk_core)
+    Endpoint: u_backend.u_report.rpt_tdata[9]$_DFFE_PP_
+                                           -0.0023   slack (VIOLATED)
+    Endpoint: u_backend.u_report.rpt_tdata[36]$_DFFE_PP_
+                                           -0.0020   slack (VIOLATED)
+    Endpoint: u_backend.u_report.rpt_tdata[24]$_DFFE_PP_
+                                           -0.0003   slack (VIOLATED)
+    func FF hold: worst                     0.0104   slack (MET)
+
+These three setup misses are listed as ``fpd_top:slack``.

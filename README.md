@@ -50,7 +50,7 @@ this machine; their records are in `runs/`, with the run table in
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
 | Cells, all levels | about 315,000 | 401,975 (4 x 90,637 + 39,427) after routing and fill, against the estimate | 0674c6f |
 | Partition setup and hold, routed, all corners and modes | >= 0 | setup +10.2 ps (SS), hold +13.3 ps (FF) | partition run |
-| Top setup and hold, routed | >= 0 | flow: setup +3.5 ps (SS), hold +9.6 ps; sign-off: hold +10.4 ps at FF in func, setup at SS not finished | `runs/top_route.rst`, top run |
+| Top setup and hold, routed | >= 0 | sign-off reports: setup -2.3 ps at SS on 3 endpoints from `rpt_tready` (listed), hold +10.4 ps at FF, in func; the flow read +3.5 ps and +9.6 ps | `runs/top_signoff.rst`, `runs/top_route.rst` |
 | Flat timing across the partition boundary | >= 0 | setup +181.1 ps, hold +14.4 ps; top ports -38.6 ps (listed) | flat run |
 | Router violations | 0 | 0 at both levels | partition run, top run |
 | DRC and LVS | clean | partition: both pass; top: LVS pass, DRC not finished in the session | partition run, top run |
@@ -129,6 +129,11 @@ weakness that no check measures.
   every run. The top's power and IR, which run the workload on the final
   netlist, wait on it. The assertions must be held off until a reset has been
   seen (an RTL change under the freeze rule).
+- **Top setup** (`fpd_top:slack`): -2.3 ps at SS on three `rpt_tready` paths
+  in sign-off's timing reports. The last violations are to be fixed by an ECO
+  stage on the routed top, which is not written yet.
+- **Top sign-off run unfinished**: DRC at the top runs window by window and
+  had not ended with the session, so the top has no sign-off DRC verdict.
 - **Top levels** (`fpd_top:levels`): needs the partition's run to say PASS.
 - **Flat timing at the top's ports** (`flat_timing`): the flat run takes its
   port reference from all registers, the partitions' included, and misses the
