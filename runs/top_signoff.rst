@@ -3,10 +3,9 @@ Top sign-off run
 
 ``signoff run signoff/fpd_top.toml -j 8 --record`` on commit 6fce9ad with the
 top built by ``make final-top`` (layout of 0674c6f, GDS streamed again with the
-partition's abstract by its full path). The run had not finished when the
-session ended: its DRC ran window by window (160 of 572 windows after 37
-minutes) and was stopped with the session, so the run has no verdict and wrote
-no report. The timing, routing and electrical checks were run on the same
+partition's abstract by its full path). The run did not finish: its DRC ran
+window by window (160 of 572 windows after 37 minutes) and the run was
+stopped, so it has no verdict and wrote no report. The timing, routing and electrical checks were run on the same
 layout by ``signoff run ... --only
 slack,clocks,electrical,sdc,exceptions,constrained,corners,parasitics,routing``
 beside it (below).
@@ -46,7 +45,7 @@ Timing beside the run
 ---------------------
 
 The timing-only run had written its reports for func at SS, TT and FF and for
-shift at SS when the session ended; it had not printed its verdicts. From
+shift at SS when it was stopped; it had not printed its verdicts. From
 those reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``)::
 
     Startpoint: rpt_tready (input port clocked by clk_core)

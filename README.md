@@ -15,12 +15,12 @@ slave on a 400 MHz fabric clock.
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make
-final-part`, `make final-top`), and each has had a whole sign-off run on its
-latest layout. Neither ends in SIGNOFF PASS: the partition's static IR drop
-misses its limit, and the top's gate-level runs stop on partition assertions
-before reset (see below). The top's whole run did not finish: its DRC was
-still running when the session ended (`runs/top_signoff.rst`). Every miss is
-listed in `signoff/pending` with its figure.
+final-part`, `make final-top`). The partition has had a whole sign-off run on
+its latest layout; the top's whole run passed LVS but was stopped while its
+DRC was still running (`runs/top_signoff.rst`). Neither is signed off: the
+partition's static IR drop misses its limit, and the top's gate-level runs
+stop on partition assertions before reset (see below). Every miss is listed in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -53,7 +53,7 @@ this machine; their records are in `runs/`, with the run table in
 | Top setup and hold, routed | >= 0 | sign-off reports: setup -2.3 ps at SS on 3 endpoints from `rpt_tready` (listed), hold +10.4 ps at FF, in func; the flow read +3.5 ps and +9.6 ps | `runs/top_signoff.rst`, `runs/top_route.rst` |
 | Flat timing across the partition boundary | >= 0 | setup +181.1 ps, hold +14.4 ps; top ports -38.6 ps (listed) | flat run |
 | Router violations | 0 | 0 at both levels | partition run, top run |
-| DRC and LVS | clean | partition: both pass; top: LVS pass, DRC not finished in the session | partition run, top run |
+| DRC and LVS | clean | partition: both pass; top: LVS pass, DRC stopped before its end | partition run, top run |
 | Static IR drop | 1% partition, 2% top | partition 19.5% (listed); top not run, it waits on the gate-level runs (listed) | partition run, top run |
 | Power | reported | partition 107.7 mW at TT on `test=part,part=0`; top not run (listed) | partition run, top run |
 | Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.8%, 1.70 | partition run, `make layout-targets` |
@@ -133,7 +133,7 @@ weakness that no check measures.
   in sign-off's timing reports. The last violations are to be fixed by an ECO
   stage on the routed top, which is not written yet.
 - **Top sign-off run unfinished**: DRC at the top runs window by window and
-  had not ended with the session, so the top has no sign-off DRC verdict.
+  was stopped after 160 of 572 windows, so the top has no sign-off DRC verdict.
 - **Top levels** (`fpd_top:levels`): needs the partition's run to say PASS.
 - **Flat timing at the top's ports** (`flat_timing`): the flat run takes its
   port reference from all registers, the partitions' included, and misses the
