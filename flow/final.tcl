@@ -15,7 +15,7 @@ global_connect
 
 # ROUTER CHECK
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -check_only -output_drc $out_dir/drc.rpt
+check_routing $out_dir/drc.rpt
 set violations 0
 if {[file exists $out_dir/drc.rpt]} {
   set report [open $out_dir/drc.rpt r]

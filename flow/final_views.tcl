@@ -2,6 +2,7 @@
 set level $::env(FLOW_LEVEL)
 set out_dir $::env(FLOW_OUT)
 set corner $::env(FLOW_CORNER)
+source $::env(FLOW_HOOKS)
 
 # LIBRARIES
 foreach lib $::env(FLOW_LIBERTY) {
@@ -15,7 +16,7 @@ read_sdc $out_dir/view.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # TIMING VIEW
 report_worst_slack -max

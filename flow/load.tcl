@@ -1,5 +1,6 @@
 set level $::env(FLOW_LEVEL)
 set out_dir $::env(FLOW_OUT)
+source $::env(FLOW_HOOKS)
 
 # LIBRARIES
 foreach lib $::env(FLOW_LIBERTY) {

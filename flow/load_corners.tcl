@@ -1,5 +1,6 @@
 set level $::env(FLOW_LEVEL)
 set out_dir $::env(FLOW_OUT)
+source $::env(FLOW_HOOKS)
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at both. The SRAM views serve both corners.

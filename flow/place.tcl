@@ -9,7 +9,7 @@ global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -virtual_cts -density $place_density -skip_initial_place
+place_timing_driven $place_density
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -63,8 +63,8 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_count 20 -endpoint_count 1 -fields {fanout} -format full > $out_dir/timing_paths.txt
-report_checks -path_delay max -group_count 200 -format end > $out_dir/timing_ends.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -format full > $out_dir/timing_paths.txt
+report_checks -path_delay max -group_path_count 200 -format end > $out_dir/timing_ends.txt
 set channel [open $out_dir/timing.txt w]
 puts $channel "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $channel "tns_ps [format %.1f [sta::total_negative_slack -max]]"

@@ -30,15 +30,15 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/drc_route.rpt -droute_time_limit $route_time_limit -verbose 1
+route_detailed $out_dir/drc_route.rpt $route_time_limit
 
 # REPAIR ON EXTRACTED WIRES
 # The clock arrivals move once the tree is routed, and the port registers' hold with them.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
+repair_on_extracted $hold_margin $extraction_rules
 
 # ROUTER CHECK
-detailed_route -check_only -output_drc $out_dir/drc.rpt
+check_routing $out_dir/drc.rpt
 set violations 0
 if {[file exists $out_dir/drc.rpt]} {
   set report [open $out_dir/drc.rpt r]
@@ -55,7 +55,7 @@ close $channel
 puts "router DRC violations: $violations"
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 write_clock_report $out_dir/clock.txt
 write_stage_reports $out_dir
 write_cell_count $out_dir/cells.txt

@@ -4,11 +4,11 @@ proc write_stage_reports {out_dir} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  report_checks -path_delay max -group_count 20 -endpoint_count 1 -fields {fanout} -format full \
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -format full \
     > $out_dir/timing_paths.txt
-  report_checks -path_delay min -group_count 20 -endpoint_count 1 -fields {fanout} -format full \
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -format full \
     > $out_dir/hold_paths.txt
-  report_checks -path_delay max -group_count 200 -format end > $out_dir/timing_ends.txt
+  report_checks -path_delay max -group_path_count 200 -format end > $out_dir/timing_ends.txt
   set channel [open $out_dir/timing.txt w]
   puts $channel "wns_ps [format %.1f [sta::worst_slack -max]]"
   puts $channel "tns_ps [format %.1f [sta::total_negative_slack -max]]"
@@ -23,9 +23,9 @@ proc write_clock_report {path} {
   set channel [open $path w]
   foreach scene {slow fast} {
     puts $channel "corner $scene"
-    foreach report [list "report_clock_latency -scenes $scene -digits 1" \
-                         "report_clock_skew -scenes $scene -digits 1" \
-                         "report_clock_skew -hold -scenes $scene -digits 1"] {
+    foreach report [list "report_clock_latency -scenes $scene" \
+                         "report_clock_skew -scenes $scene" \
+                         "report_clock_skew -hold -scenes $scene"] {
       with_output_to_variable text $report
       puts $channel $text
     }

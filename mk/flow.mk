@@ -61,19 +61,19 @@ stamp = $(1)/done.$(shell echo $(2) | cut -c1-16)
 
 SYNTH_FILES := tools/synth.tcl tools/synth.mk
 FLOORPLAN_FILES := flow/load.tcl flow/floorplan.tcl flow/tapcells.tcl flow/scan_swap.tcl flow/cell_count.tcl \
-  flow/picture.tcl tools/pnr.mk
+  flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count.tcl flow/picture.tcl \
-  flow/views.tcl tools/pnr.mk
+  flow/views.tcl tools/pnr.mk tools/pnr_hooks.tcl
 CTS_FILES := flow/load_corners.tcl flow/cts.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
-  tools/pnr.mk
+  tools/pnr.mk tools/pnr_hooks.tcl
 TOP_CTS_FILES := flow/load_corners.tcl flow/cts_top.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
-  tools/pnr.mk
+  tools/pnr.mk tools/pnr_hooks.tcl
 GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_count.tcl flow/stage_reports.tcl \
-  flow/picture.tcl tools/pnr.mk
+  flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
-  tools/pnr.mk
+  tools/pnr.mk tools/pnr_hooks.tcl
 FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
-  tools/pnr.mk
+  tools/pnr.mk tools/pnr_hooks.tcl
 
 # The settings of the stages from the clock tree on do not touch the placement's key.
 place_settings = $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
