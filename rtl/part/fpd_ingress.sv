@@ -104,7 +104,18 @@ module fpd_ingress (
   end
 
   // CHECKS
-  last_beat_completes_word: assert property (@(posedge clk) disable iff (rst)
+  // The checks start at the first reset, because the registers hold their power-up values before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  last_beat_completes_word: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     tone_valid && enable && tone_tag[15] |-> tone_tag[3] && tone_tag[2:0] == 3'd7);
+`endif
 
 endmodule

@@ -481,11 +481,22 @@ module fpd_part
   end
 
   // CHECKS
+  // The checks start at the first reset, because the registers hold their power-up values before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A covariance still running when the whitening starts must show on the error port.
-  late_covariance_flagged: assert property (@(posedge clk_core) disable iff (rst)
+  late_covariance_flagged: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     $past(whiten_start && !covariance_done, 2) && !$past(occasion_clear) |-> sts_error);
 
-  no_ingress_during_whitening: assert property (@(posedge clk_core) disable iff (rst)
+  no_ingress_during_whitening: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     whiten_active |-> write_bank == '0);
+`endif
 
 endmodule

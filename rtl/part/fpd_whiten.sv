@@ -57,6 +57,18 @@ module fpd_whiten
     return 2'((first + {5'd0, lane}) / 8'd12);
   endfunction
 
+  // RESET SEEN
+  // The checks start at the first reset, because the registers hold their power-up values before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // SEQUENCE
   typedef enum logic [2:0] {
     IDLE,
@@ -595,12 +607,14 @@ module fpd_whiten
     );
 
     // CHECKS
+`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!rst && p1_load && (fwd_mode || lane_used[l])) begin
+      if (!rst && reset_seen && p1_load && (fwd_mode || lane_used[l])) begin
         assert (lane_result_valid[l]);
         assert (!fwd_mode || lane_result_select[l] == fwd_p1_set);
       end
     end
+`endif
   end
 
   // PIVOT CLAMPS
@@ -622,8 +636,9 @@ module fpd_whiten
   end
 
   // CHECKS
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       if (start) begin
         assert (base_tone % 12'd768 == 12'd0);
       end
@@ -631,5 +646,6 @@ module fpd_whiten
       assert ($countones(chol_norm_apply) <= 1);
     end
   end
+`endif
 
 endmodule

@@ -373,12 +373,22 @@ module fpd_whiten_chol (
   end
 
   // CHECKS
+  // The checks start at the first reset, because the registers hold their power-up values before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [3:0] op_sources;
 
   assign op_sources = 4'(read_op) + 4'(rsqrt_issue) + 4'(p2_kind == P2_T1 || p2_kind == P2_T3 || (p2_kind == P2_Y && !newton_second)) + 4'(scale_issue && column != 3'd7);
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (op_sources <= 4'd1);
       assert (!(token.valid && (request_write || p2_kind == P2_LSCALE || (scale_issue && scale_first))));
       if (request) begin
@@ -386,5 +396,6 @@ module fpd_whiten_chol (
       end
     end
   end
+`endif
 
 endmodule

@@ -393,8 +393,18 @@ module fpd_whiten_lane
   end
 
   // CHECKS
+  // The checks start at the first reset, because the registers hold their power-up values before it.
   // Words of an unfinished covariance (the covariance-late error) can be unknown in simulation,
   // so a range fault fails only where it is known to be one.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic p1_fault;
   logic t3_fault;
 
@@ -402,12 +412,13 @@ module fpd_whiten_lane
   assign t3_fault = t3_wide < 24'sd0 || t3_wide >= 24'sd32768;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(p2_kind == P2_T3) || t3_fault !== 1'b1);
       assert (!p1_load || p1_fault !== 1'b1);
       assert (!(op_load && op_code == OP_CDIAG && (p2_kind == P2_ROW || p2_kind == P2_FSCALE)));
       assert (!(tone_load && p2_kind == P2_FROW));
     end
   end
+`endif
 
 endmodule
