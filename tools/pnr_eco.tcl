@@ -1,0 +1,7 @@
+# ECO HOOKS
+# The ECO stage's repair on extracted wires, with a setup aim, in the router's own command. It reroutes and
+# extracts again after every round, and undoes a round that loses.
+proc repair_eco {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules -exact]
+}
