@@ -36,7 +36,7 @@ ci-early: ci-layout
 	signoff run signoff/fpd_top.toml --early $(TOP_DIR)/place/fpd_top.def --out $(CI_DIR)/fpd_top.early
 
 ci-results: ci-layout
-	python3 scripts/check_flow_results.py fpd_part:route fpd_top:route
+	python3 scripts/check_flow_results.py fpd_part:route fpd_top:eco
 
 ci-checks: ci-layout
 	python3 scripts/run_checks.py $(CI_DIR)/own $(OWN_CHECKS)

@@ -72,6 +72,8 @@ GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_coun
   flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
+ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+  tools/pnr.mk tools/pnr_hooks.tcl tools/pnr_eco.tcl
 FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
 
@@ -94,7 +96,8 @@ TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top
 TOP_CTS_KEY := $(call content_key,$(TOP_CTS_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_PLACE_KEY) $(FF_LIBS) $(PART_FINAL_KEY))
 TOP_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_GLOBAL_ROUTE_KEY))
-TOP_FINAL_KEY := $(call content_key,$(FINAL_FILES) $(TOP_SDC),$(TOP_ROUTE_KEY) $(TT_LIBS) $(CELL_GDS))
+TOP_ECO_KEY := $(call content_key,$(ECO_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call content_key,$(FINAL_FILES) $(TOP_SDC),$(TOP_ECO_KEY) $(TT_LIBS) $(CELL_GDS))
 
 PART_SYNTH_DONE := $(call stamp,$(PART_DIR)/synth,$(PART_SYNTH_KEY))
 PART_FLOORPLAN_DONE := $(call stamp,$(PART_DIR)/floorplan,$(PART_FLOORPLAN_KEY))
@@ -109,6 +112,7 @@ TOP_PLACE_DONE := $(call stamp,$(TOP_DIR)/place,$(TOP_PLACE_KEY))
 TOP_CTS_DONE := $(call stamp,$(TOP_DIR)/cts,$(TOP_CTS_KEY))
 TOP_GLOBAL_ROUTE_DONE := $(call stamp,$(TOP_DIR)/grt,$(TOP_GLOBAL_ROUTE_KEY))
 TOP_ROUTE_DONE := $(call stamp,$(TOP_DIR)/route,$(TOP_ROUTE_KEY))
+TOP_ECO_DONE := $(call stamp,$(TOP_DIR)/eco,$(TOP_ECO_KEY))
 TOP_FINAL_DONE := $(call stamp,$(TOP_DIR)/final,$(TOP_FINAL_KEY))
 
 # COMMON ENVIRONMENT
@@ -122,7 +126,7 @@ pinned = taskset -c $(PNR_CPUS)
 picture = FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 .PHONY: synth-part floorplan-part place-part cts-part grt-part route-part final-part synth-top floorplan-top place-top \
-  cts-top grt-top route-top final-top check-floorplan
+  cts-top grt-top route-top eco-top final-top check-floorplan
 synth-part: $(PART_SYNTH_DONE)
 floorplan-part: $(PART_FLOORPLAN_DONE)
 place-part: $(PART_PLACE_DONE)
@@ -136,6 +140,7 @@ place-top: $(TOP_PLACE_DONE)
 cts-top: $(TOP_CTS_DONE)
 grt-top: $(TOP_GLOBAL_ROUTE_DONE)
 route-top: $(TOP_ROUTE_DONE)
+eco-top: $(TOP_ECO_DONE)
 final-top: $(TOP_FINAL_DONE)
 
 # PARTITION
@@ -246,6 +251,7 @@ TOP_STAGE_ENV = FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) \
 top_picture = FLOW_BLOCK_LEF=$(PART_FINAL_LEF) $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
 $(TOP_CTS_DONE) $(TOP_GLOBAL_ROUTE_DONE): PNR_DEADLINE = 1200
 $(TOP_ROUTE_DONE): PNR_DEADLINE = 2700
+$(TOP_ECO_DONE): PNR_DEADLINE = 2700
 
 $(TOP_CTS_DONE): $(TOP_PLACE_DONE) $(PART_FINAL_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -268,6 +274,15 @@ $(TOP_ROUTE_DONE): $(TOP_GLOBAL_ROUTE_DONE)
 	$(top_picture)
 	touch $@
 
+# TOP ECO
+# The last misses are repaired on the routed database, timed with the cuts' resistance as sign-off times them.
+$(TOP_ECO_DONE): $(TOP_ROUTE_DONE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/route FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) \
+	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1
+	$(top_picture)
+	touch $@
+
 # TOP FINAL
 # As for the partition, with the partition's layout merged into the GDS. The stream takes its LEF paths from
 # the DEF's folder, so the partition's abstract is given in full; without it the mirrored partitions were
@@ -279,9 +294,9 @@ $(TOP_FINAL_DONE): PNR_DEADLINE = 1200
 top_view = FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_CORNER=$(1) FLOW_LIBERTY="$(TOP_VIEW_LIBS_$(1))" \
   timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final_views.tcl > $(@D)/views_$(1).log 2>&1
 
-$(TOP_FINAL_DONE): $(TOP_ROUTE_DONE)
+$(TOP_FINAL_DONE): $(TOP_ECO_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
-	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/route FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_VIEW_LIBS_ss)" \
+	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/eco FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_VIEW_LIBS_ss)" \
 	  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
 	$(call top_view,ss)
 	$(call top_view,tt)

@@ -48,7 +48,7 @@ def check_level(build, level, stage, rows):
     # SLACK
     figures = read_figures(timing)
     drc_file = stage_dir / "drc.txt"
-    if stage in ("route", "final"):
+    if stage in ("route", "eco", "final"):
         if not drc_file.is_file():
             return [f"{level}: {drc_file} is missing"]
         figures.update(read_figures(drc_file))
