@@ -57,18 +57,6 @@ module fpd_whiten
     return 2'((first + {5'd0, lane}) / 8'd12);
   endfunction
 
-  // RESET SEEN
-  // The checks start at the first reset, because the registers hold their power-up values before it.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // SEQUENCE
   typedef enum logic [2:0] {
     IDLE,
@@ -607,9 +595,18 @@ module fpd_whiten
     );
 
     // CHECKS
+    // The checks start at the first reset, because the registers hold their power-up values before it.
 `ifndef SYNTHESIS
+    logic lane_reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst && reset_seen && p1_load && (fwd_mode || lane_used[l])) begin
+      if (rst) begin
+        lane_reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && lane_reset_seen && p1_load && (fwd_mode || lane_used[l])) begin
         assert (lane_result_valid[l]);
         assert (!fwd_mode || lane_result_select[l] == fwd_p1_set);
       end
@@ -637,6 +634,14 @@ module fpd_whiten
 
   // CHECKS
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && reset_seen) begin
       if (start) begin
