@@ -1309,6 +1309,7 @@ module fpd_tb;
       "malformed": return 3 * occasion;
       "edges": return 3 * occasion;
       "degenerate": return 3 * occasion;
+      "pick": return 3 * occasion;
       default: return 2 * occasion;
     endcase
   endfunction
@@ -1330,7 +1331,7 @@ module fpd_tb;
       "malformed": run_malformed();
       "edges": run_cases('{"early_path", "edge_first", "edge_last"}, 3, READY_RANDOM);
       "degenerate": run_cases('{"zero_input", "dead_port", "quadrature_ports"}, 0, READY_RANDOM);
-      "pick": run_cases('{"peak_climb", "flat_top"}, 3, READY_HIGH);
+      "pick": run_cases('{"peak_climb", "flat_top", "fine_power"}, 3, READY_HIGH);
       default: fail({"unknown run ", test_name});
     endcase
     repeat (200) @(core_edge);

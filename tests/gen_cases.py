@@ -120,6 +120,13 @@ def flat_top():
     return beats, [Config.make(t0=100, pwr_shift=6, ref_count=1, guard=1, factor=0x10, span=1)]
 
 
+def fine_power():
+    # Power without a shift, so every bit of each tap's sum over the ports reaches P, the noise and the
+    # threshold. Return shift 16 keeps the peak below the 32-bit saturation.
+    beats = occasion(1301, symbol=9, paths=[(18.7, 150.0)], noise=200.0, interferer=2000.0)
+    return beats, [Config.make(ret_shift=16, pwr_shift=0)]
+
+
 CASES = {
     "nominal": nominal,
     "early_path": early_path,
@@ -133,6 +140,7 @@ CASES = {
     "malformed": malformed,
     "peak_climb": peak_climb,
     "flat_top": flat_top,
+    "fine_power": fine_power,
 }
 
 
