@@ -100,8 +100,9 @@ dict for {level count} $unannotated {
 }
 
 # CONSTRAINTS
-# Both levels have built clock trees, so the top's port delays take their reference pins from the tree.
-set ::clock_tree_built 1
+# The SDC is read as before a clock tree, so its port delays come without a reference pin and the reference is
+# set below.
+set ::clock_tree_built 0
 set sdc [need_file $::env(FLAT_SDC)]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -166,4 +167,93 @@ foreach instance $instances {
   }
 }
 write_file clock_latency.rpt [report_text report_clock_latency -digits 1]
+
+# PORT REFERENCE
+# In the flat netlist at_mean_arrival would refer the port delays to the register nearest the mean of every
+# register, the partitions' included, where the top's own run sees the partitions as timing views. Every port
+# delay is therefore read back from the constraints and issued again with its own value against the top
+# register nearest the mean of the top's own registers, by the rule of at_mean_arrival (midway between early
+# and late arrival, SRAM clock pins and clock gates left out). The delays were read without a reference pin
+# because OpenSTA keeps a deleted delay's reference and later crashes on it, and a delay with no reference can
+# be replaced safely.
+set ::clock_tree_built 1
+set arrival_side [dict get {ss late ff early} $corner]
+set arrival_index [dict get {early 0 late 1} $arrival_side]
+
+proc port_delays {path} {
+  write_sdc $path
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set delays {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay } $line]} continue
+    if {![regexp {^(set_\w+_delay) (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]$} $line -> command value clock side pin port]} {
+      fail "the port delay '$line' can't be read back"
+    }
+    lappend delays [list $command $value $clock $side $pin $port]
+  }
+  return $delays
+}
+
+proc clock_arrival {pin clock} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" [report_text report_arrival -digits 6 $pin] -> early late]} {
+    fail "$clock reaches [get_full_name $pin] with no rising arrival"
+  }
+  return [list $early $late]
+}
+
+set delays [port_delays $out_dir/port_delays_read.sdc]
+if {[lsearch -index 4 -not -exact $delays ""] >= 0} {
+  fail "a port delay has a reference pin already"
+}
+set references [dict create]
+foreach clock [lsort -unique [lmap delay $delays {lindex $delay 2}]] {
+  set times [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[regexp {^u_part\d/} [get_full_name $pin]]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    dict set times $pin [expr {[tcl::mathop::+ {*}[clock_arrival $pin $clock]] / 2.0}]
+  }
+  if {![dict size $times]} {
+    fail "$clock reaches no register of the top for the port reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lmap {pin time} $times {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  dict set references $clock $reference
+  set flat_pin [lindex [at_mean_arrival $clock] end]
+  if {[llength [get_pins -quiet $flat_pin]] != 1} {
+    fail "at_mean_arrival finds no reference pin for $clock"
+  }
+  puts $facts "${clock}_port_delays\t[llength [lsearch -all -index 2 -exact $delays $clock]]"
+  puts $facts "${clock}_flat_reference\t[get_full_name $flat_pin]"
+  puts $facts "${clock}_flat_reference_ps\t[format %.1f [lindex [clock_arrival $flat_pin $clock] $arrival_index]]"
+  puts $facts "${clock}_top_registers\t[dict size $times]"
+  puts $facts "${clock}_reference\t[get_full_name $reference]"
+  puts $facts "${clock}_reference_ps\t[format %.1f [lindex [clock_arrival $reference $clock] $arrival_index]]"
+}
+puts $facts "reference_side\t$arrival_side"
+if {![dict exists $references clk_core]} {
+  fail "no port delay is on clk_core"
+}
+
+# The first delay issued on a port for each of min and max replaces the one without a reference, and any
+# further one adds to it
+set issued_sides [dict create]
+foreach delay $delays {
+  lassign $delay command value clock side pin port
+  set add [expr {[dict exists $issued_sides "$port $side"] ? "-add_delay" : ""}]
+  $command $value -clock [get_clocks $clock] -$side {*}$add -reference_pin [dict get $references $clock] \
+    [get_ports $port]
+  dict set issued_sides "$port $side" 1
+}
+
+set issued [port_delays $out_dir/port_delays_issued.sdc]
+set expected [lmap delay $delays {lreplace $delay 4 4 [get_full_name [dict get $references [lindex $delay 2]]]}]
+if {[lsort $issued] ne [lsort $expected]} {
+  fail "the port delays issued again differ from those read"
+}
 flush $facts

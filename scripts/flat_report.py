@@ -11,8 +11,10 @@ CLASSES = ["part_to_top", "top_to_part", "part_to_part"]
 INSTANCES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 # A pin that nothing loads on its far side has no budget to keep
 OPEN_REASONS = ["no load at the top", "no load in the partition"]
+CLOCKS = ["clk_core", "clk_fabric"]
 TIMING_FACTS = ["mode", "corner", "check", "wns_ps", "tns_ps", "violating_endpoints", "top_spef", "part_spef",
-                "complete"] + [f"{name}_paths" for name in CLASSES]
+                "reference_side", "clk_core_reference", "clk_core_flat_reference", "complete"] \
+    + [f"{name}_paths" for name in CLASSES]
 BUDGET_FACTS = ["mode", "corner", "side", "top_spef", "part_spef", "complete"]
 
 
@@ -113,12 +115,16 @@ def timing(folder):
                           [[session, facts.get("ports_wns_ps", "-")]
                            + [facts.get(f"{instance}_wns_ps", "-") for instance in INSTANCES]
                            for session, facts in zip(SESSIONS, all_facts)])
-    references = sorted({(facts["port_reference"], facts["port_reference_late_ps"]) for facts in all_facts
-                         if "port_reference" in facts})
+    references = [[session, clock, facts["reference_side"], facts[f"{clock}_flat_reference"],
+                   facts[f"{clock}_flat_reference_ps"], facts[f"{clock}_reference"], facts[f"{clock}_reference_ps"]]
+                  for session, facts in zip(SESSIONS, all_facts) for clock in CLOCKS
+                  if f"{clock}_reference" in facts]
     if references:
-        lines += ["", "The top's port delays refer to "
-                  + ", ".join(f"{pin} ({float(late):.1f} ps late)" for pin, late in references)
-                  + ", chosen among all registers that the clock reaches."]
+        lines += ["", "The top's port delays refer to the top register nearest the mean clock arrival of the top's "
+                  "own registers (top), in place of the register nearest the mean of every register in the flat "
+                  "netlist (flat), which the SDC's at_mean_arrival would take. Arrivals in ps, late at SS and "
+                  "early at FF.", ""]
+        lines += table(["session", "clock", "side", "flat", "flat_ps", "top", "top_ps"], references)
     lines += boundary_lines + [""]
     lines += [f"{verdict}: {failure}" for failure in failures] or [verdict]
     return lines, verdict, failures

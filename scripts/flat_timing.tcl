@@ -30,16 +30,6 @@ puts $facts "violating_endpoints\t$violating"
 write_file worst.rpt [report_text report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded \
   -fields {input_pin slew cap} -digits 1]
 
-# PORT REFERENCE
-# The top's port delays count from a register near the mean of every register that the clock reaches, here
-# the partitions' too, and with no LEF read an SRAM's clock pin counts as a register, so the reference can
-# differ from the top's own run. It is recorded beside the results.
-set reference [lindex [at_mean_arrival clk_core] end]
-if {$reference ne "clk_core" && [regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} [report_text report_arrival -digits 3 $reference] -> early late]} {
-  puts $facts "port_reference\t[get_full_name $reference]"
-  puts $facts "port_reference_late_ps\t$late"
-}
-
 # TOP PORTS
 set slacks {}
 foreach way {-from -to} ports {all_inputs all_outputs} {
