@@ -74,3 +74,72 @@ was not examined in this session::
     100,control,"rtl/part/fpd_whiten.sv:99: u_part2.u_whiten.start inverted as the condition of 'if (start) begin', in the logic of u_part2.u_whiten.comb"
     101,control,"rtl/part/fpd_seq.sv:52: '!abort_command' stuck at 1 in 'state == WAIT && wait_count == '0 && !open_command && !abort_command', in the logic of u_part3.u_seq.whiten_start"
     103,control,"rtl/part/fpd_whiten_lane.sv:236: u_part3.u_whiten.g_lane[0].u_lane.gain_shift stuck at 1 as the condition of 'if (gain_left) begin', in the logic of u_part3.u_whiten.g_lane[0].u_lane.gain_shifted"
+
+Survivors of the top run on 0674c6f, examined
+---------------------------------------------
+
+We read the RTL behind each of the seven survivors, applied each one by hand to
+a copy of the RTL (only in the instance named in its reason, through renamed
+copies of the modules) and ran the top bench's runs on the copy. One survivor
+is now caught. The other six change no value that reaches a port of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Why it survives
+     - Now
+   * - 2 (power adder)
+     - Every case ran the power with pwr_shift 16 or 6, so an error of 32 in a
+       tap's sum of squares reaches P only when the low bits of the sum are
+       below 32, which no reported value met.
+     - Caught. The new case ``fine_power`` (pwr_shift 0, ret_shift 16 to keep
+       the peak below the 32-bit saturation) in the ``pick`` run. On the
+       mutated copy its noise and threshold (report beats 2 and 3) differ.
+   * - 95 (Cholesky phase)
+     - The mutated constant is the phase loaded when the loading pass ends,
+       8 instead of 0. In the column states the phase is used only for its
+       parity, and 8 is even.
+     - Equivalent. All ten runs pass on the copy.
+   * - 97 (FWD_START arm)
+     - In FWD_START the mode flag takes the default arm's value, which clears
+       it only on the forward unit's done. That done is a pulse ten cycles
+       after the unit's last row, so it is never 1 in FWD_START.
+     - Equivalent. All ten runs pass on the copy.
+   * - 98 (lane 0 load)
+     - Lane 0 loads an operation in every Cholesky cycle. The extra loads
+       carry no op code, so they only clear and load the second accumulator
+       with a product that no result tag takes. Only the lane activity
+       changes.
+     - Equivalent at the ports. All ten runs pass on the copy.
+   * - 100 (whitening start)
+     - The comb register follows comb_offset while idle instead of taking it
+       at start. comb_offset changes only at open, and the whitening never
+       starts in the cycle after an open, so the register holds the same
+       value.
+     - Equivalent. All ten runs pass on the copy.
+   * - 101 (abort at whitening start)
+     - The whitening would also start in a cycle with an abort. The top sends
+       abort only before start, or during a core reset, when the partition
+       reset arrives in the same stage as the command. No input of the top
+       gives an abort in the last cycle of the covariance wait.
+     - Not reachable from the top.
+   * - 103 (gain shift)
+     - The shifted gain is loaded in every cycle instead of in the gain-shift
+       cycle. It is read only in the rounding cycle, which always follows the
+       gain-shift cycle, and then holds the value computed from the same
+       estimate.
+     - Equivalent. All ten runs pass on the copy.
+
+Note that mutant 95 has a second reading, the loading pass ending at phase 27.
+That one delays one partition's return stream, and the combiner's assertion
+that the four ``ret_valid`` are equal fails in the first run on the copy, so
+the survivor is the constant of the phase.
+
+On the copy with mutant 2, the ``pick`` run as it was before the new case
+passes, and the run with ``fine_power`` fails. The case adds one occasion to
+the ``pick`` run, which took 7.3 s of CPU against 4.3 s before, both measured
+with the bench already compiled. The six other survivors cannot be caught by
+any top bench, so a later draw that holds one of them counts it as a survivor
+again.
