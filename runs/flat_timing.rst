@@ -1,35 +1,49 @@
 Flat timing and partition budgets
 =================================
 
-``make flat-timing`` and ``make flat-budgets`` on commit 0674c6f: the top's
-final netlist with the partition's final netlist in its four places, each
-level's SPEF from its final stage, the top's constraints, one session per mode
-and corner. The tables below are the excerpts that ``scripts/flat_report.py``
-wrote for that run, cut to their summaries.
+``make PNR_THREADS=4 FLAT_JOBS=1 flat-timing`` and the same with
+``flat-budgets``, with the checks of 4284182, on the layout of a4513bb: the
+partition's final stage of 06:59 and the top's final stage of 07:06, which is
+read from its ECO stage. The top's final netlist is timed with the partition's
+final netlist in its four places, each level's SPEF from its final stage and
+the top's constraints, in one session per mode and corner. The tables below are
+the excerpts that ``scripts/flat_report.py`` wrote for that run, cut to their
+summaries.
 
 Worst slack in ps of each session, of the paths that cross a partition boundary by class, and of the paths that start or end at a top port or end in each partition.
 
-========  =====  ======  =======  =========  ===========  ===========  ============  =======
-session   check  wns_ps  tns_ps   violating  part_to_top  top_to_part  part_to_part  verdict
-========  =====  ======  =======  =========  ===========  ===========  ============  =======
-func_ss   setup  -38.6   -1111.9  59         269.2        181.1        -             fail
-func_ff   hold   3.1     0.0      0          34.0         14.4         -             pass
-shift_ss  setup  454.5   0.0      0          6125.9       6281.7       -             pass
-shift_ff  hold   2.0     0.0      0          34.0         14.4         -             pass
-========  =====  ======  =======  =========  ===========  ===========  ============  =======
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+session   check  wns_ps  tns_ps  violating  part_to_top  top_to_part  part_to_part  verdict
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+func_ss   setup  1.2     0.0     0          269.2        181.1        -             pass
+func_ff   hold   10.1    0.0     0          34.0         14.4         -             pass
+shift_ss  setup  454.5   0.0     0          6086.9       6318.3       -             pass
+shift_ff  hold   -32.4   -63.8   2          34.0         14.4         -             fail
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
 
 ========  =========  =======  =======  =======  =======
 session   top_ports  u_part0  u_part1  u_part2  u_part3
 ========  =========  =======  =======  =======  =======
-func_ss   -38.6      4.3      4.3      4.3      4.3
-func_ff   3.1        13.5     13.5     13.5     13.5
-shift_ss  655.0      6535.6   6536.7   6297.4   6281.7
-shift_ff  2.0        13.5     13.5     13.5     13.5
+func_ss   1.2        4.3      4.3      4.3      4.3
+func_ff   10.1       13.5     13.5     13.5     13.5
+shift_ss  655.0      6572.1   6573.2   6333.9   6318.3
+shift_ff  -32.4      13.5     13.5     13.5     13.5
 ========  =========  =======  =======  =======  =======
 
-The top's port delays refer to u_backend.u_power.p_valid$_DFF_P_/CLK (738.4 ps late), 
-u_occ_ctrl.config_current$_DFFE_PP_/CLK (431.4 ps late), chosen among all registers that the clock 
-reaches.
+The top's port delays refer to the top register nearest the mean clock arrival of the top's own registers (top), in place of the register nearest the mean of every register in the flat netlist (flat), which the SDC's at_mean_arrival would take. Arrivals in ps, late at SS and early at FF.
+
+========  ==========  =====  ========================================  =======  ============================================  ======
+session   clock       side   flat                                      flat_ps  top                                           top_ps
+========  ==========  =====  ========================================  =======  ============================================  ======
+func_ss   clk_core    late   u_backend.u_power.p_valid$_DFF_P_/CLK     738.4    u_backend.u_cfar.profile[11][10]$_DFF_P_/CLK  701.9
+func_ss   clk_fabric  late   u_ahb_regs.span[2]$_SDFFE_PP0P_/CLK       129.3    u_ahb_regs.span[2]$_SDFFE_PP0P_/CLK           129.3
+func_ff   clk_core    early  u_backend.t0[6]$_DFFE_PP_/CLK             380.4    u_backend.u_cfar.prev[3][28]$_DFF_P_/CLK      346.0
+func_ff   clk_fabric  early  u_status_receive.image[30]$_DFFE_PP_/CLK  58.4     u_status_receive.image[30]$_DFFE_PP_/CLK      58.4
+shift_ss  clk_core    late   u_backend.u_power.p_valid$_DFF_P_/CLK     738.4    u_backend.u_cfar.profile[11][10]$_DFF_P_/CLK  701.9
+shift_ss  clk_fabric  late   u_ahb_regs.span[2]$_SDFFE_PP0P_/CLK       129.3    u_ahb_regs.span[2]$_SDFFE_PP0P_/CLK           129.3
+shift_ff  clk_core    early  u_backend.t0[6]$_DFFE_PP_/CLK             380.4    u_backend.u_cfar.prev[3][28]$_DFF_P_/CLK      346.0
+shift_ff  clk_fabric  early  u_status_receive.image[30]$_DFFE_PP_/CLK  58.4     u_status_receive.image[30]$_DFFE_PP_/CLK      58.4
+========  ==========  =====  ========================================  =======  ============================================  ======
 
 func_ss (setup), worst boundary paths
 
@@ -55,6 +69,64 @@ top_to_part  16.0      u_tone_station_b.out_data[56]$_DFF_P_/QN  u_part2/tone_da
 top_to_part  16.4      u_tone_station_b.out_data[22]$_DFF_P_/QN  u_part2/tone_data_port[22]$_DFF_P_/D
 ===========  ========  ========================================  ====================================
 
+
+Port reference
+--------------
+
+In the flat netlist the SDC's ``at_mean_arrival`` takes the register nearest
+the mean clock arrival of every register, the partitions' included. The top's
+own run sees the partitions as timing views, so its reference is the top
+register nearest the mean of the top's own registers. The loading script reads
+every port delay back after the SDC and issues it again with its own value
+against that top register, so the flat run judges the ports as the top's own
+run does. The clk_core reference moves from 738.4 ps to 701.9 ps late at SS and
+from 380.4 ps to 346.0 ps early at FF. The clk_fabric reference is the same in
+both, since no partition register is on clk_fabric.
+
+The same layout timed with the checks of fa641e9, which keep the flat
+reference, gives these port figures:
+
+========  =====================  =====================
+session   flat reference, ps     top reference, ps
+========  =====================  =====================
+func_ss   -35.3 (63 endpoints)   1.2
+func_ff   3.1                    10.1
+shift_ss  655.0                  655.0
+shift_ff  2.0                    -32.4 (2 endpoints)
+========  =====================  =====================
+
+Every port meets setup at SS. The two hold misses in shift at FF run from
+``scan_in[33]`` and ``scan_in[34]`` into the scan inputs of
+``u_backend.u_power.part_row[3][0][1]`` and ``part_row[0][1][2]`` (-32.4 ps and
+-31.4 ps), against an input delay of 0 ps from the reference's early clock at
+346.0 ps. The flat reference arrived 34 ps later and hid them. The top's own
+sign-off run shows the same path at -34.3 ps in its shift FF hold report, on the
+layout of 0674c6f.
+
+Register-to-register paths inside the partitions and across their boundaries do
+not change with the reference, and the budget figures below are the same with
+either (compared in func at SS and FF). Only the shift SS figures of paths that
+start or end at a scan port move with it (part_to_top from 6125.9 to 6086.9 ps,
+u_part3 from 6281.7 to 6318.3 ps).
+
+Runs on bad inputs
+------------------
+
+Each of these must fail, and each did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - a copy of the top's final netlist whose 176 clk_fabric registers have
+       their clock pins tied to 0
+     - FAIL, every session stops with "clk_fabric reaches no register of the
+       top for the port reference"
+   * - a copy of the functional SDC with one more input delay on the falling
+       edge of clk_core (``fh_tlast``)
+     - FAIL, every session stops with "the port delay ... can't be read back"
+
 Partition budgets in the flat run
 ---------------------------------
 
@@ -68,7 +140,7 @@ func_ss   tone_data   in   max   268      266      176      174      355        
 func_ss   tone_tag    in   max   215      213      145      144      355        pass
 func_ss   occ_cmd     in   max   267      265      195      194      355        pass
 func_ss   occ_param   in   max   242      240      151      150      355        pass
-func_ss   rst_core_n  in   max   209      207      101      152      355        pass
+func_ss   rst_core_n  in   max   209      207      154      150      355        pass
 func_ss   ret_valid   out  max   54       -        -        -        355        pass
 func_ss   ret_data    out  max   252      249      148      155      355        pass
 func_ss   sts_busy    out  max   56       42       107      142      355        pass
@@ -77,8 +149,8 @@ func_ff   tone_valid  in   min   75       40       35       31       0          
 func_ff   tone_data   in   min   37       35       -6       -7       0          fail
 func_ff   tone_tag    in   min   40       38       -5       -6       0          fail
 func_ff   occ_cmd     in   min   74       72       25       23       0          pass
-func_ff   occ_param   in   min   57       55       0        1        0          pass
-func_ff   rst_core_n  in   min   69       67       10       29       0          pass
+func_ff   occ_param   in   min   57       55       2        1        0          pass
+func_ff   rst_core_n  in   min   69       67       31       29       0          pass
 func_ff   ret_valid   out  min   48       -        -        -        0          pass
 func_ff   ret_data    out  min   31       29       76       79       0          pass
 func_ff   sts_busy    out  min   50       41       89       122      0          pass
@@ -88,7 +160,7 @@ shift_ss  tone_data   in   max   268      266      176      174      3000       
 shift_ss  tone_tag    in   max   215      213      145      144      3000       pass
 shift_ss  occ_cmd     in   max   267      265      195      194      3000       pass
 shift_ss  occ_param   in   max   242      240      151      150      3000       pass
-shift_ss  rst_core_n  in   max   209      207      101      152      3000       pass
+shift_ss  rst_core_n  in   max   209      207      154      150      3000       pass
 shift_ss  ret_valid   out  max   53       -        -        -        3000       pass
 shift_ss  ret_data    out  max   252      248      148      155      3000       pass
 shift_ss  sts_busy    out  max   55       41       106      142      3000       pass
@@ -97,8 +169,8 @@ shift_ff  tone_valid  in   min   75       40       35       31       0          
 shift_ff  tone_data   in   min   37       35       -6       -7       0          fail
 shift_ff  tone_tag    in   min   40       38       -5       -6       0          fail
 shift_ff  occ_cmd     in   min   74       72       25       23       0          pass
-shift_ff  occ_param   in   min   57       55       0        1        0          pass
-shift_ff  rst_core_n  in   min   69       67       10       29       0          pass
+shift_ff  occ_param   in   min   57       55       2        1        0          pass
+shift_ff  rst_core_n  in   min   69       67       31       29       0          pass
 shift_ff  ret_valid   out  min   48       -        -        -        0          pass
 shift_ff  ret_data    out  min   31       29       76       79       0          pass
 shift_ff  sts_busy    out  min   50       41       89       122      0          pass
