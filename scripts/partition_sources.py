@@ -8,9 +8,10 @@ import re
 import sys
 
 # BUMP LATTICE
-# The top's bumps stand 50 um apart for each rail, VDD at (25 + 50 i, 25 + 50 j), VSS at (50 + 50 i, 50 + 50 j).
+# The top's bumps stand 50 um apart for each rail on the top's M9 straps of their rail, VDD at
+# (32.33 + 50 i, 25 + 50 j), VSS at (44.83 + 50 i, 50 + 50 j).
 BUMP_PITCH = 50.0
-BUMP_OFFSET = {"VDD": 25.0, "VSS": 50.0}
+BUMP_OFFSET = {"VDD": (32.33, 25.0), "VSS": (44.83, 50.0)}
 
 
 def read_straps(path, layer):
@@ -60,10 +61,10 @@ def main():
     origin_x, origin_y = args.origin
     for net in ("VDD", "VSS"):
         points = []
-        offset = BUMP_OFFSET[net]
-        x_top = offset
+        offset_x, offset_y = BUMP_OFFSET[net]
+        x_top = offset_x
         while x_top < origin_x + width:
-            y_top = offset
+            y_top = offset_y
             while y_top < origin_y + height:
                 x = x_top - origin_x
                 y = y_top - origin_y if args.orient == "R0" else origin_y + height - y_top

@@ -71,5 +71,5 @@ reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out
 # The top's bump sites over u_part0 (origin 4.752, 5.13, MX), each on the nearest M6 strap of its net, made by
 # scripts/partition_sources.py from the final DEF. The partition is fed at these points alone, not over its whole grid.
 [power]
-sources.VDD = [["M6", 20.248, 129.330], ["M6", 20.248, 80.730], ["M6", 20.248, 32.130], ["M6", 70.248, 129.330], ["M6", 70.248, 80.730], ["M6", 70.248, 32.130], ["M6", 120.248, 129.330], ["M6", 120.248, 80.730], ["M6", 120.248, 32.130], ["M6", 170.248, 129.330], ["M6", 170.248, 80.730], ["M6", 170.248, 32.130], ["M6", 220.248, 129.330], ["M6", 220.248, 80.730], ["M6", 220.248, 32.130]]
-sources.VSS = [["M6", 45.248, 105.030], ["M6", 45.248, 56.430], ["M6", 45.248, 2.430], ["M6", 95.248, 105.030], ["M6", 95.248, 56.430], ["M6", 95.248, 2.430], ["M6", 145.248, 105.030], ["M6", 145.248, 56.430], ["M6", 145.248, 2.430], ["M6", 195.248, 105.030], ["M6", 195.248, 56.430], ["M6", 195.248, 2.430], ["M6", 245.248, 105.030], ["M6", 245.248, 56.430], ["M6", 245.248, 2.430]]
+sources.VDD = [["M6", 27.578, 129.330], ["M6", 27.578, 80.730], ["M6", 27.578, 32.130], ["M6", 77.578, 129.330], ["M6", 77.578, 80.730], ["M6", 77.578, 32.130], ["M6", 127.578, 129.330], ["M6", 127.578, 80.730], ["M6", 127.578, 32.130], ["M6", 177.578, 129.330], ["M6", 177.578, 80.730], ["M6", 177.578, 32.130], ["M6", 227.578, 129.330], ["M6", 227.578, 80.730], ["M6", 227.578, 32.130]]
+sources.VSS = [["M6", 40.078, 105.030], ["M6", 40.078, 56.430], ["M6", 40.078, 2.430], ["M6", 90.078, 105.030], ["M6", 90.078, 56.430], ["M6", 90.078, 2.430], ["M6", 140.078, 105.030], ["M6", 140.078, 56.430], ["M6", 140.078, 2.430], ["M6", 190.078, 105.030], ["M6", 190.078, 56.430], ["M6", 190.078, 2.430], ["M6", 240.078, 105.030], ["M6", 240.078, 56.430], ["M6", 240.078, 2.430]]

@@ -96,27 +96,27 @@ from = ["u_config_send.hold", "u_status_send.hold"]
 reason = "holding registers stay still while their request toggle crosses, and the receiver loads them only when the synchronized request changes"
 
 # POWER
-# Bump sites on M9, 50 um apart for each rail, VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 50 + 50 j),
-# at least 8 um inside the die and outside the notch (x >= 271.2, y >= 355.0).
+# Bump sites on M9, 50 um apart for each rail, on the M9 straps of their rail: VDD at (32.33 + 50 i, 25 + 50 j) and
+# VSS at (44.83 + 50 i, 50 + 50 j), at least 10 um inside the die and 10 um from the notch's edges (x >= 271.2,
+# y >= 355.0).
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 25.0, 575.0], ["M9", 25.0, 625.0],
-  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 75.0, 575.0], ["M9", 75.0, 625.0],
-  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 125.0, 575.0], ["M9", 125.0, 625.0],
-  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 175.0, 575.0], ["M9", 175.0, 625.0],
-  ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 225.0, 525.0], ["M9", 225.0, 575.0], ["M9", 225.0, 625.0],
-  ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0], ["M9", 275.0, 325.0],
-  ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0], ["M9", 325.0, 325.0],
-  ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0],
-  ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0], ["M9", 425.0, 225.0], ["M9", 425.0, 275.0], ["M9", 425.0, 325.0]
+  ["M9", 32.33, 25.0], ["M9", 32.33, 75.0], ["M9", 32.33, 125.0], ["M9", 32.33, 175.0], ["M9", 32.33, 225.0], ["M9", 32.33, 275.0], ["M9", 32.33, 325.0], ["M9", 32.33, 375.0], ["M9", 32.33, 425.0], ["M9", 32.33, 475.0], ["M9", 32.33, 525.0], ["M9", 32.33, 575.0], ["M9", 32.33, 625.0],
+  ["M9", 82.33, 25.0], ["M9", 82.33, 75.0], ["M9", 82.33, 125.0], ["M9", 82.33, 175.0], ["M9", 82.33, 225.0], ["M9", 82.33, 275.0], ["M9", 82.33, 325.0], ["M9", 82.33, 375.0], ["M9", 82.33, 425.0], ["M9", 82.33, 475.0], ["M9", 82.33, 525.0], ["M9", 82.33, 575.0], ["M9", 82.33, 625.0],
+  ["M9", 132.33, 25.0], ["M9", 132.33, 75.0], ["M9", 132.33, 125.0], ["M9", 132.33, 175.0], ["M9", 132.33, 225.0], ["M9", 132.33, 275.0], ["M9", 132.33, 325.0], ["M9", 132.33, 375.0], ["M9", 132.33, 425.0], ["M9", 132.33, 475.0], ["M9", 132.33, 525.0], ["M9", 132.33, 575.0], ["M9", 132.33, 625.0],
+  ["M9", 182.33, 25.0], ["M9", 182.33, 75.0], ["M9", 182.33, 125.0], ["M9", 182.33, 175.0], ["M9", 182.33, 225.0], ["M9", 182.33, 275.0], ["M9", 182.33, 325.0], ["M9", 182.33, 375.0], ["M9", 182.33, 425.0], ["M9", 182.33, 475.0], ["M9", 182.33, 525.0], ["M9", 182.33, 575.0], ["M9", 182.33, 625.0],
+  ["M9", 232.33, 25.0], ["M9", 232.33, 75.0], ["M9", 232.33, 125.0], ["M9", 232.33, 175.0], ["M9", 232.33, 225.0], ["M9", 232.33, 275.0], ["M9", 232.33, 325.0], ["M9", 232.33, 375.0], ["M9", 232.33, 425.0], ["M9", 232.33, 475.0], ["M9", 232.33, 525.0], ["M9", 232.33, 575.0], ["M9", 232.33, 625.0],
+  ["M9", 282.33, 25.0], ["M9", 282.33, 75.0], ["M9", 282.33, 125.0], ["M9", 282.33, 175.0], ["M9", 282.33, 225.0], ["M9", 282.33, 275.0], ["M9", 282.33, 325.0],
+  ["M9", 332.33, 25.0], ["M9", 332.33, 75.0], ["M9", 332.33, 125.0], ["M9", 332.33, 175.0], ["M9", 332.33, 225.0], ["M9", 332.33, 275.0], ["M9", 332.33, 325.0],
+  ["M9", 382.33, 25.0], ["M9", 382.33, 75.0], ["M9", 382.33, 125.0], ["M9", 382.33, 175.0], ["M9", 382.33, 225.0], ["M9", 382.33, 275.0], ["M9", 382.33, 325.0]
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0], ["M9", 50.0, 350.0], ["M9", 50.0, 400.0], ["M9", 50.0, 450.0], ["M9", 50.0, 500.0], ["M9", 50.0, 550.0], ["M9", 50.0, 600.0],
-  ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0], ["M9", 100.0, 350.0], ["M9", 100.0, 400.0], ["M9", 100.0, 450.0], ["M9", 100.0, 500.0], ["M9", 100.0, 550.0], ["M9", 100.0, 600.0],
-  ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0], ["M9", 150.0, 300.0], ["M9", 150.0, 350.0], ["M9", 150.0, 400.0], ["M9", 150.0, 450.0], ["M9", 150.0, 500.0], ["M9", 150.0, 550.0], ["M9", 150.0, 600.0],
-  ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0], ["M9", 200.0, 350.0], ["M9", 200.0, 400.0], ["M9", 200.0, 450.0], ["M9", 200.0, 500.0], ["M9", 200.0, 550.0], ["M9", 200.0, 600.0],
-  ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0], ["M9", 250.0, 350.0], ["M9", 250.0, 400.0], ["M9", 250.0, 450.0], ["M9", 250.0, 500.0], ["M9", 250.0, 550.0], ["M9", 250.0, 600.0],
-  ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0], ["M9", 300.0, 250.0], ["M9", 300.0, 300.0],
-  ["M9", 350.0, 50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 350.0, 300.0],
-  ["M9", 400.0, 50.0], ["M9", 400.0, 100.0], ["M9", 400.0, 150.0], ["M9", 400.0, 200.0], ["M9", 400.0, 250.0], ["M9", 400.0, 300.0]
+  ["M9", 44.83, 50.0], ["M9", 44.83, 100.0], ["M9", 44.83, 150.0], ["M9", 44.83, 200.0], ["M9", 44.83, 250.0], ["M9", 44.83, 300.0], ["M9", 44.83, 350.0], ["M9", 44.83, 400.0], ["M9", 44.83, 450.0], ["M9", 44.83, 500.0], ["M9", 44.83, 550.0], ["M9", 44.83, 600.0],
+  ["M9", 94.83, 50.0], ["M9", 94.83, 100.0], ["M9", 94.83, 150.0], ["M9", 94.83, 200.0], ["M9", 94.83, 250.0], ["M9", 94.83, 300.0], ["M9", 94.83, 350.0], ["M9", 94.83, 400.0], ["M9", 94.83, 450.0], ["M9", 94.83, 500.0], ["M9", 94.83, 550.0], ["M9", 94.83, 600.0],
+  ["M9", 144.83, 50.0], ["M9", 144.83, 100.0], ["M9", 144.83, 150.0], ["M9", 144.83, 200.0], ["M9", 144.83, 250.0], ["M9", 144.83, 300.0], ["M9", 144.83, 350.0], ["M9", 144.83, 400.0], ["M9", 144.83, 450.0], ["M9", 144.83, 500.0], ["M9", 144.83, 550.0], ["M9", 144.83, 600.0],
+  ["M9", 194.83, 50.0], ["M9", 194.83, 100.0], ["M9", 194.83, 150.0], ["M9", 194.83, 200.0], ["M9", 194.83, 250.0], ["M9", 194.83, 300.0], ["M9", 194.83, 350.0], ["M9", 194.83, 400.0], ["M9", 194.83, 450.0], ["M9", 194.83, 500.0], ["M9", 194.83, 550.0], ["M9", 194.83, 600.0],
+  ["M9", 244.83, 50.0], ["M9", 244.83, 100.0], ["M9", 244.83, 150.0], ["M9", 244.83, 200.0], ["M9", 244.83, 250.0], ["M9", 244.83, 300.0], ["M9", 244.83, 350.0], ["M9", 244.83, 400.0], ["M9", 244.83, 450.0], ["M9", 244.83, 500.0], ["M9", 244.83, 550.0], ["M9", 244.83, 600.0],
+  ["M9", 294.83, 50.0], ["M9", 294.83, 100.0], ["M9", 294.83, 150.0], ["M9", 294.83, 200.0], ["M9", 294.83, 250.0], ["M9", 294.83, 300.0],
+  ["M9", 344.83, 50.0], ["M9", 344.83, 100.0], ["M9", 344.83, 150.0], ["M9", 344.83, 200.0], ["M9", 344.83, 250.0], ["M9", 344.83, 300.0],
+  ["M9", 394.83, 50.0], ["M9", 394.83, 100.0], ["M9", 394.83, 150.0], ["M9", 394.83, 200.0], ["M9", 394.83, 250.0], ["M9", 394.83, 300.0]
 ]
