@@ -143,3 +143,66 @@ the ``pick`` run, which took 7.3 s of CPU against 4.3 s before, both measured
 with the bench already compiled. The six other survivors cannot be caught by
 any top bench, so a later draw that holds one of them counts it as a survivor
 again.
+
+Survivors of the partition run on 109623e, examined
+---------------------------------------------------
+
+The partition's whole run on commit 109623e caught 26 of 30 mutants and 20 of
+20 control mutants. These four survived::
+
+    3 (all): rtl/part/fpd_whiten_bank.sv:82: bit 13 of 'peak[g]' stuck at 0, in the logic of u_whiten.g_cov[2].u_bank.g_group[0].exponent (Yosys's $memrd_v2, pin DATA, bit 13 of 33)
+    7 (all): rtl/part/fpd_cmul.sv:118: g_lane[3].u_twiddle.u_cmul.carry_im[2] stuck at 0 (Yosys's $dff, pin Q, bit 1 of 33)
+    8 (all): rtl/lib/fpd_sram_256x128.sv:12: u_tone_mem.g_bank[0].u_sram.ce stuck at 1 at pin ce_in of u_tone_mem.g_bank[0].u_sram.u_macro
+    14 (all): rtl/lib/fpd_clock_gate.sv:10: u_collect.g_entry[0].u_gate.clk inverted at pin CLK of u_collect.g_entry[2].u_gate.u_cell
+
+We applied each one by hand to a copy of the RTL, only in the instance named
+in its reason, and ran the eight runs of the partition bench on the copy. All
+eight pass on each of the four copies. None of the four changes a value at the
+partition's ports, so no new run or case was added and the bench is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Why it survives
+     - Now
+   * - 3 (bank exponent)
+     - The exponent of Rmax + load is used only through the excess over 14.
+       Bit 13 changes the exponent only when it is the highest bit set, and
+       then the exponent is 13 or less either way, so the excess and sh stay
+       0.
+     - Equivalent. All eight runs pass on the copy.
+   * - 7 (twiddle carry)
+     - The twiddle's multiplier has no input but the coarse and fine table
+       entries of the 12-bit phase, and conjugate and negate are tied to 0.
+       Over all 4096 phases, bit 2 of the imaginary carry register is never
+       1 (bit 3 is 1 for 412 of them).
+     - Equivalent, shown for every phase on a copy of the multiplier. All
+       eight runs pass on the copy.
+   * - 8 (tone bank enable)
+     - In every arm of the bank arbitration the write enable is 1 only with
+       the enable, so the extra cycles only read. Each reader (covariance,
+       whitening, transform) takes the bank's data in exactly the cycle after
+       its own read, which the mutant leaves unchanged.
+     - Equivalent at the ports. Only the macro's read activity changes. All
+       eight runs pass on the copy.
+   * - 14 (entry 2 clock gate)
+     - Entry 2 loads on the falling edge inside its capture cycle instead of
+       on the next rising edge. Its source, lane 2's result, is stable for
+       the whole cycle, so the entry takes the same value. Only a read in the
+       capture cycle itself would see the value early.
+     - Not observable in the RTL simulation with an ideal clock. It makes a
+       half-cycle path that only timing analysis can show. All eight runs
+       pass on the copy.
+
+Note that mutant 3 has a second reading, bit 13 stuck at 0 in every read of
+Rmax in that group. That one changes the loading, and six of the eight runs
+fail on a copy with it, so the survivor is the exponent-only reading.
+
+For mutant 14 we also counted, on the mutated copy, the cycles between each
+capture of entry 2 and each read of it by the covariance write-out or the
+return sequence. In every run, a read follows a capture by at least 3 cycles
+and the next capture follows a read by at least 65 cycles, and no read falls
+in a capture cycle. In each ``part`` run entry 2 loaded on 513 falling edges.
+A later draw that holds one of these four counts it as a survivor again.
