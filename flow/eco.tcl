@@ -26,11 +26,19 @@ if {$cut_layers == 0} {
   error "no via resistance found in the platform's RC script"
 }
 
-# REPAIR
-# Setup is aimed 10 ps over zero: on the same parasitics, the router's timer read the worst input path about
-# 6 ps better than sign-off's timer did, and fill still moves a little.
+# SCAN ENABLE
+# Both modes hold scan_en by case analysis, so no repair saw the slew on its nets, where sign-off found 410 scan
+# enable pins over the limit. Its nets are buffered here, ahead of the timing repair that routes them.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set eco_setup_margin 10
+extract_for_timing $extraction_rules
+repair_case_nets
+detailed_placement
+
+# REPAIR
+# Setup is aimed 25 ps over zero. On one layout the router's timer read the rpt_tready input paths 13.4 ps
+# better than sign-off's timer: its clock arrivals run a few percent earlier, and its port reference, the
+# register nearest the mean arrival, is another one. The rest is left for fill and the final extraction.
+set eco_setup_margin 25
 repair_eco $eco_setup_margin $hold_margin $extraction_rules
 
 # ROUTER CHECK
@@ -49,6 +57,10 @@ set channel [open $out_dir/drc.txt w]
 puts $channel "drc_violations $violations"
 close $channel
 puts "router DRC violations: $violations"
+set opens [wiring_faults]
+if {$opens > 0} {
+  error "$opens wiring faults after the ECO's reroute"
+}
 
 # SAVE
 # The database is written ahead of the last extraction, which drops the router's patches.

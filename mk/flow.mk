@@ -96,7 +96,8 @@ TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top
 TOP_CTS_KEY := $(call content_key,$(TOP_CTS_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_PLACE_KEY) $(FF_LIBS) $(PART_FINAL_KEY))
 TOP_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_GLOBAL_ROUTE_KEY))
-TOP_ECO_KEY := $(call content_key,$(ECO_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_ROUTE_KEY))
+TOP_SHIFT_SDC := constraints/fpd_top.shift.sdc
+TOP_ECO_KEY := $(call content_key,$(ECO_FILES) $(wildcard flow/fpd_top/*.tcl) $(TOP_SHIFT_SDC),$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call content_key,$(FINAL_FILES) $(TOP_SDC),$(TOP_ECO_KEY) $(TT_LIBS) $(CELL_GDS))
 
 PART_SYNTH_DONE := $(call stamp,$(PART_DIR)/synth,$(PART_SYNTH_KEY))
@@ -275,10 +276,13 @@ $(TOP_ROUTE_DONE): $(TOP_GLOBAL_ROUTE_DONE)
 	touch $@
 
 # TOP ECO
-# The last misses are repaired on the routed database, timed with the cuts' resistance as sign-off times them.
+# The last misses are repaired on the routed database, timed with the cuts' resistance as sign-off times them:
+# first in shift mode, which the earlier stages do not time (its scan inputs need hold), then in func.
 $(TOP_ECO_DONE): $(TOP_ROUTE_DONE)
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/route FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) \
+	rm -rf $(@D) && mkdir -p $(@D)/shift
+	$(TOP_STAGE_ENV) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_OUT=$(@D)/shift FLOW_IN=$(TOP_DIR)/route \
+	  FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/eco.tcl > $(@D)/shift/eco.log 2>&1
+	$(TOP_STAGE_ENV) FLOW_IN=$(@D)/shift FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) \
 	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1
 	$(top_picture)
 	touch $@
