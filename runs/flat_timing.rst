@@ -1,6 +1,54 @@
 Flat timing and partition budgets
 =================================
 
+``make PNR_THREADS=3 FLAT_JOBS=1 own-checks`` on commit 0f8e71e, on the final
+layouts of that commit (the top from its ECO stage of 8ac1949). The top's
+final netlist is timed with the partition's final netlist in its four places,
+each level's SPEF from its final stage and the top's constraints, in one
+session per mode and corner. The tables are the summaries that
+``scripts/flat_report.py`` wrote. The flat timing check passes; the budgets
+check fails as before on ``tone_data`` and ``tone_tag`` into ``u_part2`` and
+``u_part3`` at FF (-6 and -7 ps against 0 ps), listed as
+``partition_budgets``.
+
+Worst slack in ps of each session, of the paths that cross a partition boundary by class, and of the paths that start or end at a top port or end in each partition.
+
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+session   check  wns_ps  tns_ps  violating  part_to_top  top_to_part  part_to_part  verdict
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+func_ss   setup  4.3     0.0     0          269.9        180.3        -             pass
+func_ff   hold   10.1    0.0     0          33.6         14.4         -             pass
+shift_ss  setup  454.0   0.0     0          6088.1       6311.9       -             pass
+shift_ff  hold   10.1    0.0     0          33.6         14.4         -             pass
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+
+========  =========  =======  =======  =======  =======
+session   top_ports  u_part0  u_part1  u_part2  u_part3
+========  =========  =======  =======  =======  =======
+func_ss   9.9        4.3      4.3      4.3      4.3
+func_ff   10.1       13.5     13.5     13.5     13.5
+shift_ss  655.2      6570.7   6574.1   6334.0   6311.9
+shift_ff  10.1       13.5     13.5     13.5     13.5
+========  =========  =======  =======  =======  =======
+
+The top's port delays refer to the top register nearest the mean clock arrival of the top's own registers (top), in place of the register nearest the mean of every register in the flat netlist (flat), which the SDC's at_mean_arrival would take. Arrivals in ps, late at SS and early at FF.
+
+========  ==========  =====  =========================================  =======  =========================================  ======
+session   clock       side   flat                                       flat_ps  top                                        top_ps
+========  ==========  =====  =========================================  =======  =========================================  ======
+func_ss   clk_core    late   u_backend.u_cfar.valid[8]$_DFF_P_/CLK      738.9    u_tone_station_a.out_data[41]$_DFF_P_/CLK  700.9
+func_ss   clk_fabric  late   u_ahb_regs.load_shift[3]$_SDFFE_PP1P_/CLK  129.4    u_ahb_regs.load_shift[3]$_SDFFE_PP1P_/CLK  129.4
+func_ff   clk_core    early  u_config_receive.image[27]$_DFFE_PP_/CLK   380.8    u_backend.u_cfar.sum[8][23]$_DFF_P_/CLK    346.3
+func_ff   clk_fabric  early  u_status_receive.image[30]$_DFFE_PP_/CLK   58.5     u_status_receive.image[30]$_DFFE_PP_/CLK   58.5
+shift_ss  clk_core    late   u_backend.u_cfar.valid[8]$_DFF_P_/CLK      738.9    u_tone_station_a.out_data[41]$_DFF_P_/CLK  700.9
+shift_ss  clk_fabric  late   u_ahb_regs.load_shift[3]$_SDFFE_PP1P_/CLK  129.4    u_ahb_regs.load_shift[3]$_SDFFE_PP1P_/CLK  129.4
+shift_ff  clk_core    early  u_config_receive.image[27]$_DFFE_PP_/CLK   380.8    u_backend.u_cfar.sum[8][23]$_DFF_P_/CLK    346.3
+shift_ff  clk_fabric  early  u_status_receive.image[30]$_DFFE_PP_/CLK   58.5     u_status_receive.image[30]$_DFFE_PP_/CLK   58.5
+========  ==========  =====  =========================================  =======  =========================================  ======
+
+Earlier run on the layout of a4513bb
+------------------------------------
+
 ``make PNR_THREADS=4 FLAT_JOBS=1 flat-timing`` and the same with
 ``flat-budgets``, with the checks of 4284182, on the layout of a4513bb: the
 partition's final stage of 06:59 and the top's final stage of 07:06, which is

@@ -1,10 +1,12 @@
 Top clock tree, routing and final stage
 =======================================
 
-``make final-top`` on commit 0674c6f, with the partition from ``make
-final-part`` on the same commit (its layout unchanged since 5d63a91). The top
-reads the routed partition's views from the clock tree on. Setup is at SS and
-hold the worse of SS and FF, from the flow's own reports (placement
+``make final-top`` on commit 8ac1949, with the partition from ``make
+final-part`` (its layout unchanged since 5d63a91). Up to the routed stage the
+top is byte-identical to the one of 0674c6f: a rebuild of both levels in a
+second build folder gave the same netlists, databases, DEF, SPEF and views.
+The top reads the routed partition's views from the clock tree on. Setup is
+at SS and hold the worse of SS and FF, from the flow's own reports (placement
 parasitics up to the tree, global-route parasitics, then extraction).
 
 .. list-table::
@@ -40,12 +42,24 @@ parasitics up to the tree, global-route parasitics, then extraction).
      - -
      - 0
      - -
+   * - ECO in shift mode: scan enable nets buffered, hold repair
+     - +454.1
+     - +10.6 (from -51.4)
+     - -
+     - 0
+     - -
+   * - ECO in func: scan enable nets buffered, repair toward 25 ps of setup
+     - +17.4
+     - +10.7
+     - -
+     - 0
+     - -
    * - final (fill, views, GDS with the partitions merged)
      - -
      - -
      - -
      - 0
-     - 39,427
+     - 40,025
 
 The die is L-shaped, 436.2 x 645.4 um, with the notch from x = 271.2 um and
 y = 355.0 um. The GDS holds the four partitions' layout and writes the
@@ -72,6 +86,37 @@ mean of all registers::
 
 Without that, the tree builder reached the fronthaul corner up to 127 ps after
 the mean, and the fronthaul port paths missed hold by 45 ps at global route.
+
+ECO stage
+---------
+
+The ECO stage (``make eco-top``, ``flow/eco.tcl``) repairs the routed
+database twice, first with the shift constraints and then with the func
+ones. Each session gives the cuts the platform's via resistance (the
+technology LEF has none, so extraction took every via as a short), buffers the
+nets that case analysis holds (``scan_en``, ``test_mode``), repairs on
+extracted wires toward 25 ps of setup and the route's 10 ps of hold, reroutes
+and checks routing and wiring.
+
+It was written for three misses that sign-off's run on the layout of
+0674c6f showed and the flow did not:
+
+- setup -2.3 ps at SS on ``rpt_tready`` paths that the flow read at +3.5 ps.
+  On the first ECO layout sign-off still read -2.5 ps where the router's
+  timer read +10.9 ps: the register nearest the mean clock arrival, which
+  the port delays count from, arrives 28.7 ps earlier in the router's timer,
+  and its clock arrivals run a few percent earlier. Hence the 25 ps aim;
+- hold -34.3 ps at FF in shift on ``scan_in[33]`` and ``scan_in[34]``, which
+  no stage timed, since the flow's constraints are func's;
+- slew over 0.32 ns at 410 scan enable pins, which case analysis hid from
+  every repair.
+
+Sign-off's slack check on this layout (``signoff run ... --only
+slack,electrical,clocks``) passes all 36 items, with setup +13.9 ps at SS on
+the ``rpt_tready`` paths. The scan enable slew still fails at 250 pins (worst
+0.428 ns at SS): the placement's scan enable tree gives one buffer loads up
+to 120 um away, and the buffers that the ECO adds do not hold once routed.
+It is listed as ``fpd_top:electrical``.
 
 Global route
 ------------
