@@ -1,11 +1,16 @@
 Partition sign-off run
 ======================
 
-``signoff run signoff/fpd_part.toml -j 8 --record`` on commit 5d63a91, with the
+``signoff run signoff/fpd_part.toml -j 6 --record`` on commit 109623e, with the
 partition built by ``make final-part`` from that commit (90,637 cells, routed,
-filled, GDS and per-corner views). Wall time 35 minutes. The verdict was
-SIGNOFF FAIL with ``ir`` as the only failing check; the drop is now listed in
-``signoff/pending`` as ``fpd_part:ir``, so the same layout ends OPEN.
+filled, GDS and per-corner views). The layout is byte-identical to that of
+5d63a91: the RTL changes since then are simulation-only checks, and the
+synthesized netlist, the databases, DEF and views came out the same. Wall time
+51 minutes, beside layout runs. The verdict was SIGNOFF OPEN: every check
+passes but the static IR drop, which is listed as ``fpd_part:ir``. Its setup,
+hold, power, coverage, mutant and IR figures equal those of the run on
+5d63a91. The four mutants that survived it are examined in
+``runs/function.rst``: all four leave the partition's ports unchanged.
 
 Checks
 ------
@@ -59,6 +64,13 @@ sideways in M6 and M5::
 
     fail drop/VDD: 17.188 % (at most 1), 120 mV at clkbuf_leaf_52_clk_core (141.534, 2.97)
     fail drop/VSS: 19.47 % (at most 1), 136 mV at clkbuf_leaf_187_clk_core (213.948, 145.8)
+
+With the bump lattice moved onto the top's M9 straps (commit e8128f7), the feed
+points over ``u_part0`` moved by up to 7.3 um, and ``signoff run
+signoff/fpd_part.toml --only power,ir`` on that commit gave::
+
+    fail drop/VDD: 17.156 % (at most 1), 120 mV at clkbuf_leaf_52_clk_core (141.534, 2.97)
+    fail drop/VSS: 19.017 % (at most 1), 133 mV at clkbuf_leaf_187_clk_core (213.948, 145.8)
 
 Earlier run
 -----------
