@@ -160,3 +160,13 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 39,427
      - 6,883
+   * - make final-top on 8ac1949, ECO stage (top_route.rst)
+     - fpd_top
+     - final
+     - +17.4
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 40,025
+     - 6,925

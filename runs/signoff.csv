@@ -11,3 +11,20 @@ fpd_part,setup_slack_ns,0.01016
 fpd_part,synth_cells,78931
 fpd_part,timed_endpoints,54188
 fpd_part,wire_length_um,723776
+fpd_top,bench_lanes,4
+fpd_top,bench_occasion_cycles,31329
+fpd_top,bench_occasion_interval_cycles,43003
+fpd_top,cell_area_um2,6925.18
+fpd_top,core_area_um2,279121
+fpd_top,die_area_um2,281523
+fpd_top,excepted_endpoints,496
+fpd_top,exceptions,18
+fpd_top,hold_slack_ns,0.008548
+fpd_top,max_delays_ns,0.709
+fpd_top,occasion_cycles_x_lanes,125316
+fpd_top,period_ns,0.709
+fpd_top,power_mw,462.705
+fpd_top,setup_slack_ns,0.013918
+fpd_top,synth_cells,31493
+fpd_top,timed_endpoints,44397
+fpd_top,wire_length_um,472200

@@ -15,19 +15,21 @@ slave on a 400 MHz fabric clock.
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make
-final-part`, `make final-top`). The partition has had a whole sign-off run on
-its latest layout; the top's whole run passed LVS but was stopped while its
-DRC was still running (`runs/top_signoff.rst`). Neither is signed off: the
-partition's static IR drop misses its limit, and the top's gate-level runs
-stop on partition assertions before reset (see below). Every miss is listed in
-`signoff/pending` with its figure.
+final-part`, `make final-top`), and both have had a whole sign-off run on
+their latest layout (`runs/part_signoff.rst`, `runs/top_signoff.rst`). Neither
+is signed off: the static IR drop misses its limit at both levels, and the
+top misses the slew limit at its scan enable pins, the port register skew and
+DRC in its grid's vias (see below). Every miss is listed
+in `signoff/pending` with its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9c54ee0. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit. One such change is
-known: the partition's assertions must stay quiet until the first reset, which
-the top's gate-level runs from random register states need (`fpd_top:gatesim`).
+report, a review or a failing test, named in their commit. Two have been made,
+both for the top's gate-level sign-off report, where the partitions' RTL
+assertions fired from random register states before the first reset: the
+partition's checks wait for a reset (124cfb7, 109623e). Neither changes the
+synthesized netlist.
 
 The outline joins the locked limits with the freeze:
 
@@ -41,33 +43,34 @@ The outline joins the locked limits with the freeze:
 Runs named by commit are `make` stages and `signoff run` on that commit, on
 this machine; their records are in `runs/`, with the run table in
 `runs/runs.rst`. "Partition run" is the whole sign-off run of the partition on
-5d63a91 (`runs/part_signoff.rst`), "top run" that of the top on 0674c6f
-(`runs/top_signoff.rst`), "flat run" the flat timing on 0674c6f
-(`runs/flat_timing.rst`).
+109623e (`runs/part_signoff.rst`), "top run" that of the top on 0f8e71e
+(`runs/top_signoff.rst`), "flat run" the flat timing on 0f8e71e
+(`runs/flat_timing.rst`). The layouts of both commits are those of HEAD.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
-| Cells, all levels | about 315,000 | 401,975 (4 x 90,637 + 39,427) after routing and fill, against the estimate | 0674c6f |
+| Cells, all levels | about 315,000 | 402,573 (4 x 90,637 + 40,025) after routing and fill, against the estimate | 0f8e71e |
 | Partition setup and hold, routed, all corners and modes | >= 0 | setup +10.2 ps (SS), hold +13.3 ps (FF) | partition run |
-| Top setup and hold, routed | >= 0 | sign-off reports: setup -2.3 ps at SS on 3 endpoints from `rpt_tready` (listed), hold +10.4 ps at FF, in func; the flow read +3.5 ps and +9.6 ps | `runs/top_signoff.rst`, `runs/top_route.rst` |
-| Flat timing across the partition boundary | >= 0 | setup +181.1 ps, hold +14.4 ps; top ports -38.6 ps (listed) | flat run |
+| Top setup and hold, routed, all corners and modes | >= 0 | setup +13.9 ps (SS), hold +8.5 ps (FF) | top run |
+| Flat timing across the partition boundary and at the top's ports | >= 0 | boundary setup +180.3 ps, hold +14.4 ps; top ports +9.9 ps setup, +10.1 ps hold | flat run |
+| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 19.2 ps, pass; top 50.4 ps at SS, clock slew 63.9 ps at TT (listed) | partition run, top run |
+| Signal slew | 0.32 ns | partition pass; top 250 scan enable pins over, worst 0.428 ns (listed) | partition run, top run |
 | Router violations | 0 | 0 at both levels | partition run, top run |
-| DRC and LVS | clean | partition: both pass; top: LVS pass, DRC stopped before its end | partition run, top run |
-| Static IR drop | 1% partition, 2% top | partition 19.5% (listed); top not run, it waits on the gate-level runs (listed) | partition run, top run |
-| Power | reported | partition 107.7 mW at TT on `test=part,part=0`; top not run (listed) | partition run, top run |
+| DRC and LVS | clean | partition: both pass; top: LVS pass, DRC fails V6 spacing at 63,692 places and M4 spacing at 18 (listed) | partition run, top run |
+| Static IR drop | 1% partition, 2% top | partition 17.2% VDD, 19.0% VSS; top 6.5% VDD, 12.6% VSS (listed) | `--only power,ir` on e8128f7, top run |
+| Power | reported | partition 107.7 mW at TT on `test=part,part=0`; top 462.7 mW with the partitions | partition run, top run |
 | Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.8%, 1.70 | partition run, `make layout-targets` |
-| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets` on 0674c6f |
-| SLVT share | 32% of cells at most | 13.5% partition, 4.4% top, 12.6% in all | `make layout-targets` on 0674c6f |
-| Port registers against the mean clock (DR11) | 30 ps | within 15.2 ps at SS after the tree | `runs/top_route.rst` |
-| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages` on 0674c6f |
+| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets` on 0f8e71e |
+| SLVT share | 32% of cells at most | 13.5% partition, 4.4% top, 12.6% in all | `make layout-targets` on 0f8e71e |
+| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages` on 0f8e71e |
 | Partition budgets in all four contexts | fit | placed contexts fit; flat: tone_data and tone_tag 6 to 7 ps early at FF in u_part2, u_part3 (listed) | `make budgets`, flat run |
-| Scan shift through every chain | pass | 8 chains of 1,627 per partition, 36 chains at the top | `make scan-shift` on 0674c6f |
-| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim` on 0674c6f |
-| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | top bench `workload` on 9c54ee0 |
-| occasion_interval_cycles | 50,300 at most | 43,003 | top bench `workload` on 9c54ee0 |
+| Scan shift through every chain | pass | 8 chains of 1,627 per partition, 36 chains at the top | `make scan-shift` on 0f8e71e |
+| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim` on 0f8e71e |
+| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | top run |
+| occasion_interval_cycles | 50,300 at most | 43,003 | top run |
 | Partition bench, coverage, mutants | sign-off bars | 11/11, lines and branches 90.8%, mutants 86.7%, control 100% | partition run |
-| Top bench, coverage, mutants | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 96.7%, control 70% (exactly the bar) | top run |
+| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20 | top run |
 
 ## Using the repository
 
@@ -120,37 +123,44 @@ reference.
 Every item below stands in `signoff/pending` with its figure, or is a known
 weakness that no check measures.
 
-- **Partition IR drop** (`fpd_part:ir`): 17.2% on VDD and 19.5% on VSS against
-  1%, with the partition fed only at the bump sites over it. Its grid ends on
-  M6 and carries 108 mW sideways to those points. A heavier grid, or a
-  partition grid that reaches the top's M7 straps, is not built.
-- **Top gate-level runs** (`fpd_top:gatesim`): from random register states the
-  partition's RTL assertions fire at time 0, before the first reset, and stop
-  every run. The top's power and IR, which run the workload on the final
-  netlist, wait on it. The assertions must be held off until a reset has been
-  seen (an RTL change under the freeze rule).
-- **Top setup** (`fpd_top:slack`): -2.3 ps at SS on three `rpt_tready` paths
-  in sign-off's timing reports. The last violations are to be fixed by an ECO
-  stage on the routed top, which is not written yet.
-- **Top sign-off run unfinished**: DRC at the top runs window by window and
-  was stopped after 160 of 572 windows, so the top has no sign-off DRC verdict.
+- **IR drop at both levels** (`fpd_part:ir`, `fpd_top:ir`): the partition
+  drops 17.2% on VDD and 19.0% on VSS against 1%, fed only at the 15 bump sites
+  of each rail over it on its M6 straps; the top drops 6.5% on VDD and 12.6% on
+  VSS against 2% at 462.7 mW, fed at its bump sites on M9, worst over the
+  partitions. The partition grid ends on M6, and the top's M7 to M9 straps over
+  the partitions are not sized for their 108 mW each. Neither grid has been
+  redesigned.
+- **Scan enable slew at the top** (`fpd_top:electrical`): 250 scan enable pins
+  over the 0.32 ns limit at SS (worst 0.428 ns). The scan enable tree from
+  placement gives buffers loads up to 120 um away; the ECO stage buffers the
+  held nets, but its buffers do not hold once routed. A tree built by
+  location at placement is not written yet.
+- **Top clocks and DRC** (`fpd_top:clocks`, `fpd_top:drc`): the port
+  registers spread to 50.4 ps around their mean at SS after routing (limit
+  35.45 ps), and three clock pins reach 63.9 ps of slew at TT; the grid's M6 to
+  M7 via arrays break V6 spacing at 63,692 places, and 18 M4 spacing markers
+  stand over `u_part0`. Found by the top's whole run; not fixed.
 - **Top levels** (`fpd_top:levels`): needs the partition's run to say PASS.
-- **Flat timing at the top's ports** (`flat_timing`): the flat run takes its
-  port reference from all registers, the partitions' included, and misses the
-  top's ports by up to 38.6 ps; every boundary and partition path meets.
 - **Partition budgets at FF** (`partition_budgets`): `tone_data` and
   `tone_tag` reach `u_part2` and `u_part3` 6 to 7 ps before the partition's
   mean clock against a 0 ps least budget; hold into those registers meets by
-  14.4 ps.
+  14.4 ps in the flat run.
+- Mutant survivors: six control mutants of the top's draw and four of the
+  partition's survive. Each was applied by hand to a copy of the RTL and
+  passes every run; they change no output that the interface specifies, or need
+  an input that the top never gives (`runs/function.rst`). A later draw that
+  picks them counts them again. The top's control figure stands at 70%, the
+  bar.
+- The router's timer reads the top's input paths about 13 ps better than the
+  sign-off command's, which the ECO stage's 25 ps setup aim covers
+  (`runs/top_route.rst`); the flow's own figures are therefore not sign-off
+  figures.
 - The partition is 28% over the cell estimate at 4 lanes (90,637 after routing
-  and fill against 71,000), and the whole design 28% over 315,000. The top grew
-  from 32,143 to 39,427 cells when its back end was pipelined for the clock
-  tree.
+  and fill against 71,000), and the whole design 28% over 315,000 (402,573).
+  The top grew from 32,143 to 40,025 cells when its back end was pipelined for
+  the clock tree and the ECO stage buffered it.
 - The station registers of `tone_tag[15]` drive partition pins that nothing
   reads, since the partition keeps only an assertion on that bit.
-- Two layout scripts (the routed stage's extraction and the final stage's
-  timing views) use an option of the place-and-route tool that OpenROAD does
-  not have, outside `tools/`.
 - The fakeram macros have no layout in the kit, so both GDS hold them as empty
   cells.
 - Whitening precision is limited by the Q7.8 gain (design review DR27).
