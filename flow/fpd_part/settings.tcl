@@ -42,9 +42,7 @@ set core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [e
 # The row stands against the north edge. Its bottom edge lies on both the cell row grid (0.27) and the M4
 # track grid (0.048), so every SRAM pin meets a track.
 set macro_row_y [expr {floor(($die_height - $core_inset - 84.24) / 2.16) * 2.16}]
-# At 8 um the first SRAM's west pins came 32 nm from the M4 landings of the M5 strap at x = 9.18 (M4.S.2 wants
-# 40 nm). One site west gives them 86 nm.
-set outer_channel 7.95
+set outer_channel 8
 set inner_channel 14
 # Rows are cut 8 um east and west of every SRAM and 2 um south of the row, so the access channels hold no
 # cells and every SRAM pin has its tracks. Hold buffers for the SRAM inputs find room south of the row.
