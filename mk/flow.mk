@@ -1,6 +1,7 @@
 # LAYOUT FLOW
 # Each stage saves its database under build/LEVEL/STAGE and is redone only when the content of its inputs
-# changes: the stamp's name is a hash of the input files, the settings and the stage before it.
+# changes: the stamp's name is a hash of the input files, the settings and the stage before it. A stage waits
+# for the stamp before it without comparing dates, since a rebuilt stage of the same content is newer.
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -151,14 +152,14 @@ $(PART_SYNTH_DONE):
 	  timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 	touch $@
 
-$(PART_FLOORPLAN_DONE): $(PART_SYNTH_DONE)
+$(PART_FLOORPLAN_DONE): | $(PART_SYNTH_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_NETLIST=$(PART_DIR)/synth/fpd_part.v FLOW_SDC=$(PART_SDC) \
 	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 
-$(PART_PLACE_DONE): $(PART_FLOORPLAN_DONE)
+$(PART_PLACE_DONE): | $(PART_FLOORPLAN_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_part FLOW_IN=$(PART_DIR)/floorplan FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) \
 	  FLOW_LIBERTY="$(PART_LIBERTY)" timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
@@ -174,21 +175,21 @@ PART_STAGE_ENV = FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) FLOW_LI
 $(PART_CTS_DONE) $(PART_GLOBAL_ROUTE_DONE): PNR_DEADLINE = 1200
 $(PART_ROUTE_DONE): PNR_DEADLINE = 2700
 
-$(PART_CTS_DONE): $(PART_PLACE_DONE)
+$(PART_CTS_DONE): | $(PART_PLACE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/place timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/cts.tcl \
 	  > $(@D)/cts.log 2>&1
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 
-$(PART_GLOBAL_ROUTE_DONE): $(PART_CTS_DONE)
+$(PART_GLOBAL_ROUTE_DONE): | $(PART_CTS_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/cts timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/global_route.tcl \
 	  > $(@D)/grt.log 2>&1
 	$(call picture,$(@D)/fpd_part.def,$(@D)/fpd_part.png) > $(@D)/picture.log 2>&1
 	touch $@
 
-$(PART_ROUTE_DONE): $(PART_GLOBAL_ROUTE_DONE)
+$(PART_ROUTE_DONE): | $(PART_GLOBAL_ROUTE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PART_STAGE_ENV) FLOW_IN=$(PART_DIR)/grt timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/route.tcl \
 	  > $(@D)/route.log 2>&1
@@ -205,7 +206,7 @@ $(PART_FINAL_DONE): PNR_DEADLINE = 1200
 part_view = FLOW_LEVEL=fpd_part FLOW_OUT=$(@D) FLOW_CORNER=$(1) FLOW_LIBERTY="$(PART_VIEW_LIBS_$(1))" \
   timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final_views.tcl > $(@D)/views_$(1).log 2>&1
 
-$(PART_FINAL_DONE): $(PART_ROUTE_DONE)
+$(PART_FINAL_DONE): | $(PART_ROUTE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_part FLOW_IN=$(PART_DIR)/route FLOW_OUT=$(@D) FLOW_SDC=$(PART_SDC) FLOW_LIBERTY="$(PART_LIBERTY)" \
 	  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
@@ -219,14 +220,14 @@ $(PART_FINAL_DONE): $(PART_ROUTE_DONE)
 	touch $@
 
 # TOP
-$(TOP_SYNTH_DONE): $(PART_PLACE_DONE)
+$(TOP_SYNTH_DONE): | $(PART_PLACE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_TOP=fpd_top FLOW_OUT=$(@D) FLOW_RTL="$(TOP_RTL)" FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_LIBERTY)" \
 	  FLOW_SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
 	  timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 	touch $@
 
-$(TOP_FLOORPLAN_DONE): $(TOP_SYNTH_DONE)
+$(TOP_FLOORPLAN_DONE): | $(TOP_SYNTH_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_NETLIST=$(TOP_DIR)/synth/fpd_top.v FLOW_SDC=$(TOP_SDC) \
 	  FLOW_LIBERTY="$(TOP_LIBERTY)" FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef \
@@ -234,7 +235,7 @@ $(TOP_FLOORPLAN_DONE): $(TOP_SYNTH_DONE)
 	FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef $(call picture,$(@D)/fpd_top.def,$(@D)/fpd_top.png) > $(@D)/picture.log 2>&1
 	touch $@
 
-$(TOP_PLACE_DONE): $(TOP_FLOORPLAN_DONE)
+$(TOP_PLACE_DONE): | $(TOP_FLOORPLAN_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/floorplan FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) \
 	  FLOW_LIBERTY="$(TOP_LIBERTY)" FLOW_BLOCK_LEF=$(PART_DIR)/place/fpd_part.lef \
@@ -254,21 +255,21 @@ $(TOP_CTS_DONE) $(TOP_GLOBAL_ROUTE_DONE): PNR_DEADLINE = 1200
 $(TOP_ROUTE_DONE): PNR_DEADLINE = 2700
 $(TOP_ECO_DONE): PNR_DEADLINE = 2700
 
-$(TOP_CTS_DONE): $(TOP_PLACE_DONE) $(PART_FINAL_DONE)
+$(TOP_CTS_DONE): | $(TOP_PLACE_DONE) $(PART_FINAL_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/place timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/cts_top.tcl \
 	  > $(@D)/cts.log 2>&1
 	$(top_picture)
 	touch $@
 
-$(TOP_GLOBAL_ROUTE_DONE): $(TOP_CTS_DONE)
+$(TOP_GLOBAL_ROUTE_DONE): | $(TOP_CTS_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/cts timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/global_route.tcl \
 	  > $(@D)/grt.log 2>&1
 	$(top_picture)
 	touch $@
 
-$(TOP_ROUTE_DONE): $(TOP_GLOBAL_ROUTE_DONE)
+$(TOP_ROUTE_DONE): | $(TOP_GLOBAL_ROUTE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_STAGE_ENV) FLOW_IN=$(TOP_DIR)/grt timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/route.tcl \
 	  > $(@D)/route.log 2>&1
@@ -278,7 +279,7 @@ $(TOP_ROUTE_DONE): $(TOP_GLOBAL_ROUTE_DONE)
 # TOP ECO
 # The last misses are repaired on the routed database, timed with the cuts' resistance as sign-off times them:
 # first in shift mode, which the earlier stages do not time (its scan inputs need hold), then in func.
-$(TOP_ECO_DONE): $(TOP_ROUTE_DONE)
+$(TOP_ECO_DONE): | $(TOP_ROUTE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)/shift
 	$(TOP_STAGE_ENV) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_OUT=$(@D)/shift FLOW_IN=$(TOP_DIR)/route \
 	  FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/eco.tcl > $(@D)/shift/eco.log 2>&1
@@ -298,7 +299,7 @@ $(TOP_FINAL_DONE): PNR_DEADLINE = 1200
 top_view = FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_CORNER=$(1) FLOW_LIBERTY="$(TOP_VIEW_LIBS_$(1))" \
   timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final_views.tcl > $(@D)/views_$(1).log 2>&1
 
-$(TOP_FINAL_DONE): $(TOP_ECO_DONE)
+$(TOP_FINAL_DONE): | $(TOP_ECO_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/eco FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_VIEW_LIBS_ss)" \
 	  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
