@@ -47,13 +47,16 @@ the scan enable tree and the port register groups.
        entry check stopped it
 
 In every trial the worst setup paths run from ``rpt_tready`` into the
-``rpt_tdata`` registers. Those registers sit behind a clock gate and are
-clocked about 100 ps before the port reference at SS, and the tree stage's
-hold repair puts delay buffers on the input's shared path for the port
-registers that the trial hung later. The committed layout happened to keep
-those paths at +13.9 ps. The next layout needs the report block's gated
-branch balanced with the port registers before any of the fixes above can
-land.
+``rpt_tdata`` registers, which are port registers on the group buffers. The
+input's budget counts from the port reference's late arrival, and the capture
+takes the register's early arrival, which the 5% derate puts about 80 ps apart
+at SS (600 ps against 684 ps at ``rpt_tdata[10]`` in T1). The same input also
+feeds port registers that the trials hung later than the reference, and the
+tree stage's hold repair for those put delay buffers on the shared input path
+(three to seven per path in T1 to T7). The committed layout happened to keep
+those paths at +13.9 ps. The next layout needs every register behind
+``rpt_tready`` on one group, so that its hold and setup ends share one clock
+arrival, before the fixes above can land.
 
 Partition trial
 ---------------
