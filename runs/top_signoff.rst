@@ -1,15 +1,16 @@
 Top sign-off run
 ================
 
-``signoff run signoff/fpd_top.toml -j 12 --record`` on commit 0f8e71e, with the
-top built by ``make final-top`` from that commit (the ECO stage of 8ac1949,
-40,025 cells, GDS with the four partitions merged) and the partition's whole
-run on 109623e, whose layout and RTL this commit keeps, under
-``build/signoff/fpd_part``. Wall time 153 minutes. The verdict was SIGNOFF
-FAIL: ``clocks`` and ``drc`` failed on misses that no earlier run had shown,
-and ``ir``, ``electrical`` and ``levels`` failed as listed. The two new misses
-are now listed (``fpd_top:clocks``, ``fpd_top:drc``), so the same layout ends
-OPEN.
+``signoff run signoff/fpd_top.toml -j 12 --record`` on commit 28b20a1, with the
+top as ``make final-top`` builds it from that commit (the layout of 0f8e71e:
+the ECO stage of 8ac1949, 40,025 cells, GDS with the four partitions merged)
+and the partition's whole run on 25baefa under ``build/signoff/fpd_part``.
+Wall time 142 minutes. The verdict was SIGNOFF OPEN: 24 checks passed, and
+``ir``, ``drc``, ``clocks``, ``electrical`` and ``levels`` failed only on
+their listed items, with the same figures as the first whole run on 0f8e71e
+(153 minutes, SIGNOFF FAIL, because ``clocks`` and ``drc`` were not listed
+then). The causes of the two DRC rules and the trials against the other
+misses are in the Layout trials record.
 
 Checks
 ------

@@ -16,11 +16,14 @@ slave on a 400 MHz fabric clock.
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make
 final-part`, `make final-top`), and both have had a whole sign-off run on
-their latest layout (`runs/part_signoff.rst`, `runs/top_signoff.rst`). Neither
-is signed off: the static IR drop misses its limit at both levels, and the
-top misses the slew limit at its scan enable pins, the port register skew and
-DRC in its grid's vias (see below). Every miss is listed
-in `signoff/pending` with its figure.
+their latest layout (`runs/part_signoff.rst`, `runs/top_signoff.rst`): the
+partition's ends SIGNOFF OPEN and the top's SIGNOFF OPEN. Neither is signed
+off: the static IR drop misses its limit at both levels, and the top misses
+the slew limit at its scan enable pins, the port register skew, and DRC in its
+grid's via stacks and at the partition's first SRAM (see below). Every miss is
+listed in `signoff/pending` with its figure. Trial layouts that fix the grid,
+the scan enable tree and the DRC rules, but lose setup elsewhere, are recorded
+in `runs/layout_trials.rst`.
 
 ## RTL freeze
 
@@ -43,9 +46,9 @@ The outline joins the locked limits with the freeze:
 Runs named by commit are `make` stages and `signoff run` on that commit, on
 this machine; their records are in `runs/`, with the run table in
 `runs/runs.rst`. "Partition run" is the whole sign-off run of the partition on
-109623e (`runs/part_signoff.rst`), "top run" that of the top on 0f8e71e
+25baefa (`runs/part_signoff.rst`), "top run" that of the top on 28b20a1
 (`runs/top_signoff.rst`), "flat run" the flat timing on 0f8e71e
-(`runs/flat_timing.rst`). The layouts of both commits are those of HEAD.
+(`runs/flat_timing.rst`). The layouts of all three commits are those of HEAD.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -57,7 +60,7 @@ this machine; their records are in `runs/`, with the run table in
 | Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 19.2 ps, pass; top 50.4 ps at SS, clock slew 63.9 ps at TT (listed) | partition run, top run |
 | Signal slew | 0.32 ns | partition pass; top 250 scan enable pins over, worst 0.428 ns (listed) | partition run, top run |
 | Router violations | 0 | 0 at both levels | partition run, top run |
-| DRC and LVS | clean | partition: both pass; top: LVS pass, DRC fails V6 spacing at 63,692 places and M4 spacing at 18 (listed) | partition run, top run |
+| DRC and LVS | clean | partition: both pass on the sampled windows; top: LVS pass, DRC fails V6 spacing at 63,692 places (grid via stacks) and M4 spacing at 18 (inside the partition, at its first SRAM) (listed) | partition run, top run |
 | Static IR drop | 1% partition, 2% top | partition 17.2% VDD, 19.0% VSS; top 6.5% VDD, 12.6% VSS (listed) | `--only power,ir` on e8128f7, top run |
 | Power | reported | partition 107.7 mW at TT on `test=part,part=0`; top 462.7 mW with the partitions | partition run, top run |
 | Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.8%, 1.70 | partition run, `make layout-targets` |
@@ -69,7 +72,7 @@ this machine; their records are in `runs/`, with the run table in
 | Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim` on 0f8e71e |
 | occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | top run |
 | occasion_interval_cycles | 50,300 at most | 43,003 | top run |
-| Partition bench, coverage, mutants | sign-off bars | 11/11, lines and branches 90.8%, mutants 86.7%, control 100% | partition run |
+| Partition bench, coverage, mutants | sign-off bars | 11/11, lines and branches 90.9%, mutants 86.7%, control 100% | partition run |
 | Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20 | top run |
 
 ## Using the repository
