@@ -285,7 +285,8 @@ budget does not state it. The item is open.
 * ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, since
   the combiner reads ``ret_valid`` of ``u_part0`` alone, so its figure comes
   from ``u_part0``.
-* ``tone_tag[15]`` has no check in the partition and is left out.
+* ``tone_tag[15]`` (last) is checked against the partition's own beat count
+  by the framing check of the partition, and is traced like every other bit.
 
 
 Fallback

@@ -235,7 +235,7 @@ Partition ports
      - out
      - 1
      - ``clk_core``
-     - Covariance-late flag. Driven from a register.
+     - Error flag, set by a late covariance or a framing error. Driven from a register.
    * - ``test_mode``
      - in
      - 1
@@ -471,6 +471,31 @@ beats 384q to 384q+383 of every port, 3072 beats per occasion.
   partition's input register, equal for all four partitions.
 * A partition ignores tone beats when no occasion is open.
 
+Framing check
+~~~~~~~~~~~~~
+
+The partition takes tone beats from the cycle after an open up to and
+including the cycle of the start, as seen at its input registers. It takes its
+quarter q (beat index / 384) from the beat with the first flag, and it checks
+the last flag against that quarter. A framing error is raised when any of
+these holds:
+
+* a beat with the last flag is taken that is not the partition's final beat
+  (port 7, beat 384q+383);
+* a beat is taken after the beat with the last flag;
+* the start comes and no beat with the last flag has been taken since the
+  open. A beat with the last flag in the cycle of the start counts as taken.
+
+The quarter is held until the next beat with the first flag, so an occasion
+that has none is checked against the quarter of the one before (0 after a
+reset). A beat with both flags is checked against its own quarter. An abort
+needs no last beat.
+
+A framing error sets ``sts_error`` 2 cycles after the beat or the start has
+entered the partition's input register. The flag is held and cleared as for a
+late covariance (see Return bus and status). The occasion carries on, but its
+return values are then not defined.
+
 
 Occasion bus
 ------------
@@ -556,7 +581,8 @@ Return bus and status
   per partition (``u_ret_station0`` to ``u_ret_station3``).
 * ``sts_busy`` is 1 from the cycle after open until the cycle after the last
   return beat or an abort. ``sts_error`` is set when the covariance is late
-  (see Occasion bus) and stays set until the next open.
+  (see Occasion bus) or on a framing error (see Tone bus). It stays set until
+  the next open or a reset, and an abort leaves it unchanged.
 * Both status flags pass the partition's return station, 2 cycles, like the
   return beats.
 

@@ -29,9 +29,9 @@ FAMILIES = {
     "test": {"limit": None},
 }
 
-# Bits that end at no register by design: fpd_part leaves tone_tag[15] unused, and the combiner reads the
-# return valid of u_part0 only. Any other bit that ends open fails.
-EXPECTED_OPEN = {"tone_tag[15]": PARTITIONS, "ret_valid": PARTITIONS[1:]}
+# Bits that end at no register by design: the combiner reads the return valid of u_part0 only. Any other bit
+# that ends open fails.
+EXPECTED_OPEN = {"ret_valid": PARTITIONS[1:]}
 
 
 class CheckError(Exception):

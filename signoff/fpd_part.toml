@@ -30,11 +30,6 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset comes from the top's occasion control, whose reset test_mode already holds inactive; the port follows the partition's port list in the plan"
 
-[[allow]]
-what = "unread_input"
-names = ["tone_tag[15]"]
-reason = "the last-beat flag of the tone tag is only checked by an assertion; the partition counts beats by their index"
-
 # PORT BUDGETS
 # Every bus runs from a top station to a partition port register in two cycles with one station, so the path
 # between the station and the partition has one period of 709 ps, 688 ps after the setup uncertainty. Outside,

@@ -7,12 +7,14 @@ module fpd_ingress (
   input  logic         tone_valid,
   input  logic [63:0]  tone_data,
   input  logic [15:0]  tone_tag,
+  input  logic         start,
   output logic [5:0]   write_bank,
   output logic [5:0]   next_write_bank,
   output logic [7:0]   write_row,
   output logic [127:0] write_word,
   output logic [10:0]  words_written,
-  output logic [11:0]  base_tone
+  output logic [11:0]  base_tone,
+  output logic         framing_fault
 );
 
   // BEAT DECODE
@@ -46,16 +48,19 @@ module fpd_ingress (
   // BASE TONE
   // The first beat of the occasion carries the partition's lowest absolute beat index.
   logic [1:0] quarter;
+  logic [1:0] base_quarter;
 
   assign quarter = tone_tag[13:4] >= 10'd576 ? 2'd3 : tone_tag[13:4] >= 10'd384 ? 2'd2 : tone_tag[13:4] >= 10'd192 ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      base_tone <= '0;
+      base_quarter <= '0;
     end else if (tone_valid && enable && tone_tag[14]) begin
-      base_tone <= 12'(quarter) * 12'd768;
+      base_quarter <= quarter;
     end
   end
+
+  assign base_tone = 12'(base_quarter) * 12'd768;
 
   // WORD PACKING
   logic [63:0] even_data;
@@ -103,19 +108,28 @@ module fpd_ingress (
     end
   end
 
-  // CHECKS
-  // The checks start at the first reset, because the registers hold their power-up values before it.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
+  // FRAMING CHECK
+  // The final beat is the last of its own quarter, and that quarter must be the one taken from the first
+  // beat, which is this beat when it carries both flags.
+  logic tone_taken;
+  logic tone_last;
+  logic final_beat;
+  logic last_taken;
+
+  assign tone_taken = tone_valid && enable && !clear;
+  assign tone_last = tone_taken && tone_tag[15];
+  assign final_beat = tone_tag[2:0] == 3'd7 && tone_tag[13:3] == 11'(quarter) * 11'd384 + 11'd383
+                   && (tone_tag[14] || quarter == base_quarter);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
+    if (rst || clear) begin
+      last_taken <= 1'b0;
+    end else if (tone_last) begin
+      last_taken <= 1'b1;
     end
   end
 
-  last_beat_completes_word: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    tone_valid && enable && tone_tag[15] |-> tone_tag[3] && tone_tag[2:0] == 3'd7);
-`endif
+  assign framing_fault = (tone_taken && last_taken) || (tone_last && !final_beat)
+                      || (start && enable && !last_taken && !tone_last);
 
 endmodule

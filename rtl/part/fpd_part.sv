@@ -112,6 +112,7 @@ module fpd_part
   logic [127:0] write_word;
   logic [10:0]  words_written;
   logic [11:0]  base_tone;
+  logic         framing_fault;
 
   fpd_ingress u_ingress (
     .clk             (clk_core),
@@ -121,13 +122,29 @@ module fpd_part
     .tone_valid      (tone_valid_port),
     .tone_data       (tone_data_port),
     .tone_tag        (tone_tag_port),
+    .start           (occ_cmd_port == OCC_START),
     .write_bank      (write_bank),
     .next_write_bank (next_write_bank),
     .write_row       (write_row),
     .write_word      (write_word),
     .words_written   (words_written),
-    .base_tone       (base_tone)
+    .base_tone       (base_tone),
+    .framing_fault   (framing_fault)
   );
+
+  // FRAMING ERROR
+  // The flag is set and cleared as the sequencer's covariance-late error, and both drive sts_error.
+  logic framing_error;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      framing_error <= 1'b0;
+    end else if (occ_cmd_port == OCC_OPEN) begin
+      framing_error <= 1'b0;
+    end else if (framing_fault) begin
+      framing_error <= 1'b1;
+    end
+  end
 
   // TONE MEMORY
   logic [5:0]        covariance_read_ce;
@@ -470,7 +487,7 @@ module fpd_part
     end else begin
       ret_valid <= beat_valid;
       sts_busy <= busy;
-      sts_error <= error;
+      sts_error <= error || framing_error;
     end
   end
 
@@ -494,6 +511,9 @@ module fpd_part
   // A covariance still running when the whitening starts must show on the error port.
   late_covariance_flagged: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     $past(whiten_start && !covariance_done, 2) && !$past(occasion_clear) |-> sts_error);
+
+  framing_fault_flagged: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
+    $past(framing_fault, 2) |-> sts_error);
 
   no_ingress_during_whitening: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     whiten_active |-> write_bank == '0);
