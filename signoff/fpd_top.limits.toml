@@ -10,8 +10,9 @@ ir_drop_pct = 2.0                # the top's share of the 3% drop
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 2.0    # full-rate estimate, abstract model
+# SRAM power
+# The profile SRAMs' estimate is 2 mW each at full rate. The kit's abstract Liberty already counts about
+# 3.8 mW per SRAM at 709 ps, so no power is added. Each partition counts the power of its own run.
 
 [timing]
 max_delay_ns = 0.709             # crossings and asynchronous inputs
@@ -93,3 +94,11 @@ max = 144000                     # 18,000 cycles at 8 lanes, scaling inversely w
 [[goal]]
 figure = "bench_occasion_interval_cycles"
 max = 50300                      # one occasion per symbol, sustained
+
+# OUTLINE
+# Fixed at RTL freeze: the L-shaped outline's bounding box, 436.2 x 645.4 um, with the fronthaul notch at
+# x >= 271.2 um and y >= 355.0 um.
+[[goal]]
+figure = "die_area_um2"
+min = 281522
+max = 281525
