@@ -56,7 +56,8 @@
       "+test=schedule",
       "+test=abort",
       "+test=late",
-      "+test=dense +part=1"
+      "+test=dense +part=1",
+      "+test=framing +part=2"
     ]
   },
   "spec": "doc/interface.rst",

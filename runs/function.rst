@@ -33,6 +33,11 @@ the partition's RTL, so the top's mutants are drawn over both levels.
      - 14 of 14
      - pass
      - 28 of 30, 14 of 20
+   * - framing check and the new cases (b277c15 and the framing check)
+     - fpd_part
+     - 12 of 12
+     - pass
+     - not run
 
 The first top run failed its control mutants::
 
@@ -120,11 +125,12 @@ is now caught. The other six change no value that reaches a port of the top.
        value.
      - Equivalent. All ten runs pass on the copy.
    * - 101 (abort at whitening start)
-     - The whitening would also start in a cycle with an abort. The top sends
-       abort only before start, or during a core reset, when the partition
-       reset arrives in the same stage as the command. No input of the top
-       gives an abort in the last cycle of the covariance wait.
-     - Not reachable from the top.
+     - The whitening would also start in a cycle with an abort. The top can
+       give that abort (see the next section), but the whitening is held in
+       reset by the same abort, the covariance is never late at the top, and
+       the partition reset of the next cycle clears the error flag before it
+       reaches ``sts_error``.
+     - Equivalent at the top's ports. Caught by the partition bench.
    * - 103 (gain shift)
      - The shifted gain is loaded in every cycle instead of in the gain-shift
        cycle. It is read only in the rounding cycle, which always follows the
@@ -206,3 +212,116 @@ return sequence. In every run, a read follows a capture by at least 3 cycles
 and the next capture follows a read by at least 65 cycles, and no read falls
 in a capture cycle. In each ``part`` run entry 2 loaded on 513 falling edges.
 A later draw that holds one of these four counts it as a survivor again.
+
+Framing check and the abort at the end of the wait
+--------------------------------------------------
+
+The partition bench has two new cases, both run on the partition's RTL with
+the framing check on the tone tag's last flag (b277c15 with that check in the
+working tree, before its commit). The run ``framing`` (partition 2) covers the
+check as the Haderslev-FPD interface gives it (section Framing check under
+Tone bus). The ``late`` run has a new case for survivor 101.
+
+The ``framing`` run first sends beats to an idle partition, the final beat
+among them. Then come seven short occasions, each aborted after one beat.
+Four of them hold a fault: the last flag two beats before the final beat, the
+last flag on the final index of the next quarter, the final beat sent twice,
+and the final beat of quarter 2 while quarter 3 is held. Three are legal: an
+abort with no final beat, the final beat of quarter 3 with both flags, and
+then the same beat with no first flag, which is checked against the held
+quarter 3. Last come three whole occasions, one for each fault:
+
+* the last flag on the last beat of port 3;
+* a plain beat right after the final beat;
+* the start with the final beat left out.
+
+Each of these carries on to its 256 return beats, which are counted but not
+compared, and is followed by a clean occasion whose return beats are compared
+as in every other run. In the third clean occasion the final beat comes in
+the cycle of the start, which counts as taken. For each fault ``sts_error``
+must be 0 until 2 cycles after the faulty beat or start has entered the input
+register and 1 from then until the next open, through the abort where there
+is one. It must be 0 after every open, and in every legal occasion of every
+run.
+
+The new case of the ``late`` run sends back-to-back tones, starts, and sends
+an abort that reaches the partition in the last cycle of the covariance wait
+(832 cycles after the start at 4 lanes), with the covariance still late. No
+return beat may follow in the next 8000 cycles, ``sts_busy`` must fall, and
+``sts_error`` must stay 0, because the occasion is dropped before its
+whitening. A clean occasion follows.
+
+Each case was seen to fail on a copy of the RTL with one change, and all nine
+runs pass on the RTL itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change in the copy
+     - First failing check
+   * - no fault for a last flag off the final beat
+     - ``framing``, short occasion, two beats before the final
+   * - no fault for a beat after the final beat
+     - ``framing``, short occasion, final beat sent twice
+   * - fault for a beat after the final beat only when it has the last flag
+     - ``framing``, whole occasion, plain beat after the final
+   * - no fault for a start without the final beat
+     - ``framing``, whole occasion, start without the final beat
+   * - final beat found without the port
+     - ``framing``, whole occasion, last flag on port 3
+   * - final beat found without the held quarter
+     - ``framing``, short occasion, next quarter's final index
+   * - held quarter also for a beat with both flags
+     - ``framing``, short occasion, both flags (false error)
+   * - final beat in the start cycle not counted
+     - ``framing``, third clean occasion (false error)
+   * - flag cleared by an abort
+     - ``framing``, first short occasion, after its abort
+   * - flag not cleared by an open
+     - ``framing``, second short occasion, after its open
+   * - flag not held
+     - ``framing``, first short occasion
+   * - flag not passed to ``sts_error``
+     - ``framing``, first short occasion
+   * - mutant 101 (``!abort_command`` dropped from the whitening start)
+     - ``late``, the new case (``sts_error`` 1 after the abort)
+
+On the copy with mutant 101, ``abort`` and ``framing`` pass, and so does the
+``late`` run as it was before this case.
+
+The sign-off command's bench and coverage checks on the same RTL::
+
+    PASS  bench        12 of 12 items passed, 54 s
+    PASS  coverage     3 of 3 items passed, 56 s
+
+The nine runs took 7.1 s of simulation together. Lines are at 90.93% (1574 of
+1731) and branches at 90.99% (606 of 666), both close to the bar of 90%. No
+line or branch of the framing check is left uncovered. The mutants were not
+run.
+
+Survivor 101 at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input is reachable from the top after all. When a core reset is asserted,
+the occasion station takes the abort from the synchronized reset at once,
+while the partition reset line passes the occasion control's register first.
+A partition therefore takes the abort one cycle before its own reset. We
+checked this on a scratch copy of the top bench (not a bench case), whose core
+reset was moved to land the abort in the last cycle of the wait. The probe
+showed the sequencer at a wait count of 0 and out of reset in that cycle, with
+the whitening start at 1 on the copy with mutant 101. Every output of the top
+matched between the RTL and the mutated copy in all 187,955 cycles of that
+run. The scratch run itself hangs on both RTLs, because the moved reset
+leaves the bench's third occasion waiting for a beat count that never comes.
+
+So none of the six control survivors of the top run can be caught at the
+top's ports. Survivors 95, 97, 100 and 103 are equivalent, 98 changes only
+the lane activity, and 101 changes no port for the reasons in the table. The
+top bench is unchanged, and its control figure stays at 14 of 20 on that draw.
+
+Note that no input of the top gives a framing fault. The tone router sets the
+first and last flags from its own beat count and never passes a malformed
+beat on, and the start follows the final beat. A mutant that only weakens the
+framing check will therefore survive in the top's draw, which is drawn over
+the partition's RTL too.

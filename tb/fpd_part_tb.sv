@@ -6,6 +6,7 @@ module fpd_part_tb;
   localparam int MAX_ERRORS = 20;
   localparam real INPUT_SKEW_NS = 0.1;
   localparam int BUSY_LATENCY = 4;                           // cycles for sts_busy to follow a command or the last beat
+  localparam int FRAMING_LATENCY = 2;                        // cycles from the input register to sts_error
   localparam int TONES = PORTS * PART_BEATS_PER_PORT;
 
   // RUN SETTINGS
@@ -187,14 +188,21 @@ module fpd_part_tb;
   bit busy_expected = 1'b0;
   bit busy_checked = 1'b0;
   bit error_allowed = 1'b0;
+  bit error_expected = 1'b0;
 
   always @(posedge clk_core)
     if (rst_core_n && busy_checked) begin
       if (sts_busy !== busy_expected)
         fail($sformatf("%s: sts_busy is %b, expected %b", loaded, sts_busy, busy_expected));
-      if (sts_error !== 1'b0 && !error_allowed)
+      if (sts_error !== 1'b0 && !error_allowed && !error_expected)
         fail($sformatf("%s: sts_error is %b", loaded, sts_error));
     end
+
+  // A framing error holds until the next open, through the rest of its occasion and any abort.
+  always @(posedge clk_core)
+    if (rst_core_n && error_expected && sts_error !== 1'b1)
+      fail($sformatf("%s: sts_error is %b after a framing error, expected 1 until the next open", loaded,
+                     sts_error));
 
   // Sets the expected busy level once the partition has had time to follow.
   task automatic expect_busy(input bit level);
@@ -244,6 +252,15 @@ module fpd_part_tb;
     tone_valid <= 1'b0;
   endtask
 
+  // One beat, returning at the edge where it enters the partition's input register.
+  task automatic send_beat(input logic [15:0] tag, input logic [63:0] data);
+    tone_valid <= 1'b1;
+    tone_data <= data;
+    tone_tag <= tag;
+    @(posedge clk_core);
+    tone_valid <= 1'b0;
+  endtask
+
   task automatic open_occasion();
     return_count = 0;
     first_return = -1;
@@ -266,6 +283,11 @@ module fpd_part_tb;
     send_tones(q, timing, TONES);
     start_cycle = cycle;
     command(OCC_START, start_param);
+    finish_occasion();
+  endtask
+
+  // The rest of an occasion after its start: every return beat, then idle.
+  task automatic finish_occasion();
     wait_returns(RETURN_BEATS);
     expect_busy(1'b0);
     repeat (200) @(posedge clk_core);
@@ -384,18 +406,27 @@ module fpd_part_tb;
     repeat (100) @(posedge clk_core);
     if (sts_error !== 1'b1)
       fail("sts_error not sticky");
+
+    // ABORT IN THE LAST CYCLE OF THE WAIT
+    // The abort enters the partition COV_WAIT cycles after the start, the last cycle of the wait, with the
+    // covariance still late. The occasion is dropped before its whitening, so no return beat or error follows.
     open_occasion();
     repeat (BUSY_LATENCY) @(posedge clk_core);
     error_allowed = 1'b0;
     if (sts_error !== 1'b0)
       fail("sts_error not cleared by the next open");
-    compare_on = 1'b1;
-    send_tones(part, TIMING_TOP, TONES);
+    send_tones(part, TIMING_DENSE, TONES);
     start_cycle = cycle;
     command(OCC_START, start_param);
-    wait_returns(RETURN_BEATS);
+    repeat (COV_WAIT - 1) @(posedge clk_core);
+    command(OCC_ABORT, 16'h0);
     expect_busy(1'b0);
-    repeat (200) @(posedge clk_core);
+    repeat (8000) @(posedge clk_core);
+    if (return_count != 0)
+      fail($sformatf("%0d return beats after an abort at the end of the covariance wait", return_count));
+
+    // GOOD OCCASION
+    occasion(part, TIMING_TOP);
   endtask
 
   // Back-to-back tones with the start held back until the covariance has caught up: the returns must be exact.
@@ -414,11 +445,175 @@ module fpd_part_tb;
       fail($sformatf("%s: %0d return beats, expected %0d", loaded, return_count, RETURN_BEATS));
   endtask
 
+  // FRAMING
+  function automatic logic [15:0] tone_tag_of(input int port, input int index, input bit first, input bit last);
+    return {last, first, 11'(index), 3'(port)};
+  endfunction
+
+  function automatic int final_index(input int q);
+    return q * PART_BEATS_PER_PORT + PART_BEATS_PER_PORT - 1;
+  endfunction
+
+  // Called at the edge where the faulty beat or start enters the input register. The flag must rise exactly
+  // FRAMING_LATENCY cycles later and then hold until the next open.
+  task automatic expect_framing_error(input string fault);
+    repeat (FRAMING_LATENCY) @(posedge clk_core);
+    if (sts_error !== 1'b0)
+      fail($sformatf("%s: sts_error is %b before the framing error can show", fault, sts_error));
+    error_allowed = 1'b1;
+    @(posedge clk_core);
+    if (sts_error !== 1'b1)
+      fail($sformatf("%s: sts_error is %b %0d cycles after the fault, expected 1", fault, sts_error,
+                     FRAMING_LATENCY));
+    error_expected = 1'b1;
+  endtask
+
+  // Opens an occasion, and checks that the open clears a framing error of the occasion before.
+  task automatic open_checked();
+    error_expected = 1'b0;
+    open_occasion();
+    repeat (BUSY_LATENCY) @(posedge clk_core);
+    error_allowed = 1'b0;
+    if (sts_error !== 1'b0)
+      fail($sformatf("%s: sts_error is %b after the open", loaded, sts_error));
+  endtask
+
+  // A short occasion that is aborted after the beat TAG. It is led by the first beat, and by the final beat too
+  // when AFTER_FINAL is set. The abort leaves a framing error in place.
+  task automatic framing_probe(input string name, input logic [15:0] tag, input bit with_first, input bit after_final,
+                               input bit fault);
+    loaded = name;
+    compare_on = 1'b0;
+    open_checked();
+    if (with_first)
+      send_beat(tones[0][79:64], tones[0][63:0]);
+    if (after_final)
+      send_beat(tones[TONES - 1][79:64], tones[TONES - 1][63:0]);
+    send_beat(tag, tones[TONES - 2][63:0]);
+    if (fault) begin
+      expect_framing_error(name);
+    end else begin
+      repeat (4 * FRAMING_LATENCY) @(posedge clk_core);
+    end
+    command(OCC_ABORT, 16'h0);
+    expect_busy(1'b0);
+    repeat (20) @(posedge clk_core);
+    if (return_count != 0)
+      fail($sformatf("%s: %0d return beats after the abort", name, return_count));
+  endtask
+
+  // An occasion with one framing fault, run to its end: it carries on with its 256 return beats, not compared.
+  localparam int FAULT_STRAY_LAST = 0;                       // last flag on the last beat of port 3
+  localparam int FAULT_EXTRA_BEAT = 1;                       // a plain beat right after the final one
+  localparam int FAULT_NO_FINAL = 2;                         // start with the final beat left out
+
+  task automatic faulty_occasion(input int q, input int fault);
+    int stray = 3 * PART_BEATS_PER_PORT + PART_BEATS_PER_PORT - 1;
+    string name = fault == FAULT_STRAY_LAST ? "stray last flag" : fault == FAULT_EXTRA_BEAT ? "beat after the final"
+                  : "start without the final beat";
+    load("nominal", q);
+    compare_on = 1'b0;
+    open_checked();
+    loaded = {name, ", ", loaded};
+    case (fault)
+      FAULT_STRAY_LAST: begin
+        tones[stray][79] = 1'b1;
+        fork
+          send_tones(q, TIMING_TOP, TONES);
+          begin
+            repeat ((stray / PART_BEATS_PER_PORT) * BEATS_PER_PORT + q * PART_BEATS_PER_PORT +
+                    stray % PART_BEATS_PER_PORT + 1) @(posedge clk_core);
+            expect_framing_error(loaded);
+          end
+        join
+        tones[stray][79] = 1'b0;
+        start_cycle = cycle;
+        command(OCC_START, start_param);
+      end
+      FAULT_EXTRA_BEAT: begin
+        send_tones(q, TIMING_TOP, TONES);
+        send_beat(tones[TONES - 2][79:64], tones[TONES - 2][63:0]);
+        expect_framing_error(loaded);
+        start_cycle = cycle;
+        command(OCC_START, start_param);
+      end
+      default: begin
+        send_tones(q, TIMING_TOP, TONES - 1);
+        start_cycle = cycle;
+        command(OCC_START, start_param);
+        expect_framing_error(loaded);
+      end
+    endcase
+    finish_occasion();
+  endtask
+
+  // Each framing fault in its own occasion, each followed by a clean one; legal beats never raise the flag.
+  task automatic run_framing(input int q);
+    int other = (q + 1) % 4;
+
+    // IDLE BEATS IGNORED
+    load("nominal", q);
+    loaded = "idle";
+    expect_busy(1'b0);
+    send_beat(tones[TONES - 1][79:64], tones[TONES - 1][63:0]);
+    send_beat(tone_tag_of(3, final_index(q), 1'b0, 1'b1), tones[0][63:0]);
+    send_beat(tones[5][79:64], tones[5][63:0]);
+    repeat (4 * FRAMING_LATENCY) @(posedge clk_core);
+
+    // SHORT OCCASIONS, ABORTED
+    framing_probe("last flag two beats before the final", tone_tag_of(7, final_index(q) - 2, 1'b0, 1'b1), 1'b1,
+                  1'b0, 1'b1);
+    framing_probe("last flag on the final index of the next quarter", tone_tag_of(7, final_index(other), 1'b0, 1'b1),
+                  1'b1, 1'b0, 1'b1);
+    framing_probe("final beat sent twice", tones[TONES - 1][79:64], 1'b1, 1'b1, 1'b1);
+    framing_probe("abort without a final beat", tones[7][79:64], 1'b1, 1'b0, 1'b0);
+    framing_probe("final beat of the next quarter with both flags", tone_tag_of(7, final_index(other), 1'b1, 1'b1),
+                  1'b0, 1'b0, 1'b0);
+    framing_probe("final beat of the held quarter, no first beat", tone_tag_of(7, final_index(other), 1'b0, 1'b1),
+                  1'b0, 1'b0, 1'b0);
+    framing_probe("final beat of another quarter than the held one", tones[TONES - 1][79:64], 1'b0, 1'b0, 1'b1);
+
+    // WHOLE OCCASIONS
+    // Every faulty occasion is followed by a clean one, whose open clears the flag.
+    faulty_occasion(q, FAULT_STRAY_LAST);
+    load("nominal", q);
+    compare_on = 1'b1;
+    open_checked();
+    send_tones(q, TIMING_TOP, TONES);
+    start_cycle = cycle;
+    command(OCC_START, start_param);
+    finish_occasion();
+
+    faulty_occasion(q, FAULT_EXTRA_BEAT);
+    load("interferer_60db", q);
+    compare_on = 1'b1;
+    open_checked();
+    send_tones(q, TIMING_TOP, TONES);
+    start_cycle = cycle;
+    command(OCC_START, start_param);
+    finish_occasion();
+
+    // The final beat in the cycle of the start counts as taken.
+    faulty_occasion(q, FAULT_NO_FINAL);
+    load("nominal", q);
+    compare_on = 1'b1;
+    open_checked();
+    send_tones(q, TIMING_TOP, TONES - 1);
+    tone_valid <= 1'b1;
+    tone_data <= tones[TONES - 1][63:0];
+    tone_tag <= tones[TONES - 1][79:64];
+    start_cycle = cycle;
+    command(OCC_START, start_param);
+    tone_valid <= 1'b0;
+    finish_occasion();
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("part=%d", part));
-    watchdog_cycles = (test_name == "schedule" ? 4 : 2) * (BEATS_PER_OCCASION + 130000 / LANES) * 5 / 4 + 20000;
+    watchdog_cycles = (test_name == "framing" ? 7 : test_name == "schedule" ? 4 : 2) *
+                      (BEATS_PER_OCCASION + 130000 / LANES) * 5 / 4 + 20000;
     $display("run %s, partition %0d, %0d lanes", test_name, part, LANES);
     reset_partition(20);
     case (test_name)
@@ -427,6 +622,7 @@ module fpd_part_tb;
       "abort": run_abort();
       "late": run_late();
       "dense": run_dense();
+      "framing": run_framing(part);
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
