@@ -31,17 +31,119 @@ Excerpt of the 8-lane synthesis log::
 
 Each lane costs about 13,900 cells and the rest of the partition about 28,100.
 The top's own logic synthesized to about 29,000 cells. The totals are then
-about 587,000 cells at 8 lanes, 476,000 at 6 and 365,000 at 4, against the
-estimate of 315,000. A partition at 8 lanes is also above the 110,000 cells
-that the sign-off command fits on this machine in one level.
+about 587,000 cells at 8 lanes, 476,000 at 6 and 365,000 at 4. A partition at
+8 lanes is also above the 110,000 cells that the sign-off command fits on this
+machine in one level.
 
-We set LANES to 4 (commit 4c8e51e). The partition at 4 lanes is still 18%
-over the specification's 71,000-cell estimate, which we report and do not pad
-or cut. The throughput limit scales inversely with the lane count, so the
-goal occasion_cycles x lanes <= 144,000 is unchanged. The top bench measures
-occasion_cycles 31,155 (124,620 x lanes) and occasion_interval_cycles 43,002
-against 50,300.
+We set LANES to 4 (commit 4c8e51e). The throughput limit scales inversely with
+the lane count, so the goal occasion_cycles x lanes <= 144,000 is unchanged.
+The top bench measures occasion_cycles 31,155 (124,620 x lanes) and
+occasion_interval_cycles 43,002 against 50,300.
+
+
+Against the estimate
+--------------------
+
+The specification estimates 71,000 cells per partition and 30,000 at the top
+at the planned 8 lanes, about 315,000 in all, and about 210,000 in all at 4
+lanes. With the top at 30,000 in both, that is about 45,000 cells per
+partition at 4 lanes, or about 6,500 cells a lane and 19,000 for the rest of
+the partition. The first synthesis above gives 13,900 a lane and 28,100 for
+the rest, so the design is over the estimate at every lane count, about 1.9
+times at 8 lanes (587,000 against 315,000) and 1.7 times at 4 (365,000 against
+210,000).
+
+The design as built at 4 lanes has 402,573 cells after routing and fill
+(4 x 90,637 + 40,025), about 1.9 times the 4-lane estimate. Synthesis gives
+78,931 cells per partition and 31,493 at the top, 347,217 in all (1.65 times).
+The rest is repair buffers and the clock trees.
+
+The units below are counted by ``scripts/cell_units.py`` on the synthesized
+netlists of the layouts of b277c15 (synthesis stamps ``done.a4fe45b7c7b129e6``
+and ``done.00b8d44f335b12f3``). A register or SRAM counts for the unit of its
+instance name, and a combinational cell for the unit of the nearest register
+or SRAM that it feeds.
+
+.. list-table:: Synthesized partition at 4 lanes
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+     - Registers
+   * - Lanes (``g_lane[*].u_lane``)
+     - 18,038
+     - 22.9%
+     - 2,144
+   * - Twiddle generators (``g_lane[*].u_twiddle``)
+     - 15,528
+     - 19.7%
+     - 1,600
+   * - Whitening (``u_whiten``)
+     - 30,149
+     - 38.2%
+     - 5,923
+   * - Covariance (``u_cov``, ``u_cov_mem``)
+     - 6,395
+     - 8.1%
+     - 1,711
+   * - Ingress (``u_ingress``, ``u_tone_mem``, tone port registers)
+     - 2,402
+     - 3.0%
+     - 387
+   * - Transform (``u_xform``)
+     - 1,098
+     - 1.4%
+     - 160
+   * - Return (``u_collect``, return and status registers)
+     - 5,132
+     - 6.5%
+     - 1,037
+   * - Control (``u_seq``, occasion port registers)
+     - 189
+     - 0.2%
+     - 54
+   * - Partition
+     - 78,931
+     - 100%
+     - 13,016
+
+A lane with its twiddle generator takes about 8,400 cells, above the
+estimate's 6,500 a lane before the whitening, covariance and return logic
+that each lane also feeds are counted.
+
+.. list-table:: Synthesized top
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - Back end (power, CFAR, pick, report)
+     - 25,300
+     - 80.3%
+   * - Combiner and profile memory
+     - 3,315
+     - 10.5%
+   * - Registers and clock crossings
+     - 1,022
+     - 3.2%
+   * - Return stations
+     - 604
+     - 1.9%
+   * - Fronthaul and tone router
+     - 528
+     - 1.7%
+   * - Occasion control and stations
+     - 474
+     - 1.5%
+   * - Tone stations
+     - 250
+     - 0.8%
+   * - Top
+     - 31,493
+     - 100%
 
 What this leaves open: the partition and the die are larger than the plan's
 first outline (see the placement record), and the cell count is over the
-estimate at every lane count.
+estimate at every lane count, at 4 lanes by 1.65 times after synthesis and
+1.9 times after routing.
