@@ -25,6 +25,6 @@ proc extract_for_timing {rules} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-proc repair_on_extracted {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc repair_on_extracted {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
