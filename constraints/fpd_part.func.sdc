@@ -23,24 +23,26 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # Each bus crosses from a top station to a partition port register in one cycle, and the cycle is split evenly
-# between the station's side and the partition's side.
+# between the station's side and the partition's side, with the inputs' share moved 45 ps towards the
+# partition, since the placed contexts leave the stations' side far more than they need. An input may arrive
+# up to 15 ps before the partition's mean clock, since the stations of the placed contexts run early against it.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # TONE BUS
-set_input_delay {*}$core_outside -max 355 [get_ports {tone_valid tone_data[*] tone_tag[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {tone_valid tone_data[*] tone_tag[*]}]
+set_input_delay {*}$core_outside -max 310 [get_ports {tone_valid tone_data[*] tone_tag[*]}]
+set_input_delay {*}$core_outside -min -15 [get_ports {tone_valid tone_data[*] tone_tag[*]}]
 
 # OCCASION BUS AND RESET
-set_input_delay {*}$core_outside -max 355 [get_ports {occ_cmd[*] occ_param[*] rst_core_n}]
-set_input_delay {*}$core_outside -min 0 [get_ports {occ_cmd[*] occ_param[*] rst_core_n}]
+set_input_delay {*}$core_outside -max 310 [get_ports {occ_cmd[*] occ_param[*] rst_core_n}]
+set_input_delay {*}$core_outside -min -15 [get_ports {occ_cmd[*] occ_param[*] rst_core_n}]
 
 # RETURN BUS AND STATUS
 set_output_delay {*}$core_outside -max 355 [get_ports {ret_valid ret_data[*] sts_busy sts_error}]
 set_output_delay {*}$core_outside -min 0 [get_ports {ret_valid ret_data[*] sts_busy sts_error}]
 
 # SCAN AND TEST
-set_input_delay {*}$core_outside -max 355 [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core_outside -max 310 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core_outside -min -15 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$core_outside -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -35,7 +35,7 @@ route_detailed $out_dir/drc_route.rpt $route_time_limit
 # REPAIR ON EXTRACTED WIRES
 # The clock arrivals move once the tree is routed, and the port registers' hold with them.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_on_extracted $hold_margin $extraction_rules
+repair_on_extracted $route_setup_margin $hold_margin $extraction_rules
 
 # ROUTER CHECK
 check_routing $out_dir/drc.rpt

@@ -9,6 +9,9 @@ set sram_clock_lead 30
 # REPAIR
 # The block is timed flat at the top a few ps worse for hold than alone, so it keeps that much in hand.
 set hold_margin 10
+# The repair on extracted wires aims above zero, because sign-off's timer and the last extraction read the
+# routed partition a few ps apart, and one routed layout stopped at +0.4 ps.
+set route_setup_margin 12
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.2 M3 0.15 M4 0.1 M5 0.1 M6 0.05}
@@ -16,5 +19,8 @@ set congestion_iterations 100
 set channel_mouth 5
 
 # DETAILED ROUTE
+# Global routing can leave a single gcell edge one track over in an SRAM channel, which the detailed router
+# absorbs; more than this many stops the stage.
+set route_overflow_limit 4
 set route_wns_floor -20
 set route_time_limit 2400
