@@ -27,15 +27,19 @@ foreach {bottom top} [list $core_inset $channel_a_bottom \
 }
 
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 6.25
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 6.25
+# The rails alternate every half pitch on M8 and M9, so a bump pad of 16 um covers three straps of its own rail.
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 6.25 \
+  -spacing [expr {$m8_strap_pitch / 2.0 - $m8_strap_width}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 6.25 \
+  -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cuts between M6 and M7 and between M8 and M9 are spread to the deck's spacing.
+# Cuts between M6 and M7 and between M8 and M9 are spread to the deck's spacing. The channel rows' stacks
+# from M2 to M7 get an 80 nm cut pitch too, because at the default pitch their V6 cuts stand closer than 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -44,7 +48,12 @@ define_pdn_grid -name partitions -macro -cells fpd_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # PROFILE SRAMS
+# The core's M5 straps, 10.8 um apart, land on each SRAM's M4 supply pins only once or twice. The SRAMs get
+# their own M5 straps every 2.16 um instead, joined up to the SE block's M6 straps. They start 1 um inside the
+# west edge to keep their M4 landings clear of the signal pins there.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen -failed_via_report $out_dir/failed_vias.txt
