@@ -88,13 +88,39 @@ proc db_instance {block name} {
   return $inst
 }
 
+proc x_sorted {insts} {
+  set keyed [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc chunks_of {insts size} {
+  set chunks {}
+  for {set first 0} {$first < [llength $insts]} {incr first $size} {
+    lappend chunks [lrange $insts $first [expr {$first + $size - 1}]]
+  }
+  return $chunks
+}
+
+# Every register behind rpt_tready takes the ready in one cycle (the source loads its next beat on the edge
+# that samples it), so the input's setup and hold are alike at each of them only at one arrival. They hang
+# on one root buffer, whose leaves serve them in groups, and stay out of the other groups.
 set block [ord::get_db_block]
+set ready_registers {}
+foreach cell [get_fanout -from [get_ports rpt_tready] -endpoints_only -only_cells] {
+  dict set ready_registers [[db_instance $block [get_full_name $cell]] getName] 1
+}
+
 set port_clock_pins [port_registers]
 set port_groups {}
+set ready_insts {}
 foreach pin $port_clock_pins {
   set inst [db_instance $block [file dirname [get_full_name $pin]]]
   set term [$inst findITerm CLK]
   if {[[$term getNet] getName] ne "clk_core"} {
+    continue
+  }
+  if {[dict exists $ready_registers [$inst getName]]} {
+    lappend ready_insts $inst
     continue
   }
   set group [$inst getGroup]
@@ -102,18 +128,15 @@ foreach pin $port_clock_pins {
 }
 set port_chunks {}
 dict for {group_name members} $port_groups {
-  set keyed [lmap inst $members {list [lindex [$inst getLocation] 0] $inst}]
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  for {set first 0} {$first < [llength $sorted]} {incr first $port_chunk_size} {
-    lappend port_chunks [lrange $sorted $first [expr {$first + $port_chunk_size - 1}]]
-  }
+  lappend port_chunks {*}[chunks_of [x_sorted $members] $port_chunk_size]
 }
-foreach chunk $port_chunks {
+set ready_chunks [chunks_of [x_sorted $ready_insts] $port_chunk_size]
+foreach chunk [concat $port_chunks $ready_chunks] {
   foreach inst $chunk {
     [$inst findITerm CLK] disconnect
   }
 }
-puts "port registers: [tcl::mathop::+ {*}[lmap chunk $port_chunks {llength $chunk}]] on the core's root in [llength $port_chunks] groups"
+puts "port registers: [tcl::mathop::+ {*}[lmap chunk $port_chunks {llength $chunk}]] on the core's root in [llength $port_chunks] groups, [llength $ready_insts] behind rpt_tready in [llength $ready_chunks] groups on one root"
 
 # SRAM CLOCK PINS
 # As in the partition, the profile SRAMs leave the tree builder's macro tree and are hung on register
@@ -271,15 +294,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 set port_aim [mean_clock_arrival clk_core slow]
 set port_clock_master [[ord::get_db] findMaster $port_clock_buffer]
-set port_feeds {}
-set index 0
-foreach chunk $port_chunks {
-  set xs [lmap inst $chunk {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $chunk {lindex [$inst getLocation] 1}]
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+proc nearest_leaf {x y} {
   set best_distance -1
-  dict for {name leaf} $leaf_buffers {
+  dict for {name leaf} $::leaf_buffers {
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
@@ -287,56 +304,109 @@ foreach chunk $port_chunks {
       set best_leaf $leaf
     }
   }
-  set feeds [list [[$best_leaf findITerm Y] getNet]]
-  set driver $best_leaf
-  while {$driver ne "" && [llength $feeds] < $port_feed_levels} {
+  return $best_leaf
+}
+
+proc centre_of {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# A buffer at the centre of its loads, on a clock net of its own, in the region of its first load.
+proc port_buffer {name loads region_inst} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::port_clock_master clkbuf_port_$name]
+  set net [odb::dbNet_create $block clknet_port_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach term $loads {
+    $term connect $net
+  }
+  lassign [centre_of [lmap term $loads {$term getInst}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group [$region_inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  return $buffer
+}
+
+# The feeds of a group: the nets above its nearest leaf buffer, from the leaf up.
+proc feeds_above {leaf} {
+  set feeds [list [[$leaf findITerm Y] getNet]]
+  set driver $leaf
+  while {$driver ne "" && [llength $feeds] < $::port_feed_levels} {
     set feed [[$driver findITerm A] getNet]
     set driver [driver_of $feed]
     if {$driver ne ""} {
       lappend feeds $feed
     }
   }
-  set buffer [odb::dbInst_create $block $port_clock_master clkbuf_port_$index]
-  set net [odb::dbNet_create $block clknet_port_$index]
-  $net setSigType CLOCK
+  return $feeds
+}
+
+set port_feeds {}
+set index 0
+foreach chunk $port_chunks {
+  set buffer [port_buffer $index [lmap inst $chunk {$inst findITerm CLK}] [lindex $chunk 0]]
+  set feeds [feeds_above [nearest_leaf {*}[centre_of $chunk]]]
   [$buffer findITerm A] connect [lindex $feeds 0]
-  [$buffer findITerm Y] connect $net
-  foreach inst $chunk {
-    [$inst findITerm CLK] connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set group [[lindex $chunk 0] getGroup]
-  if {$group ne "NULL"} {
-    $group addInst $buffer
-  }
   lappend port_feeds [list $chunk $buffer $feeds]
   incr index
 }
+
+set ready_leaves {}
+foreach chunk $ready_chunks {
+  lappend ready_leaves [port_buffer ready_$index [lmap inst $chunk {$inst findITerm CLK}] [lindex $chunk 0]]
+  incr index
+}
+set ready_root [port_buffer ready_root [lmap leaf $ready_leaves {$leaf findITerm A}] [lindex $ready_insts 0]]
+set feeds [feeds_above [nearest_leaf {*}[centre_of $ready_insts]]]
+[$ready_root findITerm A] connect [lindex $feeds 0]
+lappend port_feeds [list $ready_insts $ready_root $feeds]
 global_connect
 detailed_placement
 
 # Each group takes the latest feed that is not late, and delay buffers ahead of its own buffer then bring it
-# to the mean.
+# to the mean. A second pass starts again from each group's feeds, once every group loads the tree.
 proc port_offset {chunk aim} {
   estimate_parasitics -placement
   set arrivals [lmap inst $chunk {clock_arrival [get_pins [$inst getName]/CLK] clk_core slow}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $aim}]
 }
 
-set pad_master [[ord::get_db] findMaster $port_pad_buffer]
-set pad_index 0
-foreach entry $port_feeds {
-  lassign $entry chunk buffer feeds
+proc remove_pads {buffer} {
+  set driver [driver_of [[$buffer findITerm A] getNet]]
+  while {$driver ne "" && [string match clkpad_port_* [$driver getName]]} {
+    set feed [[$driver findITerm A] getNet]
+    set pad_net [[$driver findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    foreach term [$driver getITerms] {
+      $term disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $pad_net
+    [$buffer findITerm A] connect $feed
+    set driver [driver_of $feed]
+  }
+}
+
+proc balance_group {chunk buffer feeds aim} {
+  global pad_index
+  set block [ord::get_db_block]
+  remove_pads $buffer
   set offsets {}
   foreach feed $feeds {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
-    lappend offsets [port_offset $chunk $port_aim]
+    lappend offsets [port_offset $chunk $aim]
   }
   set best_feed ""
   foreach feed $feeds offset $offsets {
-    if {$offset <= $port_tolerance && ($best_feed eq "" || $offset > $best_offset)} {
+    if {$offset <= $::port_tolerance && ($best_feed eq "" || $offset > $best_offset)} {
       set best_feed $feed
       set best_offset $offset
     }
@@ -351,9 +421,10 @@ foreach entry $port_feeds {
   set feed $best_feed
   set group [$buffer getGroup]
   lassign [$buffer getLocation] x y
-  while {$best_offset < -$port_tolerance && $pads < $port_pad_limit} {
-    set pad [odb::dbInst_create $block $pad_master clkpad_port_$pad_index]
+  while {$best_offset < -$::port_tolerance && $pads < $::port_pad_limit} {
+    set pad [odb::dbInst_create $block $::pad_master clkpad_port_$pad_index]
     set pad_net [odb::dbNet_create $block clknet_pad_$pad_index]
+    incr pad_index
     $pad_net setSigType CLOCK
     [$pad findITerm A] connect $feed
     [$pad findITerm Y] connect $pad_net
@@ -364,10 +435,13 @@ foreach entry $port_feeds {
     if {$group ne "NULL"} {
       $group addInst $pad
     }
-    set offset [port_offset $chunk $port_aim]
-    if {$offset > $port_tolerance} {
+    set offset [port_offset $chunk $aim]
+    if {$offset > $::port_tolerance} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $feed
+      foreach term [$pad getITerms] {
+        $term disconnect
+      }
       odb::dbInst_destroy $pad
       odb::dbNet_destroy $pad_net
       break
@@ -375,10 +449,21 @@ foreach entry $port_feeds {
     set feed $pad_net
     set best_offset $offset
     incr pads
-    incr pad_index
   }
-  puts [format "%d port registers by %s from %s and %d delay buffers, %+.1f ps from the mean of all registers" \
+  return [format "%d port registers by %s from %s and %d delay buffers, %+.1f ps from the mean of all registers" \
     [llength $chunk] [$buffer getName] [$best_feed getName] $pads $best_offset]
+}
+
+set pad_master [[ord::get_db] findMaster $port_pad_buffer]
+set pad_index 0
+foreach pass {1 2} {
+  foreach entry $port_feeds {
+    lassign $entry chunk buffer feeds
+    set line [balance_group $chunk $buffer $feeds $port_aim]
+    if {$pass == 2} {
+      puts $line
+    }
+  }
 }
 global_connect
 detailed_placement
@@ -395,6 +480,28 @@ write_clock_report $out_dir/clock_tree.txt
 
 estimate_parasitics -placement
 write_port_register_report $out_dir/port_registers_tree.txt $port_clock_pins
+
+# READY TRUNK
+# Hold repair would put delay cells on the ready's buffer tree, which every register behind rpt_tready shares,
+# and so lengthen the setup path of them all. The trunk is kept from the repairs, and hold is mended at the
+# registers alone.
+set ready_trunk {}
+set pending [list [[$block findBTerm rpt_tready] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend ready_trunk $net
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach net $ready_trunk {
+  $net setDoNotTouch 1
+}
+puts "rpt_tready trunk: [llength $ready_trunk] nets kept from the repairs"
 
 # SETUP AND HOLD REPAIR
 repair_timing -setup

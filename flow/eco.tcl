@@ -34,6 +34,114 @@ extract_for_timing $extraction_rules
 repair_case_nets
 detailed_placement
 
+# PORT REGISTER BALANCE
+# Routing spreads the port register groups that the tree stage hung at the mean of all registers (by up to
+# 50 ps at the slow corner on one layout, where the limit is 35.45 ps at every corner). On extracted wires, a
+# group whose registers reach past the window on one side only gains or loses a delay buffer ahead of its
+# buffer. The ready group's leaves hang on one root and move with it. The balance is made in the functional
+# pass alone, which comes second, so the shift pass leaves the groups as the tree stage hung them.
+proc port_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
+  if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
+    error "no clk_core arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc group_registers {buffer} {
+  set registers {}
+  set pending [list [[$buffer findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[string match clkbuf_port_* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster $port_pad_buffer]
+set port_window $eco_port_window
+set pads_added 0
+set pads_removed 0
+set balance_groups [expr {![string match *.shift.sdc $::env(FLOW_SDC)]}]
+foreach scene {slow fast} {
+  dict set port_aim $scene [mean_clock_arrival clk_core $scene]
+}
+foreach buffer [$block getInsts] {
+  if {!$balance_groups || ![string match clkbuf_port_* [$buffer getName]]} {
+    continue
+  }
+  set feed [[$buffer findITerm A] getNet]
+  set driver ""
+  foreach term [$feed getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver ne "" && [string match clkbuf_port_* [$driver getName]]} {
+    continue
+  }
+  set late 0
+  set early 0
+  foreach register [group_registers $buffer] {
+    set pin [get_pins [$register getName]/CLK]
+    foreach scene {slow fast} {
+      set offset [expr {[port_arrival $pin $scene] - [dict get $port_aim $scene]}]
+      if {$offset > $port_window} {
+        set late 1
+      }
+      if {$offset < -$port_window} {
+        set early 1
+      }
+    }
+  }
+  # The tree stage kept these cells from the repairs, which also keeps them from being reconnected here.
+  $buffer setDoNotTouch 0
+  if {$late && !$early && $driver ne "" && [string match clkpad_port_* [$driver getName]]} {
+    $driver setDoNotTouch 0
+    set pad_net [[$driver findITerm Y] getNet]
+    set upstream [[$driver findITerm A] getNet]
+    foreach term [$driver getITerms] {
+      $term disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $pad_net
+    [$buffer findITerm A] connect $upstream
+    incr pads_removed
+  } elseif {$early && !$late} {
+    set pad [odb::dbInst_create $block $pad_master clkpad_port_eco_$pads_added]
+    set pad_net [odb::dbNet_create $block clknet_pad_eco_$pads_added]
+    $pad_net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $pad_net
+    [$buffer findITerm A] connect $pad_net
+    lassign [$buffer getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    if {[$buffer getGroup] ne "NULL"} {
+      [$buffer getGroup] addInst $pad
+    }
+    $pad setDoNotTouch 1
+    incr pads_added
+  }
+  $buffer setDoNotTouch 1
+}
+puts "port register balance: $pads_added delay buffers added, $pads_removed removed"
+global_connect
+detailed_placement
+
 # REPAIR
 # Setup is aimed 25 ps over zero. On one layout the router's timer read the rpt_tready input paths 13.4 ps
 # better than sign-off's timer: its clock arrivals run a few percent earlier, and its port reference, the
@@ -42,7 +150,47 @@ set eco_setup_margin 25
 repair_eco $eco_setup_margin $hold_margin $extraction_rules
 
 # ROUTER CHECK
+# A net that the reroute leaves open or in violation is routed once more, with the wires of every net on the
+# cells within 2 um of the fault, so that the router finds the pin's access again. A station register beside
+# a partition's edge was left open after the ECO's repair changed its input net.
 check_routing $out_dir/drc.rpt
+set faults {}
+if {[file exists $out_dir/drc.rpt]} {
+  set report [open $out_dir/drc.rpt r]
+  set text [read $report]
+  close $report
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $text] {
+    lappend faults [list $x0 $y0 $x1 $y1]
+  }
+}
+if {[llength $faults] > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(2.0 * $dbu)}]
+  set cleared {}
+  foreach fault $faults {
+    lassign [lmap value $fault {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set cleared [$net getName] 1
+        }
+      }
+    }
+  }
+  puts "router check: [llength $faults] faults, [dict size $cleared] nets near them routed again"
+  route_detailed $out_dir/drc_mend.rpt $route_time_limit
+  check_routing $out_dir/drc.rpt
+}
 set violations 0
 if {[file exists $out_dir/drc.rpt]} {
   set report [open $out_dir/drc.rpt r]

@@ -38,6 +38,11 @@ write_db $out_dir/$level.odb
 write_def $out_dir/$level.def
 write_verilog $out_dir/$level.v
 write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+if {[info exists supply_pin_length]} {
+  puts [exec python3 scripts/lef_pin_rows.py $out_dir/$level.lef --layer $supply_pin_layer --length $supply_pin_length]
+}
+# The abstract blocks the whole bounding box; an L-shaped top keeps its notch free for the integrator.
+puts [exec python3 scripts/lef_outline.py $out_dir/$level.lef $out_dir/$level.def]
 
 # PARASITICS
 # The platform's extraction rules hold one model, so one SPEF serves every corner.

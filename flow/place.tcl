@@ -51,6 +51,19 @@ repair_design
 detailed_placement
 improve_placement
 
+# SCAN ENABLE
+# The tree is built here, so the clock tree, the router and the ECO stage start from it. Its long wires are
+# repaired with the case analysis lifted, which hides the net from repair_design.
+if {[info exists scan_enable_leaf_size]} {
+  source flow/scan_enable_tree.tcl
+  detailed_placement
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
+
 # SETUP REPAIR
 # The placer's own sizing stops far from the clock (-326 ps on the first partition run), and a tree built on
 # that would only hide it, so setup is repaired once here and the cells legalized again.

@@ -65,6 +65,7 @@ FLOORPLAN_FILES := flow/load.tcl flow/floorplan.tcl flow/tapcells.tcl flow/scan_
   flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count.tcl flow/picture.tcl \
   flow/views.tcl tools/pnr.mk tools/pnr_hooks.tcl
+TOP_PLACE_FILES := $(PLACE_FILES) flow/scan_enable_tree.tcl
 CTS_FILES := flow/load_corners.tcl flow/cts.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
 TOP_CTS_FILES := flow/load_corners.tcl flow/cts_top.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
@@ -76,12 +77,16 @@ ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/sta
 ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl tools/pnr_eco.tcl
 FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
-  tools/pnr.mk tools/pnr_hooks.tcl
+  scripts/lef_pin_rows.py scripts/lef_outline.py tools/pnr.mk tools/pnr_hooks.tcl
 
 # The settings of the stages from the clock tree on do not touch the placement's key.
 place_settings = $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
 
-PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE))
+# The partition's lane multipliers are deep for the period too, and its routed margin was only 10 ps at the
+# search of medium effort.
+PART_SYNTH_EFFORT ?= high
+PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) \
+  $(PART_SYNTH_EFFORT))
 PART_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_part),$(PART_SYNTH_KEY))
 PART_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_part),$(PART_FLOORPLAN_KEY))
 PART_CTS_KEY := $(call content_key,$(CTS_FILES) $(wildcard flow/fpd_part/*.tcl),$(PART_PLACE_KEY) $(FF_LIBS))
@@ -93,7 +98,7 @@ TOP_SYNTH_EFFORT ?= high
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES),$(SS_LIBS) $(FLOW_DONT_USE) $(PART_PLACE_KEY) \
   $(TOP_SYNTH_EFFORT))
 TOP_FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_FILES) $(call place_settings,fpd_top),$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call content_key,$(PLACE_FILES) $(call place_settings,fpd_top),$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call content_key,$(TOP_PLACE_FILES) $(call place_settings,fpd_top),$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call content_key,$(TOP_CTS_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_PLACE_KEY) $(FF_LIBS) $(PART_FINAL_KEY))
 TOP_GLOBAL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call content_key,$(ROUTE_FILES) $(wildcard flow/fpd_top/*.tcl),$(TOP_GLOBAL_ROUTE_KEY))
@@ -149,7 +154,7 @@ final-top: $(TOP_FINAL_DONE)
 $(PART_SYNTH_DONE):
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_TOP=fpd_part FLOW_OUT=$(@D) FLOW_RTL="$(PART_RTL)" FLOW_SDC=$(PART_SDC) FLOW_LIBERTY="$(PART_LIBERTY)" \
-	  timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+	  FLOW_SYNTH_EFFORT=$(PART_SYNTH_EFFORT) timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 	touch $@
 
 $(PART_FLOORPLAN_DONE): | $(PART_SYNTH_DONE)

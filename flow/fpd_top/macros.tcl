@@ -24,6 +24,29 @@ foreach inst $partitions y $partition_y orient $partition_orients {
   $inst setPlacementStatus FIRM
 }
 
+# No cell abuts a partition: the ECO's reroute once left the pin of a buffer 0.3 um east of a partition
+# without access. A hard blockage rings each partition, clipped to the core.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - round($partition_halo * $dbu)) / double($dbu)}]
+  set y0 [expr {max([$core yMin], [$box yMin] - round($partition_halo * $dbu)) / double($dbu)}]
+  set x1 [expr {([$box xMax] + round($partition_halo * $dbu)) / double($dbu)}]
+  set y1 [expr {([$box yMax] + round($partition_halo * $dbu)) / double($dbu)}]
+  set inner_x0 [expr {[$box xMin] / double($dbu)}]
+  set inner_x1 [expr {[$box xMax] / double($dbu)}]
+  set inner_y0 [expr {[$box yMin] / double($dbu)}]
+  set inner_y1 [expr {[$box yMax] / double($dbu)}]
+  foreach region [list [list $x0 $y0 $x1 $inner_y0] [list $x0 $inner_y1 $x1 $y1] \
+                       [list $x0 $inner_y0 $inner_x0 $inner_y1] [list $inner_x1 $inner_y0 $x1 $inner_y1]] {
+    lassign $region rx0 ry0 rx1 ry1
+    if {$rx1 > $rx0 && $ry1 > $ry0} {
+      create_blockage -region $region
+    }
+  }
+}
+
 # PROFILE SRAMS
 set srams [instances_of $block fakeram_256x64]
 if {[llength $srams] != 4} {

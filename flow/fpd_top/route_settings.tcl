@@ -6,7 +6,7 @@ set sram_buffer_gap 1
 set sram_feed_levels 6
 set sram_clock_lead 30
 set port_clock_buffer BUFx8_ASAP7_75t_R
-set port_chunk_size 24
+set port_chunk_size 8
 set port_feed_levels 7
 set port_pad_buffer BUFx2_ASAP7_75t_R
 set port_pad_limit 4
@@ -14,6 +14,10 @@ set port_tolerance 8
 
 # REPAIR
 set hold_margin 10
+# The routed stage closes setup at zero, and the ECO stage then aims higher.
+set route_setup_margin 0
+# Port groups are balanced again on extracted wires if they reach past this, either side of the mean.
+set eco_port_window 24
 
 # GLOBAL ROUTE
 # The access strips counted for overflow are the keep-out in front of the profile SRAMs' pins.
@@ -23,8 +27,8 @@ set inner_channel $sram_pin_keepout
 set channel_mouth 5
 
 # DETAILED ROUTE
-# Global routing leaves a few isolated gcell edges one track over at the SE block's west edge, which the
-# detailed router absorbs; more than this many stops the stage.
-set route_overflow_limit 8
+# Global routing leaves a few isolated gcell edges one track over, at the SE block's west edge and, with M7
+# straps every 5.4 um, in the channels. The detailed router absorbs them; more than this many stops the stage.
+set route_overflow_limit 16
 set route_wns_floor -20
 set route_time_limit 2400

@@ -49,6 +49,7 @@ set sram_pin_keepout 5
 
 # MACROS
 set macro_halo {0.54 0.54}
+set partition_halo 0.54
 
 # PINS
 set fronthaul_span 60
@@ -67,15 +68,24 @@ set m5_strap_pitch 10.8
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 25
-set m9_strap_width 1.6
-set m9_strap_pitch 25
+# M7 repeats at the partitions' M6 pin pitch, so each pin takes its rail's current every 5.4 um along its
+# length. The partition's own drop analysis is fed at these landings.
+set m7_strap_pitch 5.4
+# M8 and M9 straps every 5 um for each rail, so that the current from a bump spreads sideways in both layers
+# before it reaches the partitions. Each rail then covers 28% of the layer, against 6.4% at 1.6 um every 25 um.
+set m8_strap_width 1.4
+set m8_strap_pitch 5
+set m9_strap_width 1.4
+set m9_strap_pitch 5
+set sram_strap_width 0.216
+set sram_strap_pitch 2.16
 
 # SCAN
 set scan_chains 4
 set scan_chain_offset 32
+set scan_enable_leaf_size 24
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_node_buffer BUFx8_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.55
