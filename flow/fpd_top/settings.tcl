@@ -46,6 +46,7 @@ set sram_column_y 79.92
 # The SRAMs stand six M4 tracks apart, so a pin at one's top corner keeps clear of the next one's obstruction.
 set sram_stack_gap 0.288
 set sram_pin_keepout 5
+set sram_read_width 30
 
 # MACROS
 set macro_halo {0.54 0.54}
