@@ -150,24 +150,34 @@ set eco_setup_margin 25
 repair_eco $eco_setup_margin $hold_margin $extraction_rules
 
 # ROUTER CHECK
-# A net that the reroute leaves open or in violation is routed once more, with the wires of every net on the
-# cells within 2 um of the fault, so that the router finds the pin's access again. A station register beside
-# a partition's edge was left open after the ECO's repair changed its input net.
-check_routing $out_dir/drc.rpt
-set faults {}
-if {[file exists $out_dir/drc.rpt]} {
-  set report [open $out_dir/drc.rpt r]
-  set text [read $report]
-  close $report
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $text] {
-    lappend faults [list $x0 $y0 $x1 $y1]
+# A net that the reroute leaves open or in violation is routed again, with the wires of every net on the
+# cells within 2 um of the fault. From the second round on, the cell under the fault also moves one um along
+# its row first: repair buffers that the ECO put in the strip beside the SE block sat under the grid's via
+# stacks, whose pins the incremental route could not reach.
+proc router_faults {report_path} {
+  set faults {}
+  if {[file exists $report_path]} {
+    set report [open $report_path r]
+    set text [read $report]
+    close $report
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $text] {
+      lappend faults [list $x0 $y0 $x1 $y1]
+    }
   }
+  return $faults
 }
-if {[llength $faults] > 0} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(2.0 * $dbu)}]
+
+check_routing $out_dir/drc.rpt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(2.0 * $dbu)}]
+for {set round 1} {$round <= 3} {incr round} {
+  set faults [router_faults $out_dir/drc.rpt]
+  if {[llength $faults] == 0} {
+    break
+  }
   set cleared {}
+  set moved 0
   foreach fault $faults {
     lassign [lmap value $fault {expr {round($value * $dbu)}}] x0 y0 x1 y1
     foreach inst [$block getInsts] {
@@ -178,6 +188,13 @@ if {[llength $faults] > 0} {
       if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} {
         continue
       }
+      if {$round > 1 && [$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [$inst getLocation] x y
+        set step [expr {($round % 2 ? -1 : 1) * round(1.0 * $dbu)}]
+        $inst setLocation [expr {$x + $step}] $y
+        incr moved
+      }
       foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -187,7 +204,10 @@ if {[llength $faults] > 0} {
       }
     }
   }
-  puts "router check: [llength $faults] faults, [dict size $cleared] nets near them routed again"
+  if {$moved > 0} {
+    detailed_placement
+  }
+  puts "router check, round $round: [llength $faults] faults, $moved cells moved, [dict size $cleared] nets routed again"
   route_detailed $out_dir/drc_mend.rpt $route_time_limit
   check_routing $out_dir/drc.rpt
 }

@@ -1,40 +1,12 @@
 # FLOORPLAN
-# The outline is sized from the synthesized netlist: cells grow by the scan flops' extra area (0.073 um2 a
-# flop) and about 5% of repair, and with the SRAMs they fill 63% of an outline of aspect 1.7. Height is a
-# whole number of rows and width a whole number of M5 tracks on the site grid (0.432). Later stages take
-# the outline from the database.
+# The outline was fixed at RTL freeze, sized then from the synthesized netlist: cells grown by the scan flops'
+# extra area (0.073 um2 a flop) and about 5% of repair filled 63% of it with the SRAMs, at aspect 1.7. Height
+# is a whole number of rows and width a whole number of M5 tracks on the site grid (0.432). It no longer
+# follows the netlist, whose count moves with every synthesis.
 set site asap7sc7p5t
-set utilization_pct 63
-set aspect_ratio 1.7
 set core_inset 1.08
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-if {[llength [$block getRows]] == 0} {
-  set cell_area 0.0
-  set macro_area 0.0
-  set registers 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
-      if {[regexp {^DFF[HL]QN} [$master getName]]} {
-        incr registers
-      }
-    }
-  }
-  set outline_area [expr {($macro_area + ($cell_area + 0.0729 * $registers) * 1.05) / ($utilization_pct / 100.0)}]
-  set die_height [expr {ceil(sqrt($outline_area / $aspect_ratio) / 0.27) * 0.27}]
-  set die_width [expr {ceil($outline_area / $die_height / 0.432) * 0.432}]
-  puts [format "outline %.3f x %.3f um from %.0f um2 of cells, %d flops and %.0f um2 of SRAM" \
-    $die_width $die_height $cell_area $registers $macro_area]
-} else {
-  set die [$block getDieArea]
-  set die_width [expr {[$die xMax] / double($dbu)}]
-  set die_height [expr {[$die yMax] / double($dbu)}]
-}
+set die_width 254.448
+set die_height 149.850
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 
