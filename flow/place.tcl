@@ -4,12 +4,20 @@ source flow/cell_count.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT
-# A quick placement without timing, only to give the scan flops their places for stitching.
-global_placement -density $place_density -skip_io
-source flow/scan_stitch.tcl
+# A quick placement without timing, only to give the scan flops their places for stitching. The top stitches
+# after the timing-driven placement instead: there, chains stitched early pulled the profile SRAMs' read
+# registers up to 150 um from their SRAM towards their chain neighbours, and placement missed setup by up
+# to 533 ps.
+if {![info exists scan_stitch_after_placement]} {
+  global_placement -density $place_density -skip_io
+  source flow/scan_stitch.tcl
+}
 
 # TIMING-DRIVEN PLACEMENT
 place_timing_driven $place_density
+if {[info exists scan_stitch_after_placement]} {
+  source flow/scan_stitch.tcl
+}
 estimate_parasitics -placement
 
 # PORT BUFFERS

@@ -184,44 +184,6 @@ set fronthaul_box [list $notch_x [expr {$notch_y - $fronthaul_span}] [expr {$not
   [expr {$notch_y - $core_inset}]]
 make_region $block fronthaul [list $fronthaul_box] $fronthaul_cells
 
-# The profile SRAMs' read registers stand in front of the column's pins. Placed freely, they went up to
-# 150 um from their SRAM on two layouts, with a chain of repeaters round the column that missed setup by
-# 170 to 187 ps at placement.
-set sram_read_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_backend\.data_(re|im)\\?\[} [$inst getName]]} {
-    lappend sram_read_cells $inst
-  }
-}
-if {[llength $sram_read_cells] == 0} {
-  error "no SRAM read registers found"
-}
-set sram_boxes [lmap inst $srams {$inst getBBox}]
-set sram_read_y0 [expr {[tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]] / double($dbu)}]
-set sram_read_y1 [expr {[tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]] / double($dbu)}]
-set sram_read_x1 [expr {$sram_column_x - $sram_pin_keepout}]
-set sram_read_box [list [expr {$sram_read_x1 - $sram_read_width}] $sram_read_y0 $sram_read_x1 $sram_read_y1]
-make_region $block sram_read [list $sram_read_box] $sram_read_cells
-
-# Regions must not overlap, so the SE block's boxes leave the read registers' box out.
-proc box_minus {box hole} {
-  lassign $box x0 y0 x1 y1
-  lassign $hole hx0 hy0 hx1 hy1
-  if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
-    return [list $box]
-  }
-  set pieces {}
-  foreach piece [list [list $x0 $y0 $x1 $hy0] [list $x0 $hy1 $x1 $y1] \
-                      [list $x0 [expr {max($y0, $hy0)}] $hx0 [expr {min($y1, $hy1)}]] \
-                      [list $hx1 [expr {max($y0, $hy0)}] $x1 [expr {min($y1, $hy1)}]]] {
-    lassign $piece px0 py0 px1 py1
-    if {$px1 > $px0 && $py1 > $py0} {
-      lappend pieces $piece
-    }
-  }
-  return $pieces
-}
-
 set se_cells {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] && [$inst getGroup] eq "NULL"} {
@@ -229,11 +191,7 @@ foreach inst [$block getInsts] {
   }
 }
 # The SE block's region leaves out the fronthaul corner.
-set se_boxes {}
-foreach box [list \
+make_region $block se_block [list \
   [list $notch_x $core_inset [expr {$die_width - $core_inset}] [expr {$notch_y - $fronthaul_span}]] \
   [list [expr {$notch_x + $fronthaul_span}] [expr {$notch_y - $fronthaul_span}] [expr {$die_width - $core_inset}] \
-    [expr {$notch_y - $core_inset}]]] {
-  lappend se_boxes {*}[box_minus $box $sram_read_box]
-}
-make_region $block se_block $se_boxes $se_cells
+    [expr {$notch_y - $core_inset}]]] $se_cells

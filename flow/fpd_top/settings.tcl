@@ -46,7 +46,6 @@ set sram_column_y 79.92
 # The SRAMs stand six M4 tracks apart, so a pin at one's top corner keeps clear of the next one's obstruction.
 set sram_stack_gap 0.288
 set sram_pin_keepout 5
-set sram_read_width 30
 
 # MACROS
 set macro_halo {0.54 0.54}
@@ -84,6 +83,7 @@ set sram_strap_pitch 2.16
 # SCAN
 set scan_chains 4
 set scan_chain_offset 32
+set scan_stitch_after_placement 1
 set scan_enable_leaf_size 24
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_enable_node_buffer BUFx8_ASAP7_75t_R
