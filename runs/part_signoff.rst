@@ -1,6 +1,37 @@
 Partition sign-off run
 ======================
 
+``signoff run signoff/fpd_part.toml -j 8`` on commit fb80300, with the
+partition built by ``make final-part``: M5 straps every 6.48 um, the outline
+as frozen, inputs budgeted from -15 ps to 310 ps, synthesis at high effort
+(75,704 cells). Wall time 21 minutes. The verdict was SIGNOFF FAIL:
+
+::
+
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 17 pins over; worst g_lane[0].u_twiddle_gate.u_cell/SE 0.42 ns (at most 0.32)
+    FAIL  record       12 of 14 items passed
+          fail synth_cells: 75704, recorded as 78931 (within 1.58e+03)
+    figures: synth_cells=75704 die_area_um2=38129 power_mw=82.132 setup_slack_ns=0.016126 hold_slack_ns=0.010583
+    SIGNOFF FAIL fpd_part (not signed off): 27 passed; failed: record; open: electrical
+
+Every other check passed, ir among them (0.65% at worst, fed at the top's
+1,269 VDD and 1,316 VSS landings), drc, lvs, gatesim, bench, coverage (90.9%
+of lines, 91.0% of branches) and mutants (86.7%, control 100%). The record
+failed because ``runs/signoff.csv`` still held the figures of 25baefa; it was
+then written from this run's report. The scan enable slew is listed as
+``fpd_part:electrical``. An earlier whole run on 99aec0a had failed the
+``die_area_um2`` goal at 37,597 um2, since the floorplan still sized the
+outline from the netlist.
+
+This commit's layout keeps the former grid (M5 every 10.8 um), because no top
+built on the new one held its port register balance
+(``runs/closure_trials.rst``); the run's figures are therefore not those of
+the layout that the repository builds now.
+
+Earlier run on 25baefa
+======================
+
 ``signoff run signoff/fpd_part.toml -j 12 --record`` on commit 25baefa, with
 the partition built again by ``make final-part`` (90,637 cells, routed, filled,
 GDS and per-corner views). DEF, LEF and the three timing views came out

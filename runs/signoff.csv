@@ -1,16 +1,16 @@
 name,figure,value
-fpd_part,cell_area_um2,13198.2
+fpd_part,cell_area_um2,13009.7
 fpd_part,core_area_um2,37260.4
 fpd_part,die_area_um2,38129
 fpd_part,excepted_endpoints,0
 fpd_part,exceptions,4
-fpd_part,hold_slack_ns,0.013312
+fpd_part,hold_slack_ns,0.010583
 fpd_part,period_ns,0.709
-fpd_part,power_mw,107.675
-fpd_part,setup_slack_ns,0.01016
-fpd_part,synth_cells,78931
-fpd_part,timed_endpoints,54188
-fpd_part,wire_length_um,723776
+fpd_part,power_mw,82.1318
+fpd_part,setup_slack_ns,0.016126
+fpd_part,synth_cells,75704
+fpd_part,timed_endpoints,54160
+fpd_part,wire_length_um,722872
 fpd_top,bench_lanes,4
 fpd_top,bench_occasion_cycles,31329
 fpd_top,bench_occasion_interval_cycles,43003
