@@ -170,3 +170,23 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 40,025
      - 6,925
+   * - flow 8ecfe89, scan chains stitched after the timing-driven placement (closure_trials.rst)
+     - fpd_top
+     - ECO
+     - -3.8
+     - -5.9
+     - 10.2
+     - 12
+     - 0
+     - -
+     - -
+   * - sign-off on fb80300, whole run (part_signoff.rst)
+     - fpd_part
+     - sign-off, FAIL (record), electrical open
+     - 16.1
+     - 0
+     - 10.6
+     - -
+     - 0
+     - 75,704 synthesized
+     - 13,010
