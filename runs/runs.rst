@@ -170,7 +170,7 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 40,025
      - 6,925
-   * - flow 8ecfe89, scan chains stitched after the timing-driven placement (closure_trials.rst)
+   * - flow 5a9644f, scan chains stitched after the timing-driven placement (closure_trials.rst)
      - fpd_top
      - ECO
      - -3.8

@@ -63,9 +63,9 @@ layouts is the one this commit builds.
 | Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 402,573 (4 x 90,637 + 40,025) after routing and fill, 1.9 times the 4-lane estimate; partition 75,704 after synthesis | 0f8e71e, partition run, `runs/lanes.rst` |
 | Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | partition run |
 | Top setup and hold, routed, all corners and modes | >= 0 | setup +20.6 ps (SS), hold +4.3 ps | flow run |
-| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +73.0 ps, hold +42.2 ps, worst setup +12.5 ps, hold +6.1 ps; shift: hold -11.4 ps at scan_in[33] (listed) | `make flat-timing` on 8ecfe89 |
+| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +73.0 ps, hold +42.2 ps, worst setup +12.5 ps, hold +6.1 ps; shift: hold -11.4 ps at scan_in[33] (listed) | `make flat-timing` on 5a9644f |
 | Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.2 ps, clock slew 26.6 ps; top: clocks pass | partition run, flow run |
-| Signal slew | 0.32 ns | partition: pass on this commit's layout (`--only electrical` on 8ecfe89), 17 clock gate SE pins over on the denser grid of the partition run; top 64 scan enable pins over, worst 0.427 ns (listed) | 8ecfe89, partition run, flow run |
+| Signal slew | 0.32 ns | partition: pass on this commit's layout (`--only electrical` on 5a9644f), 17 clock gate SE pins over on the denser grid of the partition run; top 64 scan enable pins over, worst 0.427 ns (listed) | 5a9644f, partition run, flow run |
 | Router violations | 0 | 0 at both levels | partition run, flow run |
 | DRC and LVS | clean | partition: both pass on the sampled windows, and a whole-GDS run of M4.S.2 found 0 edges on its grid; top: the 80 nm cut pitch cleared V6 spacing (166,026 markers before, whole-die KLayout run); M4.S.2 at the first SRAM of each partition stays with the grid this commit keeps (listed) | partition run, `runs/part_power.rst`, `runs/top_power.rst` |
 | Static IR drop | 1% partition, 2% top, 3% together | partition 0.65% on the grid of the partition run, 0.85% VDD and 1.71% VSS on the grid kept (listed); top 0.95% VDD, 1.09% VSS; both levels' worst places added: 1.80% VDD, 2.80% VSS | partition run, `runs/part_power.rst`, `runs/top_power.rst` |
@@ -74,7 +74,7 @@ layouts is the one this commit builds.
 | Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets` on 0f8e71e |
 | SLVT share | 32% of cells at most | 13.5% partition, 4.4% top, 12.6% in all | `make layout-targets` on 0f8e71e |
 | Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages` on 0f8e71e |
-| Partition budgets in all four contexts | fit | every FF minimum fits (earliest +5 ps against -15 ps); tone_tag into u_part2 331 ps against 310 ps at SS (listed) | `make flat-budgets` on 8ecfe89 |
+| Partition budgets in all four contexts | fit | every FF minimum fits (earliest +5 ps against -15 ps); tone_tag into u_part2 331 ps against 310 ps at SS (listed) | `make flat-budgets` on 5a9644f |
 | Scan shift through every chain | pass | 8 chains of 1,627 per partition, 36 chains at the top | `make scan-shift` on 0f8e71e |
 | Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim` on 0f8e71e |
 | occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | top run |
@@ -156,11 +156,11 @@ weakness that no check measures.
 - **Partition budgets** (`partition_budgets`): every input now arrives at
   least 5 ps after the partition's mean clock at FF against a least budget of
   -15 ps, but `tone_tag` reaches `u_part2` at 331 ps at SS against the 310 ps
-  that the inputs' budget was cut to (`make flat-budgets` on 8ecfe89).
+  that the inputs' budget was cut to (`make flat-budgets` on 5a9644f).
 - **Flat timing** (`flat_timing`): hold -11.4 ps at FF in shift mode from
   `scan_in[33]` to the first register of its chain at the top; every
   functional path across the boundaries meets (`make flat-timing` on
-  8ecfe89).
+  5a9644f).
 - **Top setup at the ECO stage** (`fpd_top:slack`): this commit's top ends the
   ECO stage at -3.8 ps by the router's timer; it has had no sign-off timing
   run, and the sign-off command read an earlier layout of the flow 12 ps
