@@ -45,14 +45,17 @@ be checked by the same command. Both runs gave the same table.
      - none
      - PASS
 
-Two planned bits end at no register, and the check accepts only these two:
+On the final netlists of 5a9644f the check passed again with the same table
+(every bus 2 cycles, equal across the partitions). One planned bit ends at no
+register, and the check accepts only this one:
 
-- ``tone_tag[15]`` has its station register at the top, but the partition
-  has no port register for it, so the station's two ``out_tag[15]``
-  registers drive pins that go nowhere.
 - ``ret_valid`` of ``u_part1`` to ``u_part3`` has no station register,
   because the combiner reads the valid of ``u_part0`` only. The plan still
   lists it on ``ret1`` to ``ret3``.
+
+``tone_tag[15]`` ended at no register in the earlier runs, because the
+partition had no port register for it; the partition's framing check now
+reads it, and it is traced like every other bit.
 
 To see the check fail, the script wrote a copy of the top netlist in which the
 98 registers of ``u_ret_station2`` are replaced by inverters from D to QN::
