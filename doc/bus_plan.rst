@@ -9,8 +9,9 @@ strip or the SE block. No partition carries a feedthrough.
 
 The machine-readable plan is the table ``bus_plan.csv`` beside this
 document, one row per bus and partition. The stage count script reads it and
-matches it against the routed netlists. The figures here are as planned. The as-routed figures are added
-beside them once the top has routed.
+matches it against the routed netlists. The figures of the next three sections
+are as planned, and the section As routed sets the routed top's figures beside
+them.
 
 
 Stages and cycles
@@ -125,6 +126,12 @@ east end and run south in the strip into the SE block at y = 322. If the
 strip overflows, M7 over ``u_part2`` down to channel C is the overflow route.
 Channel C carries no planned bus.
 
+The routed top of commit 5a9644f departs from this paragraph in two ways.
+The channel A buses run partly in the strip, and four tone data wires run on
+M7 over ``u_part1``, from repeaters in channel C down to station A. The
+section As routed gives the nets and the reason. We keep the layout, and the
+crossing stays listed there until a layout is built without it.
+
 .. list-table:: Wires per channel (channel A and channel B alike)
    :header-rows: 1
    :widths: 60 20
@@ -186,102 +193,140 @@ All repeaters are in channels A and B, the strip or the SE block. The bus plan
 needs no feedthrough pair, so none is reserved in the partition.
 
 
+As routed
+---------
+
+``make bus-routes`` traces every partition pin of the plan's port groups in
+the top's final layout. An input is followed back from the pin through
+buffers, inverters and its station to the first other cell or port. An output
+is followed forward through buffers, inverters, the status gating and its
+station to the capturing registers or port. A bit's length is the routed wire
+from each driver to the next cell of the trace, so a net that feeds both
+partitions of a channel counts in both buses. Every buffer or inverter on the
+trace is a repeater, the hold buffers and the inverters behind the registers'
+QN outputs included. The regions come from the top's floorplan settings: the
+channels are the gaps between the partitions, the strip runs beside the whole
+leg, and the SE block is the die east of the strip below the notch. A region
+with less than 5% of a bus's wire is given in parentheses. The tables are
+those of the final layouts of commit 5a9644f.
+
+.. include:: bus_routes.rst
+
+* Every bus of the plan is routed with its planned station, and no partition
+  carries a feedthrough. The wires stay on M2 to M7, inside every bus's
+  planned layers.
+* Every channel A bus runs partly in the strip, where the plan takes it
+  across the strip straight into the SE block. The tone and return buses of
+  channel A carry 26 to 31% of their wire there (6% for ``test0``, 72% for
+  ``scan_out1``). Their lengths are as planned or shorter (``tone0`` 300 um
+  on average against about 210 + 90 um, ``ret0`` 108 um against about
+  130 + 90 um).
+* The ``u_part2`` and ``u_part3`` buses are longer than planned. The
+  output registers of the occasion control stand low in the SE block (y 54
+  to 167 um), not at its north-west corner, so ``occ2`` and ``occ3`` run about
+  540 um, 310 um of it in the strip. Station B reaches the partition pins with
+  up to 151 um of wire (``tone_valid`` of ``u_part2``) against the planned
+  90 um, and that segment also holds the hold buffers of the early tone inputs
+  (four on ``tone_data[5]`` of ``u_part2``).
+* A wire passes more repeaters than planned (8.3 on average for ``tone2``
+  against 1). The plan counts one per 100 um for the slew, while the layout
+  also holds the timing repair's buffers, the hold buffers and the inverters
+  behind the registers' QN outputs.
+
+Wire over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five top nets cross a partition, each on M7 over the whole partition height of
+149.85 um. Wire that lands on a partition's own pin is not counted.
+
+* ``net2054``, ``net3663``, ``net3852`` and ``net3855`` cross ``u_part1``
+  with ``tone_data[44]``, ``[43]``, ``[46]`` and ``[56]`` from channel C to
+  station A (``tone0`` and ``tone1``). The timing repair at placement split
+  the router's shared output for the two stations of seven tone data bits (43
+  to 46, 51, 56 and 58) in channel C, up to 80 um west of the strip. The
+  floorplan leaves channel C to repeaters without a region, so nothing kept
+  the repair out of it. From channel C the router took the straight way to
+  station A over ``u_part1`` on M7, the one top layer allowed over a
+  partition, for four bits. Those bits run 330 to 377 um, and bits 45 and 51,
+  whose station A branch turns back east through the strip, run 430 to
+  462 um. The station B branches of all seven bits go back through the strip.
+* ``net7083`` crosses ``u_part2`` with ``test_mode`` (``test2`` and
+  ``test3``), from a repeater in the strip beside ``u_part1`` to the pins of
+  ``u_part2`` and ``u_part3``. It runs 2.3 um inside the partition's east
+  edge from channel C to channel B, which is the planned overflow route. The
+  strip was not full there (about half of its M7 tracks carry signal wire
+  beside ``u_part2``). The ``test_mode`` pins stand 1.0 um from the
+  partitions' east edge, so the partition's edge is the shortest way.
+
+The crossing of ``u_part1`` is not in the plan. It is within the top's layers
+(Haderslev-FPD plan, section Top outline), but the partition's own
+extraction and sign-off do not see these wires above its M6 routing. A
+placement blockage for the timing repair in channel C could keep such
+branches in the strip.
+
+
 Partition budgets
 -----------------
 
-The partition keeps the bus plan's even split: 355 ps of the 709 ps period
-outside it for every input and output group at the slow corner, and 0 ps as
-the least outside delay for hold. We check the budgets in two ways.
+The port budgets bound the part of the 709 ps cycle that a bus may take
+outside the partition, counted from the partition's mean clock arrival. The
+partition's sign-off file gives them for the functional mode, and the
+partition's functional constraints set the same port delays.
 
-``make budgets`` times the four placed contexts at the top with the partitions
-by their slow view, ideal clocks and placement parasitics. For an input the
-figure is the latest arrival at the partition pin after the clock edge, for an
-output the period less the earliest required time at the pin. On the placed
-top of commit 0674c6f every context fits with at least 89 ps to spare, once
-the gates between the channel B stations and their partitions were kept in
-channel B (before that, the ``u_part2`` and ``u_part3`` contexts were 135 to
-235 ps longer than the others).
-
-.. list-table:: Placed contexts against the 355 ps budgets at SS (ps)
+.. list-table:: Partition port budgets, func
    :header-rows: 1
-   :widths: 18 12 11 11 11 11
+   :widths: 50 25 25
 
-   * - Port group
-     - Direction
-     - ``u_part0``
-     - ``u_part1``
-     - ``u_part2``
-     - ``u_part3``
-   * - ``tone_valid``
-     - in
-     - 235.0
-     - 147.7
-     - 149.4
-     - 247.8
-   * - ``tone_data``
-     - in
-     - 256.6
-     - 255.8
-     - 258.6
-     - 259.3
-   * - ``tone_tag``
-     - in
-     - 223.0
-     - 222.5
-     - 224.9
-     - 225.6
-   * - ``occ_cmd``
-     - in
-     - 243.0
-     - 242.2
-     - 244.0
-     - 245.1
-   * - ``occ_param``
-     - in
-     - 266.1
-     - 266.0
-     - 249.7
-     - 250.5
-   * - ``rst_core_n``
-     - in
-     - 230.9
-     - 230.4
-     - 167.6
-     - 168.3
-   * - ``ret_valid``
-     - out
-     - 107.5
-     - -
-     - -
-     - -
-   * - ``ret_data``
-     - out
-     - 71.0
-     - 67.8
-     - 66.9
-     - 74.1
-   * - ``sts_busy``
-     - out
-     - 127.6
-     - 97.6
-     - 87.8
-     - 109.3
-   * - ``sts_error``
-     - out
-     - 127.5
-     - 139.4
-     - 88.7
-     - 89.5
+   * - Port groups
+     - Least (ps)
+     - Most (ps)
+   * - Inputs (tone, occasion, ``rst_core_n``, scan and test)
+     - -15
+     - 310
+   * - Outputs (return, status, ``scan_out``)
+     - 0
+     - 355
 
-``make flat-budgets`` measures the same groups in the flat run of the final
-levels, against the mean clock arrival at each partition's own registers, at
-SS for setup and FF for hold (``runs/flat_timing.rst``). Every late figure fits
-its 355 ps. Two early figures do not: ``tone_data`` and ``tone_tag`` reach
-``u_part2`` and ``u_part3`` 6 to 7 ps before the partition's mean clock at FF,
-against the least budget of 0 ps. Hold into those port registers still meets
-by 14.4 ps in the flat run, so the partition has the margin, but its
-budget does not state it. The item is open.
+The bus plan first split the cycle evenly, 355 ps on each side with 0 ps
+least. The flat run on the final layouts of 0f8e71e moved both input bounds:
 
+* The stations' side of the inputs took at most 268 ps at SS (``tone_data``
+  into ``u_part0``). The partition's hold repair for early inputs lengthens
+  its own side, so the inputs give it 45 ps of their 355 ps and keep 42 ps
+  over the 268 ps, which makes 310 ps.
+* The tone bus reached ``u_part2`` and ``u_part3`` up to 7 ps before the
+  partition's mean clock at FF. With 8 ps kept for later top layouts the
+  least is -15 ps. At -25 ps the partition's hold repair put three hold
+  buffers on each input path and its global route missed setup by 23.7 ps,
+  and -15 ps with 330 ps still missed by 10.7 ps (Closure runs, section
+  Partition input budgets).
+
+The outputs keep the even split. In ``shift`` every port has 3 ns of the
+10 ns period.
+
+We check the budgets in two ways. ``make budgets`` times the four placed
+contexts at the top with the partitions by their slow view, ideal clocks and
+placement parasitics. An input's figure is its latest arrival at the
+partition pin, an output's the period less the earliest required time at the
+pin. ``make flat-budgets`` times the flat netlist of the final levels with
+both levels' parasitics, late at SS and early at FF, against the mean clock
+arrival at each partition's own registers (Flat timing and partition
+budgets). Both were run on the layouts of commit 5a9644f.
+
+.. include:: budget_tables.rst
+
+* The placed contexts pass. The longest is ``occ_param`` into ``u_part0`` at
+  278.2 ps, 32 ps inside its budget. That is less than the 10% of the period
+  that the check adds for the clock tree and routing still to come.
+* The flat run fails one group. ``tone_tag`` reaches ``u_part2`` 331 ps after
+  the partition's mean clock at SS, 21 ps over its 310 ps, and ``tone_valid``
+  follows there at 278 ps. The placed check reads 189 ps for the same group on
+  the placed top, with ideal clocks and no routed wire, and the routed tone
+  bus of ``u_part2`` is longer than planned (section As routed). The item is open in
+  the sign-off's pending list (``partition_budgets``).
+* At FF every input arrives at least 5 ps after the partition's mean clock
+  (``tone_data`` into ``u_part3``), within the least of -15 ps, and every
+  output at least 51 ps. The shift sessions fit their 3 ns.
 * ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, since
   the combiner reads ``ret_valid`` of ``u_part0`` alone, so its figure comes
   from ``u_part0``.
