@@ -1,6 +1,30 @@
 Partition sign-off run
 ======================
 
+``signoff run signoff/fpd_part.toml -j 4 --record`` on the partition of this
+commit (M5 straps every 6.48 um with the SRAM pin clearance, the supply pins as
+rows of 5.4 um shapes, inputs budgeted from -15 ps to 310 ps), built by ``make
+final-part``. Every figure of the run came out as in the run on fb80300
+below, though the slew item now counts 37 pins where that run counted 17. Wall time 49 minutes beside two layout
+runs. The verdict was SIGNOFF FAIL on the scan enable slew alone:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 37 pins over; worst u_whiten.tone_store[118]$_DFFE_PP_/SE 0.4596 ns (at most 0.32)
+          fail slew/shift/SS: 37 pins over; worst u_whiten.tone_store[118]$_DFFE_PP_/SE 0.4596 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=75704 die_area_um2=38129 power_mw=82.132 setup_slack_ns=0.016126 hold_slack_ns=0.010583
+    SIGNOFF FAIL fpd_part (not signed off): 26 passed; failed: electrical
+
+All 26 other checks passed. The scan enable slew was listed on fb80300 with
+17 pins and is listed again as ``fpd_part:electrical``; the run failed rather
+than ended open because the list did not hold that row.
+
+Run on fb80300
+--------------
+
 ``signoff run signoff/fpd_part.toml -j 8`` on commit fb80300, with the
 partition built by ``make final-part``: M5 straps every 6.48 um, the outline
 as frozen, inputs budgeted from -15 ps to 310 ps, synthesis at high effort
@@ -24,10 +48,10 @@ then written from this run's report. The scan enable slew is listed as
 ``die_area_um2`` goal at 37,597 um2, since the floorplan still sized the
 outline from the netlist.
 
-This commit's layout keeps the former grid (M5 every 10.8 um), because no top
-built on the new one held its port register balance
-(``runs/closure_trials.rst``); the run's figures are therefore not those of
-the layout that the repository builds now.
+Commit 5a9644f went back to the former grid (M5 every 10.8 um), because no
+top built on the new one then held its port register balance
+(``runs/closure_trials.rst``). The grid is back with the tree stage's balance
+of the corners' midpoint.
 
 Earlier run on 25baefa
 ======================

@@ -35,11 +35,22 @@ set top_routing_layer M6
 
 # GRID
 set rail_width 0.018
+# M5 straps every 6.48 um for each rail, to shorten the rails' runs to their via stacks. At 10.8 um the VSS rail
+# that ends at the covariance SRAMs' east halo ran 5.4 um to its strap, with the SRAM clock buffers at its end,
+# and dropped 1.7%. At 5.4 um global route overflowed on M5 over the covariance SRAMs.
 set m5_strap_width 0.12
-set m5_strap_offset 2.7
-set m5_strap_pitch 10.8
+set m5_strap_pitch 6.48
+# The offset keeps every strap 0.24 um or more from an SRAM's signal pins, so that the SRAM grid's M4 landings
+# stay clear of them. At 2.7 um the strap at x = 9.18 landed 32 nm from bank 0's west pins (M4 spacing 40 nm).
+# It also puts a VSS strap just inside the row end at the covariance SRAMs' east halo.
+set m5_strap_offset 3.924
+set sram_pin_clearance 0.2
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
+set supply_pin_layer M6
+# The abstract cuts each supply pin into shapes of one top M7 pitch, so that the top's drop analysis spreads
+# the partition's current along the pin instead of tying it to the pin's middle.
+set supply_pin_length 5.4
 
 # SCAN
 set scan_chains 8
