@@ -35,6 +35,18 @@ route_detailed $out_dir/drc_route.rpt $route_time_limit
 # REPAIR ON EXTRACTED WIRES
 # The clock arrivals move once the tree is routed, and the port registers' hold with them.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# SCAN ENABLE
+# Both modes hold scan_en by case analysis, so its nets carry no transition and no repair sees their slew. A
+# level without an ECO stage lifts the case here, buffers what breaks the slew limit on extracted wires with a
+# share of it in hand, and reads its constraints again ahead of the repair that routes the new cells.
+if {[info exists route_case_net_margin]} {
+  extract_for_timing $extraction_rules
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $route_case_net_margin
+  detailed_placement
+  read_sdc $::env(FLOW_SDC)
+}
 repair_on_extracted $route_setup_margin $hold_margin $extraction_rules
 
 # ROUTER CHECK

@@ -24,3 +24,9 @@ set channel_mouth 5
 set route_overflow_limit 4
 set route_wns_floor -20
 set route_time_limit 2400
+
+# SCAN ENABLE
+# The held scan enable nets are buffered at the route stage with this share of the slew limit in hand (percent):
+# the partition's whole run found 37 scan enable pins at up to 0.46 ns against 0.32 ns, behind buffers that the
+# placement repairs had put on the held nets.
+set route_case_net_margin 20
