@@ -151,7 +151,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The tree's root buffer can land hundreds of microns from the clock port on the south edge, and one run left
+# that wire unbuffered (71 fF, 228 ps of slew at the port and 378 ps through the root buffer).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+repair_clock_nets
 
 # SRAMS ON THE REGISTER TREE
 # The SRAM pins face west into the SE block. Each SRAM gets a buffer just west of its clock pin, fed from
@@ -292,7 +295,7 @@ set_dont_touch [get_cells clkbuf_sram_*]
 # PORT REGISTERS ON THE TREE
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set port_aim [mean_clock_arrival clk_core slow]
+set port_aim [dict create slow [mean_clock_arrival clk_core slow] fast [mean_clock_arrival clk_core fast]]
 set port_clock_master [[ord::get_db] findMaster $port_clock_buffer]
 proc nearest_leaf {x y} {
   set best_distance -1
@@ -371,11 +374,18 @@ global_connect
 detailed_placement
 
 # Each group takes the latest feed that is not late, and delay buffers ahead of its own buffer then bring it
-# to the mean. A second pass starts again from each group's feeds, once every group loads the tree.
+# to the mean. A second pass starts again from each group's feeds, once every group loads the tree. A group's
+# offset is the midpoint of its offsets at the two corners: the groups' short branches scale with the cells and
+# the tree's long trunk partly with its wires, so a group on the mean at the slow corner sat 30 ps early at the
+# fast one, and sign-off holds both to one window.
 proc port_offset {chunk aim} {
   estimate_parasitics -placement
-  set arrivals [lmap inst $chunk {clock_arrival [get_pins [$inst getName]/CLK] clk_core slow}]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $aim}]
+  set offsets {}
+  foreach scene {slow fast} {
+    set arrivals [lmap inst $chunk {clock_arrival [get_pins [$inst getName]/CLK] clk_core $scene}]
+    lappend offsets [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $aim $scene]}]
+  }
+  return [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
 }
 
 proc remove_pads {buffer} {
@@ -450,7 +460,7 @@ proc balance_group {chunk buffer feeds aim} {
     set best_offset $offset
     incr pads
   }
-  return [format "%d port registers by %s from %s and %d delay buffers, %+.1f ps from the mean of all registers" \
+  return [format "%d port registers by %s from %s and %d delay buffers, %+.1f ps from the mean of all registers at the corners' midpoint" \
     [llength $chunk] [$buffer getName] [$best_feed getName] $pads $best_offset]
 }
 
@@ -482,28 +492,51 @@ estimate_parasitics -placement
 write_port_register_report $out_dir/port_registers_tree.txt $port_clock_pins
 
 # READY TRUNK
-# Hold repair would put delay cells on the ready's buffer tree, which every register behind rpt_tready shares,
-# and so lengthen the setup path of them all. The trunk is kept from the repairs, and hold is mended at the
-# registers alone.
+# Hold repair would put delay cells on the logic that every register behind rpt_tready shares, and so lengthen
+# the setup path of them all: on one layout the shift pass put two on the output of the first gate and took
+# the input to -65 ps. Every net of the input's cone that feeds no register pin is kept from the repairs, so
+# hold is mended at the registers alone.
+proc sequential {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} [[$inst getMaster] getName]]}]
+}
 set ready_trunk {}
+set visited {}
 set pending [list [[$block findBTerm rpt_tready] getNet]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  lappend ready_trunk $net
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  set feeds_register 0
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
+    if {![$term isInputSignal]} {
+      continue
     }
+    if {[sequential $inst]} {
+      set feeds_register 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  if {!$feeds_register} {
+    lappend ready_trunk $net
   }
 }
 foreach net $ready_trunk {
   $net setDoNotTouch 1
 }
-puts "rpt_tready trunk: [llength $ready_trunk] nets kept from the repairs"
+puts "rpt_tready cone: [dict size $visited] nets, [llength $ready_trunk] of them feed no register and are kept from the repairs"
 
 # SETUP AND HOLD REPAIR
+source flow/ready_hold.tcl
+ready_hold_branches $hold_margin $port_pad_buffer 3 {estimate_parasitics -placement}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -68,13 +68,13 @@ PLACE_FILES := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_count
 TOP_PLACE_FILES := $(PLACE_FILES) flow/scan_enable_tree.tcl
 CTS_FILES := flow/load_corners.tcl flow/cts.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
-TOP_CTS_FILES := flow/load_corners.tcl flow/cts_top.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+TOP_CTS_FILES := flow/load_corners.tcl flow/cts_top.tcl flow/ready_hold.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
 GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_count.tcl flow/stage_reports.tcl \
   flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
-ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/ready_hold.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl tools/pnr_eco.tcl
 FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
   scripts/lef_pin_rows.py scripts/lef_outline.py tools/pnr.mk tools/pnr_hooks.tcl

@@ -1,6 +1,9 @@
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The trunk to the partitions crosses several hundred microns, and with BUFx12 at most its stages took 65 to
+# 83 ps at the slow corner; the port paths pay a tenth of the insertion delay through the derates. With BUFx16f
+# and BUFx24 the partitions' clock pins came 305 ps after the port, against 387 to 434 ps.
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_buffer_gap 1
 set sram_feed_levels 6
