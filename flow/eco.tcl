@@ -4,11 +4,6 @@ source flow/stage_reports.tcl
 source $::env(FLOW_ECO_HOOKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# CONSTRAINTS WITH THE TREE
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 # VIA RESISTANCE
 # The technology LEF gives the cuts no resistance, so extraction would count every via as a short and the
 # routed stage reads setup a few picoseconds better than sign-off does. The cuts take the platform's figures,
@@ -26,19 +21,100 @@ if {$cut_layers == 0} {
   error "no via resistance found in the platform's RC script"
 }
 
+# CONSTRAINTS WITH THE TREE
+# The wires are extracted before the constraints are read, because the port delays count from the register
+# nearest the mean clock arrival, and that register is chosen as the SDC is read. Read on a database without
+# parasitics, the choice fell on a register clocked 63 ps later than the right one at the slow corner and 27 ps
+# later at the fast one, so the shift pass mended scan input hold against too late a launch and the func pass
+# chased rpt_tready paths that met.
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $extraction_rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # SCAN ENABLE
 # Both modes hold scan_en by case analysis, so no repair saw the slew on its nets, where sign-off found 410 scan
 # enable pins over the limit. Its nets are buffered here, ahead of the timing repair that routes them.
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_for_timing $extraction_rules
 repair_case_nets
 detailed_placement
+
+# LONG CLOCK WIRES
+# The tree stage can leave a clock buffer with a long wire to a far load: 313 um up to the leaves of u_part2 and
+# u_part3 on one layout, where sign-off's extraction read 434 ps of slew at their inputs and the router's own
+# 311 ps, against the cells' limit of 320 ps. The design repair leaves clock nets alone, so the loads that the
+# router's timer reads over 225 ps (315 ps at that ratio) are fed here by a repeater of the driver's kind,
+# halfway between the driver and them. At 160 ps the repeater took the clock of two SRAM clock buffers of another
+# layout earlier, and the hold repair then strung delay cells into an SRAM address (-137.5 ps of setup),
+# where sign-off had passed the slew of those loads at 192 ps by the router's timer.
+set clock_slew_aim 225
+set block [ord::get_db_block]
+set repeaters 0
+set repeater_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set far_loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max] > $clock_slew_aim} {
+      lappend far_loads $term
+    }
+  }
+  if {$driver eq "" || [llength $far_loads] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  # The shift pass runs first, so the functional pass numbers its repeaters on from the shift pass's.
+  while {[$block findInst clkbuf_repeat_$repeater_index] ne "NULL"} {
+    incr repeater_index
+  }
+  set repeater [odb::dbInst_create $block [$driver getMaster] clkbuf_repeat_$repeater_index]
+  set repeater_net [odb::dbNet_create $block clknet_repeat_$repeater_index]
+  $repeater_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $repeater_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  set xs {}
+  set ys {}
+  foreach term $far_loads {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    # The tree stage keeps the SRAM clock buffers and the port buffers from the repairs, which also keeps
+    # their pins from being reconnected, so the hold is lifted for the move.
+    set load [$term getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $term disconnect
+    $term connect $repeater_net
+    $load setDoNotTouch $held
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeater_net
+  lassign [$driver getLocation] driver_x driver_y
+  set x [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2)}]
+  set y [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2)}]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  $repeater setDoNotTouch 1
+  puts "clock repeater clkbuf_repeat_$repeater_index on [$net getName]: [llength $far_loads] loads over $clock_slew_aim ps"
+  incr repeaters
+}
+if {$repeaters > 0} {
+  global_connect
+  detailed_placement
+}
 
 # PORT REGISTER BALANCE
 # Routing spreads the port register groups that the tree stage hung at the mean of all registers (by up to
 # 50 ps at the slow corner on one layout, where the limit is 35.45 ps at every corner). On extracted wires, a
 # group whose registers reach past the window on one side only gains or loses a delay buffer ahead of its
-# buffer. The ready group's leaves hang on one root and move with it. The balance is made in the functional
+# buffer. As at the tree stage, a register counts by the midpoint of its offsets at the two corners: a group
+# buffered through delay cells sits later at the slow corner than at the fast one (+30 and -15 ps on one
+# layout), and judged by either corner alone it would lose the buffer that holds the other. The ready group's leaves hang on one root and move with it. The balance is made in the functional
 # pass alone, which comes second, so the shift pass leaves the groups as the tree stage hung them.
 proc port_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
@@ -78,10 +154,14 @@ set balance_groups [expr {![string match *.shift.sdc $::env(FLOW_SDC)]}]
 foreach scene {slow fast} {
   dict set port_aim $scene [mean_clock_arrival clk_core $scene]
 }
-foreach buffer [$block getInsts] {
-  if {!$balance_groups || ![string match clkbuf_port_* [$buffer getName]]} {
-    continue
+# The group buffers are listed first, since a delay buffer taken out below may stand later in the block's list.
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {$balance_groups && [string match clkbuf_port_* [$inst getName]]} {
+    lappend port_buffers $inst
   }
+}
+foreach buffer $port_buffers {
   set feed [[$buffer findITerm A] getNet]
   set driver ""
   foreach term [$feed getITerms] {
@@ -96,14 +176,13 @@ foreach buffer [$block getInsts] {
   set early 0
   foreach register [group_registers $buffer] {
     set pin [get_pins [$register getName]/CLK]
-    foreach scene {slow fast} {
-      set offset [expr {[port_arrival $pin $scene] - [dict get $port_aim $scene]}]
-      if {$offset > $port_window} {
-        set late 1
-      }
-      if {$offset < -$port_window} {
-        set early 1
-      }
+    set offsets [lmap scene {slow fast} {expr {[port_arrival $pin $scene] - [dict get $port_aim $scene]}}]
+    set midpoint [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
+    if {$midpoint > $port_window} {
+      set late 1
+    }
+    if {$midpoint < -$port_window} {
+      set early 1
     }
   }
   # The tree stage kept these cells from the repairs, which also keeps them from being reconnected here.
@@ -140,6 +219,12 @@ foreach buffer [$block getInsts] {
 }
 puts "port register balance: $pads_added delay buffers added, $pads_removed removed"
 global_connect
+detailed_placement
+
+# READY HOLD
+# The reroute below wires the new delay cells, and the repair's extraction then times them.
+source flow/ready_hold.tcl
+ready_hold_branches $hold_margin $port_pad_buffer 1 {}
 detailed_placement
 
 # REPAIR

@@ -114,6 +114,193 @@ the later mean moved the mean back to 738.4 ps, and hold then missed by 94 ps
 at global route. The cause was not found in the time, so the layout keeps the
 former partition grid and lists the partition's drop (``fpd_part:ir``).
 
+The tree stage on the new grid
+------------------------------
+
+We built the top again on the partition with the 6.48 um grid, with this
+commit's flow in separate checkouts, and read the port groups at each stage
+with a probe of the groups' mean offsets from the mean of all registers.
+The mean did not jump when the groups were hung, as it had on the earlier
+tops; the misses had three other causes.
+
+- The groups were balanced at the slow corner alone, and their short branches
+  through delay cells scale more with the corner than the trunk, which runs
+  partly on long wires. At the tree stage they sat on the mean at SS and 30 ps
+  early at FF, and after routing +27 to +34 ps at SS and -13 to -17 ps at FF.
+  The tree stage and the ECO stage now place each group by the midpoint of
+  its offsets at the two corners. With that alone, the same placement went
+  from -20.4 ps to -6.7 ps of setup at global route.
+- A partition built with input budgets of 355 ps (a trial, not kept) gave a
+  top whose tree root stood 480 um from the clock port with the wire
+  unbuffered: 228 ps of slew at the port, 378 ps through the root buffer and a
+  mean arrival of 1,096 ps. The tree stage now buffers long clock nets after
+  the tree is built, and the trunk may use BUFx16f and BUFx24 with a BUFx24
+  root. On the kept partition the partitions' clock pins then came 305 ps
+  after the port instead of 387 to 434 ps.
+- Every register behind ``rpt_tready`` has a long path from the input, which
+  binds setup at SS, and a short one, which binds hold at FF. The shift pass
+  put two delay cells on the output of the cone's first gate and took the
+  input to -65 ps; keeping the cone's shared nets from the repairs moved the
+  delay cells to the register pins, which still cost -38 ps. The cone's
+  registers that miss hold now get a delay cell on the first gate input of
+  their short path that the long path does not pass (35 at the tree stage on
+  the kept layout), so only the short path is delayed.
+
+With hold on branches but the former trunk, the ECO stage still ended at
+-72.6 ps, so the last row's 0.0 ps rests on one layout and may not hold on
+another; its worst path is again ``rpt_tready`` into ``rpt_tdata[34]``, with a
+delay cell at the register pin from a stage before the ECO.
+
+.. list-table:: Top stages on the partition with the 6.48 um grid (router's timer, ps)
+   :header-rows: 1
+
+   * - Flow
+     - Tree
+     - Global route
+     - Route
+     - ECO setup
+     - ECO hold
+   * - balance at SS only (HEAD of 88de438)
+     - -20.9
+     - -20.4
+     - stopped
+     -
+     -
+   * - midpoint balance, clock nets buffered
+     - -7.7
+     - -0.1
+     - +1.2
+     - -65.1
+     - +10.7
+   * - and the cone kept from the repairs
+     - -26.3
+     - -9.5
+     - +2.7
+     - -38.1
+     - +10.1
+   * - and hold on branches
+     - -25.0
+     - -2.4
+     - +7.1
+     - -72.6
+     - +10.5
+   * - and the BUFx24 trunk
+     - -2.5
+     - -7.3
+     - +4.8
+     - 0.0
+     - +10.1
+
+The ECO stage also failed once on a destroyed instance: its balance loop
+walked the block's instance list while it took delay cells out. The group
+buffers are now listed first.
+
+ECO stage reference and long clock wires
+-----------------------------------------
+
+The ECO stage read the constraints on the routed database before anything
+was extracted, so ``at_mean_arrival`` chose its port reference by timing
+without wires. The register it chose, ``u_backend.state[0]``, is clocked
+63 ps later than the register nearest the mean on extracted wires at the slow
+corner (673.1 ps late, against 610.3 ps) and 27 ps later at the fast one
+(318.9 ps early, against 291.8 ps). Both passes then timed every port against
+that register:
+
+- The shift pass read the scan inputs' hold 29 ps better than sign-off and
+  the flat run do. It left ``scan_in[33]`` at +17.7 ps, which the flat run
+  read as -11.4 ps.
+- The func pass read the ``rpt_tready`` paths 63 ps worse. Its whole repair
+  went to them (74 endpoints, -33.3 ps), and it stopped at -3.8 ps because a
+  further round gained too little for its area. Timed against the right
+  register, the same layout had +59.0 ps on those paths.
+
+The ECO stage now extracts first and reads the constraints after. The shift
+pass then found its scan inputs at -61.7 ps and mended them to +10.2 ps, and
+the func pass closed in one round.
+
+Sign-off's electrical group failed on this layout at two clock pins, not at
+the scan enable, whose worst pin read 0.221 ns (``se_tree_850/A``):
+
+::
+
+    fail slew/func/SS: 2 pins over; worst clkbuf_leaf_1_clk_core/A 0.4344 ns (at most 0.32),
+    clkbuf_leaf_0_clk_core/A 0.4333 ns (at most 0.32)
+
+The tree stage hangs the leaves of ``u_part2`` and ``u_part3`` on
+``clkbuf_3_0__f_clk_core``, beside the clock pins of ``u_part0`` and
+``u_part1``, so their net runs 329 um of wire. The router's extraction gives
+that net 48.8 fF and 311 ps of slew at the far end, sign-off's 52.2 fF and
+434 ps, and the router's timer reads the same 434 ps from sign-off's SPEF.
+The design repair leaves clock nets alone, so the ECO stage now puts a
+repeater of the driver's kind halfway along every clock net whose loads read
+over 160 ps by the router's timer. On this layout that is this net alone.
+The repeater brings the two partitions' clock 21 ps earlier at the slow
+corner (436 ps late at ``u_part2/clk_core``, against 457 ps).
+
+All runs below start from the same routed top and partition of 5a9644f's
+flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO of 5a9644f
+     - Reference on extracted wires
+     - And the clock repeater
+   * - ECO func setup WNS
+     - -3.8 ps
+     - +27.2 ps
+     - +27.2 ps
+   * - ECO hold WNS, shift and func
+     - +10.2 ps
+     - +10.2 ps
+     - +10.2 ps
+   * - Sign-off setup WNS
+     - +32.1 ps
+     - +27.0 ps
+     - +27.7 ps
+   * - Sign-off hold WNS
+     - -11.9 ps (``scan_in[33]``, TT)
+     - +2.7 ps (SRAM ``wd_in[43]``, FF)
+     - +0.0 ps (SRAM ``wd_in[43]``, FF)
+   * - Sign-off electrical
+     - 2 clock pins over
+     - 2 clock pins over
+     - clean
+   * - Flat shift hold at FF
+     - -11.4 ps
+     - +10.2 ps
+     - +10.2 ps
+   * - Flat func setup and hold
+     - +12.5 ps, +6.1 ps
+     - +12.5 ps, +10.2 ps
+     - +12.5 ps, +10.2 ps
+   * - ``tone_tag`` into ``u_part2`` (flat budgets, at most 310 ps)
+     - 331 ps
+     - not run
+     - 349 ps
+
+The func pass also spends less. The top has 39,172 cells and 1,910 SLVT
+cells after it, against 39,277 and 2,033.
+
+With the reference on extracted wires, sign-off's worst port paths are
+``scan_in[35]`` at +14.7 ps and ``ahb_hwdata[21]`` at +11.4 ps (hold at FF),
+and ``rpt_tready`` at +27.0 ps (setup at SS). The worst hold of sign-off is
+now a data pin of the third profile SRAM, which the router reads at +10.7 ps
+and sign-off at +0.016 ps. Sign-off's extraction has the SRAM's clock buffer
+net 5 ps slower and its clock 15 ps later there, and the repeater took 2.7 ps
+of it, since ``clkbuf_3_0__f_clk_core`` also clocks the launching register.
+It is now the thinnest margin of the top.
+
+The earlier clock makes the budget miss of ``tone_tag`` into ``u_part2``
+18 ps worse, and the boundary setup into ``u_part2`` falls from +73.0 ps to
++56.8 ps in the flat run. The branch belongs in the tree stage, which was
+not changed. The 64 scan enable pins over the limit were on an older layout,
+whose tree had been resized down to BUFx2 buffers with up to 37 loads.
+On this flow the tree stays as placed through the ECO stage (854 buffers of
+BUFx4 and BUFx8, 22 loads at most), so that case was not run again. The
+sign-off runs were ``--only electrical,slack``.
+
 Not run
 -------
 
