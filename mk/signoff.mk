@@ -3,6 +3,9 @@
 # what the command does not measure. Every step runs even when one before it fails, and the target fails at
 # the end if any did; a run whose misses are all on the pending list ends OPEN and counts as run.
 SIGNOFF_OUT ?= build/signoff
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them, for a release
+# run whose layouts move them.
+SIGNOFF_ARGS ?=
 # Each own check with its row in signoff/pending, which lists it while it fails.
 OWN_CHECKS := scan-shift=scan_shift reset-sim=reset_four_state bus-stages=bus_stage_count \
   layout-targets=layout_targets flat-timing=flat_timing flat-budgets=partition_budgets
@@ -11,10 +14,10 @@ SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
 .PHONY: signoff signoff-part signoff-top own-checks handoff handoff-doc
 
 signoff-part: final-part
-	signoff run signoff/fpd_part.toml --out $(SIGNOFF_OUT)/fpd_part
+	signoff run signoff/fpd_part.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fpd_part
 
 signoff-top: final-top
-	signoff run signoff/fpd_top.toml --out $(SIGNOFF_OUT)/fpd_top
+	signoff run signoff/fpd_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fpd_top
 
 own-checks: final-part final-top
 	python3 scripts/run_checks.py $(SIGNOFF_OUT)/own $(OWN_CHECKS)

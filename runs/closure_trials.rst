@@ -146,6 +146,28 @@ tops; the misses had three other causes.
   their short path that the long path does not pass (35 at the tree stage on
   the kept layout), so only the short path is delayed.
 
+The kept layouts (commits 2e9670d to f7215ac: the partition with its scan
+enable buffered at the route stage, and the ECO stage with the reference on
+extracted wires) give at the tree stage -4.9 ps, at global route -8.4 ps, at
+route +2.7 ps and +10.3 ps, and at the ECO stage +1.2 ps and +10.1 ps. On
+them, ``signoff run signoff/fpd_top.toml --only slack,electrical,clocks``
+gave::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.011858 ns (at least 0), fh_tdata[51] to u_fh_rx.in_data[51]$_DFF_P_/D; 34 of 22068 endpoints miss
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.709 setup_slack_ns=-0.011858 hold_slack_ns=0.009889
+
+The fronthaul inputs hold up to eight hold delay cells, and the port groups
+sit 12 to 21 ps early at SS and 8 to 23 ps late at FF on extracted wires,
+which costs a capturing register on both counts. The same run on the layout of
+the last row of the table, whose ECO stage still took its reference from the
+database without wires, had passed slack (+7.1 ps, hold +9.9 ps), electrical
+and clocks. ``make flat-budgets`` passes on the kept layouts (``tone_tag``
+into ``u_part2`` at 192 ps against 310 ps), and ``make flat-timing`` fails at
+-3.0 ps on four fronthaul inputs of the same kind.
+
 With hold on branches but the former trunk, the ECO stage still ended at
 -72.6 ps, so the last row's 0.0 ps rests on one layout and may not hold on
 another; its worst path is again ``rpt_tready`` into ``rpt_tdata[34]``, with a
