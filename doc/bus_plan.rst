@@ -126,11 +126,10 @@ east end and run south in the strip into the SE block at y = 322. If the
 strip overflows, M7 over ``u_part2`` down to channel C is the overflow route.
 Channel C carries no planned bus.
 
-The routed top of commit 5a9644f departs from this paragraph in two ways.
-The channel A buses run partly in the strip, and four tone data wires run on
-M7 over ``u_part1``, from repeaters in channel C down to station A. The
-section As routed gives the nets and the reason. We keep the layout, and the
-crossing stays listed there until a layout is built without it.
+The routed top of commit 161e9dd keeps to this paragraph but for the share of
+the strip: the channel A buses run partly in it. No top wire crosses a
+partition, so the overflow route over ``u_part2`` is not used (section As
+routed).
 
 .. list-table:: Wires per channel (channel A and channel B alike)
    :header-rows: 1
@@ -208,7 +207,7 @@ QN outputs included. The regions come from the top's floorplan settings: the
 channels are the gaps between the partitions, the strip runs beside the whole
 leg, and the SE block is the die east of the strip below the notch. A region
 with less than 5% of a bus's wire is given in parentheses. The tables are
-those of the final layouts of commit 5a9644f.
+those of the final layouts of commit 161e9dd.
 
 .. include:: bus_routes.rst
 
@@ -216,53 +215,33 @@ those of the final layouts of commit 5a9644f.
   carries a feedthrough. The wires stay on M2 to M7, inside every bus's
   planned layers.
 * Every channel A bus runs partly in the strip, where the plan takes it
-  across the strip straight into the SE block. The tone and return buses of
-  channel A carry 26 to 31% of their wire there (6% for ``test0``, 72% for
-  ``scan_out1``). Their lengths are as planned or shorter (``tone0`` 300 um
-  on average against about 210 + 90 um, ``ret0`` 108 um against about
+  across the strip straight into the SE block. The tone buses of channel A
+  carry 42 to 43% of their wire there, the return buses 25 to 27% and the
+  occasion buses 13%. Their lengths stay near the plan (``tone0`` 283 um on
+  average against about 210 + 90 um, ``ret0`` 109 um against about
   130 + 90 um).
-* The ``u_part2`` and ``u_part3`` buses are longer than planned. The
-  output registers of the occasion control stand low in the SE block (y 54
-  to 167 um), not at its north-west corner, so ``occ2`` and ``occ3`` run about
-  540 um, 310 um of it in the strip. Station B reaches the partition pins with
-  up to 151 um of wire (``tone_valid`` of ``u_part2``) against the planned
-  90 um, and that segment also holds the hold buffers of the early tone inputs
-  (four on ``tone_data[5]`` of ``u_part2``).
-* A wire passes more repeaters than planned (8.3 on average for ``tone2``
-  against 1). The plan counts one per 100 um for the slew, while the layout
-  also holds the timing repair's buffers, the hold buffers and the inverters
-  behind the registers' QN outputs.
+* The occasion buses of ``u_part2`` and ``u_part3`` are longer than planned.
+  The output registers of the occasion control stand low in the SE block, so
+  ``occ2`` and ``occ3`` run 512 and 521 um on average, 57% of it in the
+  strip, with 27 um in channel C. Station B reaches the partition pins with at
+  most 109 um of wire (``occ3``) against the planned 90 um; the tone buses of
+  channel B reach them within 74 um.
+* A wire passes more repeaters than planned (4.5 on average for each tone bus,
+  9 for ``test2`` and ``test3``, against 1 or 2). The plan counts one per
+  100 um for the slew, while the layout also holds the timing repair's
+  buffers, the hold buffers and the inverters behind the registers' QN
+  outputs.
 
 Wire over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five top nets cross a partition, each on M7 over the whole partition height of
-149.85 um. Wire that lands on a partition's own pin is not counted.
-
-* ``net2054``, ``net3663``, ``net3852`` and ``net3855`` cross ``u_part1``
-  with ``tone_data[44]``, ``[43]``, ``[46]`` and ``[56]`` from channel C to
-  station A (``tone0`` and ``tone1``). The timing repair at placement split
-  the router's shared output for the two stations of seven tone data bits (43
-  to 46, 51, 56 and 58) in channel C, up to 80 um west of the strip. The
-  floorplan leaves channel C to repeaters without a region, so nothing kept
-  the repair out of it. From channel C the router took the straight way to
-  station A over ``u_part1`` on M7, the one top layer allowed over a
-  partition, for four bits. Those bits run 330 to 377 um, and bits 45 and 51,
-  whose station A branch turns back east through the strip, run 430 to
-  462 um. The station B branches of all seven bits go back through the strip.
-* ``net7083`` crosses ``u_part2`` with ``test_mode`` (``test2`` and
-  ``test3``), from a repeater in the strip beside ``u_part1`` to the pins of
-  ``u_part2`` and ``u_part3``. It runs 2.3 um inside the partition's east
-  edge from channel C to channel B, which is the planned overflow route. The
-  strip was not full there (about half of its M7 tracks carry signal wire
-  beside ``u_part2``). The ``test_mode`` pins stand 1.0 um from the
-  partitions' east edge, so the partition's edge is the shortest way.
-
-The crossing of ``u_part1`` is not in the plan. It is within the top's layers
-(Haderslev-FPD plan, section Top outline), but the partition's own
-extraction and sign-off do not see these wires above its M6 routing. A
-placement blockage for the timing repair in channel C could keep such
-branches in the strip.
+No top net has wire over a partition in the layout of 161e9dd (the check's
+list of such nets is empty). The earlier layout of 5a9644f had four tone data
+wires on M7 over ``u_part1``, from branch buffers that the placement repair
+had put in channel C, and ``test_mode`` on the overflow route over
+``u_part2``. Nothing in the floorplan keeps the repair out of channel C, so a
+later layout can cross ``u_part1`` again; ``make bus-routes`` lists every such
+net with its length.
 
 
 Partition budgets
@@ -311,22 +290,22 @@ partition pin, an output's the period less the earliest required time at the
 pin. ``make flat-budgets`` times the flat netlist of the final levels with
 both levels' parasitics, late at SS and early at FF, against the mean clock
 arrival at each partition's own registers (Flat timing and partition
-budgets). Both were run on the layouts of commit 5a9644f.
+budgets). Both were run on the layouts of commit 161e9dd.
 
 .. include:: budget_tables.rst
 
-* The placed contexts pass. The longest is ``occ_param`` into ``u_part0`` at
-  278.2 ps, 32 ps inside its budget. That is less than the 10% of the period
-  that the check adds for the clock tree and routing still to come.
-* The flat run fails one group. ``tone_tag`` reaches ``u_part2`` 331 ps after
-  the partition's mean clock at SS, 21 ps over its 310 ps, and ``tone_valid``
-  follows there at 278 ps. The placed check reads 189 ps for the same group on
-  the placed top, with ideal clocks and no routed wire, and the routed tone
-  bus of ``u_part2`` is longer than planned (section As routed). The item is open in
-  the sign-off's pending list (``partition_budgets``).
-* At FF every input arrives at least 5 ps after the partition's mean clock
-  (``tone_data`` into ``u_part3``), within the least of -15 ps, and every
-  output at least 51 ps. The shift sessions fit their 3 ns.
+* The placed contexts pass. The longest is ``occ_cmd`` into ``u_part2`` and
+  ``u_part3`` at 284.9 ps, 25 ps inside its budget. That is less than the 10%
+  of the period that the check adds for the clock tree and routing still to
+  come, which the routed layout did not need.
+* The flat run passes every group in all four contexts. The latest input at
+  SS is ``occ_cmd`` into ``u_part2`` and ``u_part3`` at 267 ps against 310 ps,
+  and ``tone_tag`` reaches ``u_part2`` at 192 ps (331 ps on the layouts of
+  5a9644f, whose tone bus of ``u_part2`` was longer). The latest output is
+  ``ret_data`` of ``u_part1`` at 258 ps against 355 ps.
+* At FF every input arrives at least 34 ps after the partition's mean clock
+  (``tone_data`` into ``u_part2``), within the least of -15 ps, and every
+  output at least 23 ps. The shift sessions fit their 3 ns.
 * ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, since
   the combiner reads ``ret_valid`` of ``u_part0`` alone, so its figure comes
   from ``u_part0``.

@@ -1,17 +1,18 @@
 Hand-off views
 ==============
 
-``make handoff`` was run on the layouts of b277c15, with the final stamps
-``done.2736a3716fd4c9f7`` (partition) and ``done.2ee0e3768e1ba2f8`` (top),
-without rebuilding them, into a folder outside the checkout::
+``make handoff`` was run in a clean clone of commit 161e9dd, after ``make
+signoff`` in the same clone had built both levels from an empty ``build/``
+(final stamps ``done.ef4254b15413803c`` of the partition and
+``done.38bd61830403d548`` of the top), while the top's sign-off run went on::
 
-    make handoff HANDOFF_STAGES= PART_DIR=... TOP_DIR=... HANDOFF_DIR=...
+    nice -n 19 make handoff HANDOFF_JOBS=2
 
-The checkout stood at fa8bc78 with uncommitted changes of other work. The
-run took 8 minutes and ended with every check passed and 95 files in the
-manifest. These are the figures of that build. The views of the final run
-replace them, and the integration notes are then regenerated with ``make
-handoff-doc``.
+It took 13 minutes beside that run and ended with every check passed and 95
+files in ``build/handoff/manifest.tsv``. The integration notes were then
+written with ``make handoff-doc`` from these views and both levels'
+``report.json`` of the same run, and carry this run's figures. The tables below
+are those of the first build of the views, on the layouts of b277c15.
 
 
 What was built

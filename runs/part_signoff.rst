@@ -1,8 +1,38 @@
 Partition sign-off run
 ======================
 
-``signoff run signoff/fpd_part.toml -j 4 --record`` on the partition of this
-commit (M5 straps every 6.48 um with the SRAM pin clearance, the supply pins as
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 161e9dd,
+with ``build/`` empty: both levels were built from the RTL, and the partition's
+DEF came out byte-identical to that of the layouts on which the closure runs
+were judged. The partition's run took 21 minutes beside the top's layout and
+ended SIGNOFF PASS::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    N/A   record       12 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=75704 die_area_um2=38129 power_mw=82.132 setup_slack_ns=0.016126 hold_slack_ns=0.010583
+    SIGNOFF PASS fpd_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The other figures of its ``report.json``: IR drop 0.649% (4.54 mV), port
+register skew 24.3 ps, clock slew 26.6 ps, utilization 65.3%, 89,180 placed
+cells, 722,873 um of wire, 0 router violations, lines 90.9% and branches
+91.0%, mutants 86.7% (control 100%). The scan enable, which the run on the
+grid's first layout failed at 37 pins, now passes with the route stage's
+repair of the held nets. The lock check was N/A, since the clone had no copy
+of the locked files beside it; the run writes the record rather than compare it.
+
+Run on the grid's first layout
+------------------------------
+
+``signoff run signoff/fpd_part.toml -j 4 --record`` on the partition of
+commit 6fa54f0 (M5 straps every 6.48 um with the SRAM pin clearance, the supply pins as
 rows of 5.4 um shapes, inputs budgeted from -15 ps to 310 ps), built by ``make
 final-part``. Every figure of the run came out as in the run on fb80300
 below, though the slew item now counts 37 pins where that run counted 17. Wall time 49 minutes beside two layout

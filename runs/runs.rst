@@ -190,3 +190,23 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 75,704 synthesized
      - 13,010
+   * - release run on 161e9dd, make signoff from a clean clone (part_signoff.rst)
+     - fpd_part
+     - sign-off, PASS
+     - 16.1
+     - 0
+     - 10.6
+     - -
+     - 0
+     - 75,704 synthesized
+     - 13,010
+   * - release run on 161e9dd, make signoff from a clean clone (top_signoff.rst)
+     - fpd_top
+     - sign-off, FAIL (structure, gatesim), slack open
+     - -11.9
+     - -151.9
+     - 9.9
+     - -
+     - 0
+     - 31,237 synthesized
+     - 6,875

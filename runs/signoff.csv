@@ -1,30 +1,30 @@
 name,figure,value
-fpd_part,cell_area_um2,13009.7
+fpd_part,cell_area_um2,13010
 fpd_part,core_area_um2,37260.4
 fpd_part,die_area_um2,38129
 fpd_part,excepted_endpoints,0
 fpd_part,exceptions,4
 fpd_part,hold_slack_ns,0.010583
 fpd_part,period_ns,0.709
-fpd_part,power_mw,82.1318
+fpd_part,power_mw,82.1321
 fpd_part,setup_slack_ns,0.016126
 fpd_part,synth_cells,75704
 fpd_part,timed_endpoints,54160
-fpd_part,wire_length_um,722872
+fpd_part,wire_length_um,722873
 fpd_top,bench_lanes,4
 fpd_top,bench_occasion_cycles,31329
 fpd_top,bench_occasion_interval_cycles,43003
-fpd_top,cell_area_um2,6925.18
+fpd_top,cell_area_um2,6875.34
 fpd_top,core_area_um2,279121
 fpd_top,die_area_um2,281523
 fpd_top,excepted_endpoints,496
 fpd_top,exceptions,18
-fpd_top,hold_slack_ns,0.008548
+fpd_top,hold_slack_ns,0.009889
 fpd_top,max_delays_ns,0.709
 fpd_top,occasion_cycles_x_lanes,125316
 fpd_top,period_ns,0.709
-fpd_top,power_mw,462.705
-fpd_top,setup_slack_ns,0.013918
-fpd_top,synth_cells,31493
-fpd_top,timed_endpoints,44397
-fpd_top,wire_length_um,472200
+fpd_top,power_mw,352.506
+fpd_top,setup_slack_ns,-0.011858
+fpd_top,synth_cells,31237
+fpd_top,timed_endpoints,44405
+fpd_top,wire_length_um,428080

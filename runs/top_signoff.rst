@@ -1,6 +1,57 @@
 Top sign-off run
 ================
 
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 161e9dd
+(release 1.0). The top's first run in that clone was cut at 43 minutes, when
+the machine's disk filled beside it (its parasitics, slack, clocks, electrical
+and sdc checks ended in ERROR); ``make signoff-top SIGNOFF_ARGS=--record`` and
+``make own-checks`` then ran again in the clone on the same layouts. The second
+run took 90 minutes::
+
+    FAIL  structure    6 of 7 items passed
+          fail drivers: 4 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[32], scan_out[33], scan_out[34], scan_out[35]
+    FAIL  gatesim      0 of 20 items passed
+          fail synth/test=workload: fails from seed3: %Error: fpd_part.sv:515: Assertion failed in fpd_tb.dut.u_u_part3.framing_fault_flagged
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.011858 ns (at least 0), fh_tdata[51] to u_fh_rx.in_data[51]$_DFF_P_/D; 34 of 22068 endpoints miss
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    figures: synth_cells=31237 power_mw=352.51 setup_slack_ns=-0.011858 hold_slack_ns=0.009889 occasion_cycles_x_lanes=1.2532e+05
+    SIGNOFF FAIL fpd_top (not signed off): 26 passed; failed: gatesim, structure; open: slack
+
+Other figures of its ``report.json``: IR drop 0.89% (6.24 mV), port register
+skew 30.1 ps, clock slew 35.7 ps, clock latency 702 ps, 39,236 placed cells,
+utilization 58.3%, 0 router and DRC violations, lines 95.8%, branches 95.3%,
+mutants 100% (control 70%).
+
+- ``structure``: the scan stitch disconnects each top scan output from the
+  tie that held it low and destroys the tie only where it drives the port's
+  net directly. Synthesis had put a buffer between the tie and each of
+  ``scan_out[32]`` to ``scan_out[35]``, so four buffers stay, driving
+  unloaded nets that keep the ports' names. The netlist writer renames them
+  (``net_scan_out_32_``), but sign-off reads them as second drivers of the
+  ports. A stitch that removes the buffers with the tie was built: the
+  partition came out byte-identical, and the top, rebuilt on it, stopped at
+  global route with 18 crowded gcell boxes (limit 16). It is not in the flow,
+  and the item is listed as ``fpd_top:structure``.
+- ``gatesim``: the partition's framing assertion looked two cycles back
+  without regard to a reset in that window, and seed 3's random start state
+  gave a framing fault during the reset, which the reset clears from the
+  flag. The assertion now skips a fault seen during a reset or an open; with
+  it, ``signoff run signoff/fpd_top.toml --only gatesim,structure`` on the
+  release netlists passed gatesim 20 of 20 (structure failed as above), and
+  the partition's bench and design groups passed. The synthesized netlists
+  are unchanged by it.
+- ``slack``: as on the closure layouts (``runs/closure_trials.rst``), the
+  fronthaul inputs carry hold delay cells and their port groups sit early at
+  SS and late at FF.
+
+Run on 28b20a1
+--------------
+
 ``signoff run signoff/fpd_top.toml -j 12 --record`` on commit 28b20a1, with the
 top as ``make final-top`` builds it from that commit (the layout of 0f8e71e:
 the ECO stage of 8ac1949, 40,025 cells, GDS with the four partitions merged)

@@ -14,21 +14,16 @@ slave on a 400 MHz fabric clock.
 
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
-**Status: not signed off.** Both levels run from RTL to GDS (`make
-final-part`, `make final-top`). The layouts of this commit have not had a
-whole sign-off run. The last whole runs are the partition's on fb80300, with a
-denser partition grid that this commit does not keep (SIGNOFF FAIL on its run
-record alone, which the run then updated, and OPEN on scan enable slew;
-`runs/part_signoff.rst`), and the top's on 28b20a1 (`runs/top_signoff.rst`).
-Since then the top has its power mesh and bump feed, a scan enable tree by
-location, one clock root for the registers behind `rpt_tready` and a port
-register balance in the ECO stage: on a layout of that flow the sign-off
-command passed port register skew, clock slew, setup and hold, and the top's
-IR drop fell to 0.95% and 1.09% (`runs/closure_trials.rst`,
-`runs/top_power.rst`). Open, each in `signoff/pending`: the partition's IR
-drop on its kept grid, scan enable slew at the top, M4 spacing at the
-partition's first SRAM, the top's setup at the ECO stage (-3.8 ps), the
-partition budgets, flat hold at one scan input and the top's levels.
+**Status: release 1.0, not signed off.** Both levels run from RTL to GDS
+(`make final-part`, `make final-top`). `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit 161e9dd, with `build/` empty, gave SIGNOFF PASS at
+`fpd_part` and SIGNOFF FAIL at `fpd_top` (section Release 1.0). The top passes
+26 checks, drc, ir, clocks, electrical and levels among them, misses setup by
+11.9 ps on 34 fronthaul inputs (listed), and fails two checks that the list
+did not hold: `structure`, on four buffers left driving nets of the names of
+`scan_out[32]` to `scan_out[35]`, and `gatesim`, where a partition assertion
+fired from a register state before the first reset. The assertion was mended
+after the release (section RTL freeze). Every figure below names its run.
 
 ## RTL freeze
 
@@ -48,39 +43,60 @@ The outline joins the locked limits with the freeze:
 
 ## Targets and measured results
 
-Runs named by commit are `make` stages and `signoff run` on that commit, on
-this machine; their records are in `runs/`, with the run table in
-`runs/runs.rst`. "Partition run" is the whole sign-off run of the partition on
-fb80300 (`runs/part_signoff.rst`), "top run" that of the top on 28b20a1
-(`runs/top_signoff.rst`), "flow run" sign-off's slack, clocks and electrical
-groups on a top layout of this session's flow (`runs/closure_trials.rst`), and
-"flat run" the flat timing on 0f8e71e (`runs/flat_timing.rst`). None of these
-layouts is the one this commit builds.
+"Release run" is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 161e9dd: both layouts built from an empty `build/`, the sign-off
+command's whole run at each level, and the own checks
+(`runs/part_signoff.rst`, `runs/top_signoff.rst`, `runs/flat_timing.rst`).
+Other runs are named by commit; their records are in `runs/`, with the run
+table in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
-| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 402,573 (4 x 90,637 + 40,025) after routing and fill, 1.9 times the 4-lane estimate; partition 75,704 after synthesis | 0f8e71e, partition run, `runs/lanes.rst` |
-| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | partition run |
-| Top setup and hold, routed, all corners and modes | >= 0 | setup +20.6 ps (SS), hold +4.3 ps | flow run |
-| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +73.0 ps, hold +42.2 ps, worst setup +12.5 ps, hold +6.1 ps; shift: hold -11.4 ps at scan_in[33] (listed) | `make flat-timing` on 5a9644f |
-| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.2 ps, clock slew 26.6 ps; top: clocks pass | partition run, flow run |
-| Signal slew | 0.32 ns | partition: pass on this commit's layout (`--only electrical` on 5a9644f), 17 clock gate SE pins over on the denser grid of the partition run; top 64 scan enable pins over, worst 0.427 ns (listed) | 5a9644f, partition run, flow run |
-| Router violations | 0 | 0 at both levels | partition run, flow run |
-| DRC and LVS | clean | partition: both pass on the sampled windows, and a whole-GDS run of M4.S.2 found 0 edges on its grid; top: the 80 nm cut pitch cleared V6 spacing (166,026 markers before, whole-die KLayout run); M4.S.2 at the first SRAM of each partition stays with the grid this commit keeps (listed) | partition run, `runs/part_power.rst`, `runs/top_power.rst` |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.65% on the grid of the partition run, 0.85% VDD and 1.71% VSS on the grid kept (listed); top 0.95% VDD, 1.09% VSS; both levels' worst places added: 1.80% VDD, 2.80% VSS | partition run, `runs/part_power.rst`, `runs/top_power.rst` |
-| Power | reported | partition 82.1 mW at TT on its workload (39.4 mW in the SRAMs); top 355.7 mW with the partitions at 82.9 mW each | partition run, `runs/top_power.rst` |
-| Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.8%, 1.70 | partition run, `make layout-targets` |
-| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets` on 0f8e71e |
-| SLVT share | 32% of cells at most | 13.5% partition, 4.4% top, 12.6% in all | `make layout-targets` on 0f8e71e |
-| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages` on 0f8e71e |
-| Partition budgets in all four contexts | fit | every FF minimum fits (earliest +5 ps against -15 ps); tone_tag into u_part2 331 ps against 310 ps at SS (listed) | `make flat-budgets` on 5a9644f |
-| Scan shift through every chain | pass | 8 chains of 1,627 per partition, 36 chains at the top | `make scan-shift` on 0f8e71e |
-| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim` on 0f8e71e |
-| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | top run |
-| occasion_interval_cycles | 50,300 at most | 43,003 | top run |
-| Partition bench, coverage, mutants | sign-off bars | 9/9 runs, lines 90.9%, branches 91.0%, mutants 86.7%, control 100% | partition run |
-| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20 | top run |
+| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized (4 x 75,472 + 31,237), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,236 at the top | release run, `runs/lanes.rst` |
+| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | release run |
+| Top setup and hold, routed, all corners and modes | >= 0 | setup -11.9 ps (SS, 34 fronthaul inputs, listed), hold +9.9 ps | release run |
+| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +123.1 ps, hold +10.3 ps; top ports setup -3.0 ps at four fronthaul inputs (listed); shift meets | release run |
+| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.3 ps and 26.6 ps, top 30.1 ps and 35.7 ps | release run |
+| Signal slew | 0.32 ns | pass at both levels | release run |
+| Router violations | 0 | 0 at both levels | release run |
+| DRC and LVS | clean | pass at both levels (the kit's deck on the sampled windows) | release run |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.65%, top 0.89%, 1.54% added at their worst places | release run |
+| Power | reported | partition 82.1 mW at TT on its workload (39.4 mW in the SRAMs); top 352.5 mW | release run |
+| Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.3%, 1.70 | release run |
+| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets`, release run |
+| SLVT share | 32% of cells at most | 4.9% top, 15.5% top and partitions | `make layout-targets`, release run |
+| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages`, release run |
+| Partition budgets in all four contexts | fit | every group fits; latest input 267 ps against 310 ps at SS, earliest 34 ps against -15 ps at FF | `make flat-budgets`, release run |
+| Scan shift through every chain | pass | 8 chains per partition, 36 at the top | `make scan-shift`, release run |
+| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim`, release run |
+| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | release run |
+| occasion_interval_cycles | 50,300 at most | 43,003 | release run |
+| Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | release run |
+| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar); gatesim 0/20 on the release RTL, 20/20 with the mended assertion on the same netlists | release run, `runs/top_signoff.rst` |
+
+## Release 1.0
+
+Release 1.0 is commit 161e9dd, tagged `v1.0` on the commit that records its
+run. `make signoff SIGNOFF_ARGS=--record` ran once in a clean clone of it with
+`build/` empty, on 2026-12-24, and every figure of this README's table comes
+from that run:
+
+| Step | Verdict |
+| --- | --- |
+| `fpd_part` | SIGNOFF PASS: 27 passed |
+| `fpd_top` | SIGNOFF FAIL: 26 passed; failed: gatesim, structure; open: slack |
+| Own checks | OWN CHECKS PASS, flat-timing open as listed |
+| `signoff run signoff/fpd_part.toml --release` | SIGNOFF PASS: 29 passed |
+| `signoff run signoff/fpd_top.toml --release` | not run: the top fails its whole run, and the release bars admit nothing open |
+
+`make handoff` in the same clone built every view of both levels, read each
+back and checked the stand-alone SDCs (every check passed); its manifest is
+`runs/handoff_manifest.tsv` (written by `scripts/handoff_manifest.py`), and
+`runs/handoff.rst` records the run. `make handoff-doc` failed on these views
+while tracing the partition's scan chain from `scan_in[4]`, so
+`doc/integration.rst` still carries the figures of the layouts of b277c15.
+The run wrote `runs/signoff.csv`. Release 1.0 is not signed off.
 
 ## Using the repository
 
@@ -135,52 +151,36 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 Every item below stands in `signoff/pending` with its figure, or is a known
 weakness that no check measures.
 
-- **Partition IR drop** (`fpd_part:ir`): fed where the top's M7 straps cross
-  its M6 pins, the partition drops 0.85% on VDD and 1.71% on VSS (limit 1%)
-  with M5 straps every 10.8 um. Straps every 6.48 um read 0.65% in the
-  partition's whole run on fb80300, and also cleared the M4 spacing markers at
-  the first SRAM, but every top built on that partition lost its port register
-  balance at the tree stage: the mean clock arrival of all registers moved by
-  about 98 ps once the port groups hung on the tree, and the rpt_tready paths
-  missed setup by 78 ps or hold by 94 ps. The cause is not found, so this
-  commit keeps the former grid (`runs/closure_trials.rst`).
-- **Scan enable slew** (`fpd_top:electrical`): 64 pins over 0.32 ns at the top
-  (worst 0.427 ns), behind buffers that the ECO stage adds to the held nets.
-  The partition's layout of this commit passes sign-off's electrical group;
-  on the denser grid its clock gates reached 0.42 ns, where the held enable
-  is buffered through inverter pairs that the tree by location does not
-  follow, so the tree is not applied in the partition.
-- **M4 spacing at the partition's first SRAM** (`fpd_top:drc`): 66 edges in
-  the partition's GDS with the kept grid.
-- **Top levels** (`fpd_top:levels`): needs the partition's run to say PASS.
-- **Partition budgets** (`partition_budgets`): every input now arrives at
-  least 5 ps after the partition's mean clock at FF against a least budget of
-  -15 ps, but `tone_tag` reaches `u_part2` at 331 ps at SS against the 310 ps
-  that the inputs' budget was cut to (`make flat-budgets` on 5a9644f).
-- **Flat timing** (`flat_timing`): hold -11.4 ps at FF in shift mode from
-  `scan_in[33]` to the first register of its chain at the top; every
-  functional path across the boundaries meets (`make flat-timing` on
-  5a9644f).
-- **Top setup at the ECO stage** (`fpd_top:slack`): this commit's top ends the
-  ECO stage at -3.8 ps by the router's timer; it has had no sign-off timing
-  run, and the sign-off command read an earlier layout of the flow 12 ps
-  better than that stage.
-- The two levels' worst IR places, added, give 1.80% on VDD and 2.80% on VSS
-  against 3%, with the partition at its kept grid.
+- **Top setup** (`fpd_top:slack`): -11.9 ps at SS on 34 fronthaul inputs
+  (`fh_tdata[51]` to `u_fh_rx.in_data[51]` at worst), whose paths hold up to
+  eight hold delay cells. The port groups sit 12 to 21 ps early at SS and 8 to
+  23 ps late at FF on the routed top, which costs a capturing register on both
+  counts (`runs/closure_trials.rst`). The router's timer read +1.2 ps.
+- **Flat timing** (`flat_timing`): -3.0 ps at SS on four fronthaul inputs of
+  the same kind; every path across a partition boundary meets.
+- **Scan output drivers** (`fpd_top:structure`): the scan stitch takes each top
+  scan output from its tie and leaves the buffers that synthesis put between
+  tie and port, so four buffers drive unloaded nets named `scan_out[32]` to
+  `scan_out[35]`, which sign-off reads as fighting the ports' drivers. Removing
+  them in the stitch was tried; the top built with it left 18 crowded gcell
+  boxes at global route (limit 16), so it is not in the flow.
+- **Release 1.0 at the top**: its whole run failed `gatesim` as well, where the
+  partition's framing assertion fired from a register state during reset. The
+  assertion is mended after the release; the top's `gatesim` passes 20 of 20
+  with it on the release netlists, but no whole run has been made since.
 - Mutant survivors: six control mutants of the top's draw and four of the
   partition's survive. Each was applied by hand to a copy of the RTL and
   passes every run; they change no output that the interface specifies, or need
   an input that the top never gives (`runs/function.rst`). A later draw that
   picks them counts them again. The top's control figure stands at 70%, the
   bar.
-- The router's timer reads the top's input paths about 13 ps better than the
-  sign-off command's, which the ECO stage's 25 ps setup aim covers
-  (`runs/top_route.rst`); the flow's own figures are therefore not sign-off
-  figures.
-- The design at 4 lanes has 402,573 cells after routing and fill on 0f8e71e,
-  about 1.9 times the specification's 210,000 at 4 lanes (71,000 per partition
-  and 30,000 at the top at 8 lanes, about 315,000); `runs/lanes.rst` gives the
-  cells by unit.
+- The router's timer reads the top's setup up to 13 ps away from the sign-off
+  command's, either way (+1.2 ps against -11.9 ps on the release layout), so
+  the flow's own figures are not sign-off figures.
+- The design at 4 lanes has 333,117 synthesized cells in the release run,
+  about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
+  and 30,000 at the top at 8 lanes, about 315,000), and 402,573 after routing
+  and fill on 0f8e71e; `runs/lanes.rst` gives the cells by unit.
   The top grew from 32,143 to 40,025 cells when its back end was pipelined for
   the clock tree and the ECO stage buffered it.
 - The fakeram macros have no layout in the kit, so both GDS hold them as empty
