@@ -512,8 +512,10 @@ module fpd_part
   late_covariance_flagged: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     $past(whiten_start && !covariance_done, 2) && !$past(occasion_clear) |-> sts_error);
 
+  // A fault seen while the reset or an open clears the flag raises no error.
   framing_fault_flagged: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
-    $past(framing_fault, 2) |-> sts_error);
+    $past(framing_fault, 2) && !$past(rst, 2) && !$past(rst, 1) && $past(occ_cmd_port, 2) != OCC_OPEN
+    |-> sts_error);
 
   no_ingress_during_whitening: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     whiten_active |-> write_bank == '0);

@@ -31,8 +31,10 @@ The RTL is frozen at commit 9c54ee0. Later RTL changes need a reason from a
 report, a review or a failing test, named in their commit. Two have been made,
 both for the top's gate-level sign-off report, where the partitions' RTL
 assertions fired from random register states before the first reset: the
-partition's checks wait for a reset (124cfb7, 109623e). Neither changes the
-synthesized netlist.
+partition's checks wait for a reset (124cfb7, 109623e). A third came from the
+release run's gate-level report at the top, where the framing assertion
+looked back into a reset: it now skips a fault seen during a reset or an open
+(the commit after release 1.0). None changes the synthesized netlist.
 
 The outline joins the locked limits with the freeze:
 
@@ -166,8 +168,9 @@ weakness that no check measures.
   boxes at global route (limit 16), so it is not in the flow.
 - **Release 1.0 at the top**: its whole run failed `gatesim` as well, where the
   partition's framing assertion fired from a register state during reset. The
-  assertion is mended after the release; the top's `gatesim` passes 20 of 20
-  with it on the release netlists, but no whole run has been made since.
+  assertion is mended in the commit after the release; the top's `gatesim`
+  passes 20 of 20 with it on the release netlists, and the partition's bench
+  and design groups pass, but no whole run has been made since.
 - Mutant survivors: six control mutants of the top's draw and four of the
   partition's survive. Each was applied by hand to a copy of the RTL and
   passes every run; they change no output that the interface specifies, or need
