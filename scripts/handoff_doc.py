@@ -340,7 +340,7 @@ def scan_chains(level, netlist, libraries, part_lengths=None):
                     stops.append(("flop", name))
                 elif cell == "fpd_part" and re.fullmatch(r"scan_in\[\d+\]", pin):
                     stops.append(("part", (name, pin)))
-                elif re.match(r"(BUF|HB|INV)", cell):
+                elif re.match(r"(BUF|HB|INV|CKINV)", cell):
                     output = [n for p, ns in pins.items() if directions[cell].get(p) == "output" for n in ns]
                     frontier += [find(n) for n in output]
         return stops
