@@ -33,6 +33,51 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# UNLOADED CELLS
+# The scan stitch moves each top scan output from its tie to the chain, which leaves the buffer that synthesis
+# put behind the tie driving a net of the port's name with no load. Written out, that net is the port, with a
+# second driver. Buffers and ties that drive nothing are taken out, with their nets.
+set block [ord::get_db_block]
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set loaded 0
+    set nets {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lappend nets $net
+      if {[$term isOutputSignal] && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        set loaded 1
+      }
+    }
+    if {$loaded || [llength $nets] == 0} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      $term disconnect
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr unloaded
+    set found 1
+  }
+}
+puts "unloaded cells removed: $unloaded"
+
 # SCAN ENABLE
 # Both modes hold scan_en by case analysis, so no repair saw the slew on its nets, where sign-off found 410 scan
 # enable pins over the limit. Its nets are buffered here, ahead of the timing repair that routes them.
@@ -232,6 +277,15 @@ detailed_placement
 # better than sign-off's timer: its clock arrivals run a few percent earlier, and its port reference, the
 # register nearest the mean arrival, is another one. The rest is left for fill and the final extraction.
 set eco_setup_margin 25
+
+# SURPLUS HOLD CELLS
+# Only in the functional pass, after the port groups have moved. The floor keeps 10 ps over the hold margin,
+# since the router's timer and sign-off's differ by a few picoseconds at the fast corner.
+source flow/hold_trim.tcl
+if {$balance_groups} {
+  trim_hold_cells $eco_setup_margin [expr {$hold_margin + 10}]
+  detailed_placement
+}
 repair_eco $eco_setup_margin $hold_margin $extraction_rules
 
 # ROUTER CHECK
