@@ -322,6 +322,11 @@ def scan_chains(level, netlist, libraries, part_lengths=None):
                 for bit, net in bits(pin, nets):
                     sinks[find(net)].append((name, bit))
 
+    # A scan output port can be joined to its driver's net by an assign, so ports are matched by their root.
+    names = {net for left, right in aliases for net in (left, right)}
+    names.update(net for _, pins in instances.values() for nets in pins.values() for net in nets)
+    scan_outputs = {find(net): net for net in names if re.fullmatch(r"scan_out\[\d+\]", net)}
+
     def next_stops(net):
         """Scan inputs, partition chain inputs or chain outputs reached through buffers only."""
         stops = []
@@ -332,8 +337,8 @@ def scan_chains(level, netlist, libraries, part_lengths=None):
             if current in seen:
                 continue
             seen.add(current)
-            if re.fullmatch(r"scan_out\[\d+\]", current):
-                stops.append(("port", current))
+            if current in scan_outputs:
+                stops.append(("port", scan_outputs[current]))
             for name, pin in sinks.get(current, []):
                 cell, pins = instances[name]
                 if cell.startswith("SDF") and pin == "SI":
