@@ -323,6 +323,57 @@ On this flow the tree stays as placed through the ECO stage (854 buffers of
 BUFx4 and BUFx8, 22 loads at most), so that case was not run again. The
 sign-off runs were ``--only electrical,slack``.
 
+Surplus hold cells and the scan outputs' second drivers
+--------------------------------------------------------
+
+On the release layout the fronthaul inputs that missed setup at SS by up to
+11.9 ps held 35 to 41 ps of hold at FF, and sign-off's FF report showed each
+path with seven or eight hold delay cells (``hold7076`` to ``hold7080`` and
+two more on ``fh_tdata[51]``). Hold had been repaired before the port groups
+took their final place, so one cell was more than hold needs. The ECO stage's
+functional pass now takes one hold cell off each path that the router's timer
+reads under the 25 ps setup aim at SS, where the worst hold path through that
+cell keeps 20 ps (the hold margin plus 10 ps) at FF without the cell's own
+delay (``flow/hold_trim.tcl``). It took 29 cells, each 11 to 21 ps at FF.
+
+The same stage now takes out buffers and ties that drive nothing. The scan
+stitch had left the buffer behind each top scan output's tie driving a net of
+the port's name, so the written netlist gave ``scan_out[32]`` to
+``scan_out[35]`` a second driver; the shift pass removed 5 cells. The layout
+up to the routed stage is byte-identical to the release run's.
+
+``make signoff-top SIGNOFF_ARGS=--record`` on these layouts (commit f5c18d4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - f5c18d4
+   * - Setup at SS, func
+     - -11.9 ps, 34 endpoints (``fh_tdata[51]``)
+     - -9.1 ps, 15 endpoints (``rpt_tready`` to ``rpt_tdata[0]``)
+   * - ``structure``
+     - fail, 4 nets with fighting drivers
+     - pass
+   * - ``gatesim``
+     - 0 of 20
+     - 20 of 20
+   * - Flat timing, top ports at SS
+     - -3.0 ps, 4 endpoints
+     - -4.0 ps, 2 endpoints
+
+The 15 endpoints left are eight ``rpt_tready`` paths into the report
+registers and seven fronthaul inputs that the router's timer read at or over
+the aim, so they kept their cells. On ``rpt_tdata[0]`` the router read 25 ps
+or more where sign-off reads -9.1 ps, and on ``fh_tdata[51]`` +2.1 ps where
+sign-off read -11.9 ps. A likely cause, not yet measured on this layout, is
+the port reference: with both corners loaded, the flow's SDC takes one
+register for both, the one whose arrival is nearest the mean at either, while
+sign-off's sessions take the register nearest each corner's own mean. The
+next step is to time the ECO stage's setup figures against the slow corner's
+own reference, not to widen the aim.
+
 Not run
 -------
 

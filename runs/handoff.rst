@@ -1,18 +1,21 @@
 Hand-off views
 ==============
 
-``make handoff`` was run in a clean clone of commit 161e9dd, after ``make
-signoff`` in the same clone had built both levels from an empty ``build/``
-(final stamps ``done.ef4254b15413803c`` of the partition and
-``done.38bd61830403d548`` of the top), while the top's sign-off run went on::
+``make handoff`` was last run in a worktree of commit 1ea1aee carrying the
+flow of f5c18d4 (the ECO stage's changes, which the commit then took in), on
+the layouts that its own build made from an empty ``build/`` (final stamps
+``done.0d20b94fb3285851`` of the partition and ``done.9f58efd825f5733e`` of
+the top). Every check passed and ``build/handoff/manifest.tsv`` listed 95
+files; it is kept as ``runs/handoff_manifest.tsv``. The integration notes were
+then written with ``make handoff-doc`` from these views and both levels'
+``report.json`` of the whole runs on the same layouts.
 
-    nice -n 19 make handoff HANDOFF_JOBS=2
-
-It took 13 minutes beside that run and ended with every check passed and 95
-files in ``build/handoff/manifest.tsv``. The integration notes were then
-written with ``make handoff-doc`` from these views and both levels'
-``report.json`` of the same run, and carry this run's figures. The tables below
-are those of the first build of the views, on the layouts of b277c15.
+The release run made the views once before, in a clean clone of commit
+161e9dd (final stamps ``done.ef4254b15413803c`` and ``done.38bd61830403d548``),
+and passed every check with 95 files. ``make handoff-doc`` failed on those
+views, since its scan chain trace did not pass the clock inverter cell that the
+partition's repair put on chain 4. The tables below are those of the first
+build of the views, on the layouts of b277c15.
 
 
 What was built

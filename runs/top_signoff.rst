@@ -1,6 +1,46 @@
 Top sign-off run
 ================
 
+Run on the flow of f5c18d4
+--------------------------
+
+``make signoff-part SIGNOFF_ARGS=--record`` and then ``make signoff-top
+SIGNOFF_ARGS=--record`` in a worktree of commit 1ea1aee carrying the flow of
+f5c18d4, on the layouts that its own build made from an empty ``build/``. The
+partition is byte-identical to release 1.0's (SIGNOFF PASS, 28 passed). The top
+differs from release 1.0 only in its ECO stage, which took out the five
+unloaded cells behind ``scan_out[32]`` to ``scan_out[35]`` and one surplus
+hold cell on each of 29 input paths. The top's run took 83 minutes::
+
+    PASS  structure    7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.009115 ns (at least 0), rpt_tready to u_backend.u_report.rpt_tdata[0]$_DFFE_PP_/D; 15 of 22068 endpoints miss, by 0.04488 ns in all
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    figures: synth_cells=31237 power_mw=352.5 setup_slack_ns=-0.009115 hold_slack_ns=0.009885 occasion_cycles_x_lanes=1.2532e+05
+    SIGNOFF FAIL fpd_top (not signed off): 28 passed; failed: slack
+
+A first start of this run was stopped after seven minutes, when ``structure``
+failed only on its pending row, which nothing failed under any more. Both top
+rows were then taken out of ``signoff/pending``, so ``slack`` fails here rather
+than stays open. Its row is back with the new figure. Other figures of its ``report.json``:
+IR drop 0.89% (6.24 mV), port register skew 30.0 ps, clock slew 35.7 ps, clock
+latency 702 ps, 39,199 placed cells, utilization 58.3%, 0 router and DRC
+violations.
+
+The 15 endpoints are eight ``rpt_tready`` paths into the report registers and
+seven fronthaul inputs, each with hold delay cells and +23 to +39 ps of hold at
+FF, that the router's timer read at or over the ECO stage's 25 ps setup aim
+(``runs/closure_trials.rst``).
+
+Release 1.0
+-----------
+
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 161e9dd
 (release 1.0). The top's first run in that clone was cut at 43 minutes, when
 the machine's disk filled beside it (its parasitics, slack, clocks, electrical

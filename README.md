@@ -17,13 +17,13 @@ slave on a 400 MHz fabric clock.
 **Status: release 1.0, not signed off.** Both levels run from RTL to GDS
 (`make final-part`, `make final-top`). `make signoff SIGNOFF_ARGS=--record`
 in a clean clone of commit 161e9dd, with `build/` empty, gave SIGNOFF PASS at
-`fpd_part` and SIGNOFF FAIL at `fpd_top` (section Release 1.0). The top passes
-26 checks, drc, ir, clocks, electrical and levels among them, misses setup by
-11.9 ps on 34 fronthaul inputs (listed), and fails two checks that the list
-did not hold: `structure`, on four buffers left driving nets of the names of
-`scan_out[32]` to `scan_out[35]`, and `gatesim`, where a partition assertion
-fired from a register state before the first reset. The assertion was mended
-after the release (section RTL freeze). Every figure below names its run.
+`fpd_part` and SIGNOFF FAIL at `fpd_top` (section Release 1.0). On the flow of
+commit f5c18d4, whose ECO stage takes out the scan outputs' second drivers and
+one surplus hold cell on each input path under its setup aim, the whole runs
+gave SIGNOFF PASS at `fpd_part` (28 passed) and SIGNOFF FAIL at `fpd_top`
+(28 passed, failed: slack), where setup at SS misses by 9.1 ps on 15 input paths
+(`rpt_tready` and fronthaul, listed). `structure` and `gatesim` pass there.
+Every figure below names its run.
 
 ## RTL freeze
 
@@ -57,8 +57,8 @@ table in `runs/runs.rst`.
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
 | Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized (4 x 75,472 + 31,237), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,236 at the top | release run, `runs/lanes.rst` |
 | Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | release run |
-| Top setup and hold, routed, all corners and modes | >= 0 | setup -11.9 ps (SS, 34 fronthaul inputs, listed), hold +9.9 ps | release run |
-| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +123.1 ps, hold +10.3 ps; top ports setup -3.0 ps at four fronthaul inputs (listed); shift meets | release run |
+| Top setup and hold, routed, all corners and modes | >= 0 | setup -9.1 ps (SS, 15 `rpt_tready` and fronthaul inputs, listed), hold +9.9 ps; release run: setup -11.9 ps on 34 fronthaul inputs, hold +9.9 ps | f5c18d4 whole run |
+| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +123.1 ps, hold +10.3 ps; top ports setup -4.0 ps on two `rpt_tready` paths (listed); shift meets | `make own-checks` on f5c18d4 (`runs/flat_timing.rst`) |
 | Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.3 ps and 26.6 ps, top 30.1 ps and 35.7 ps | release run |
 | Signal slew | 0.32 ns | pass at both levels | release run |
 | Router violations | 0 | 0 at both levels | release run |
@@ -75,7 +75,7 @@ table in `runs/runs.rst`.
 | occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | release run |
 | occasion_interval_cycles | 50,300 at most | 43,003 | release run |
 | Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | release run |
-| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar); gatesim 0/20 on the release RTL, 20/20 with the mended assertion on the same netlists | release run, `runs/top_signoff.rst` |
+| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar); gatesim 0/20 on the release RTL, 20/20 on f5c18d4 | release run, f5c18d4 whole run, `runs/top_signoff.rst` |
 
 ## Release 1.0
 
@@ -96,9 +96,11 @@ from that run:
 back and checked the stand-alone SDCs (every check passed); its manifest is
 `runs/handoff_manifest.tsv` (written by `scripts/handoff_manifest.py`), and
 `runs/handoff.rst` records the run. `make handoff-doc` failed on these views
-while tracing the partition's scan chain from `scan_in[4]`, so
-`doc/integration.rst` still carries the figures of the layouts of b277c15.
-The run wrote `runs/signoff.csv`. Release 1.0 is not signed off.
+while tracing the partition's scan chain from `scan_in[4]`, which passes a
+clock inverter cell that the trace did not follow. With the trace mended,
+`doc/integration.rst` is written from the views of f5c18d4 (`runs/handoff.rst`).
+The release run wrote `runs/signoff.csv`, and the whole runs on f5c18d4
+wrote it again. Release 1.0 is not signed off.
 
 ## Using the repository
 
@@ -153,33 +155,25 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 Every item below stands in `signoff/pending` with its figure, or is a known
 weakness that no check measures.
 
-- **Top setup** (`fpd_top:slack`): -11.9 ps at SS on 34 fronthaul inputs
-  (`fh_tdata[51]` to `u_fh_rx.in_data[51]` at worst), whose paths hold up to
-  eight hold delay cells. The port groups sit 12 to 21 ps early at SS and 8 to
-  23 ps late at FF on the routed top, which costs a capturing register on both
-  counts (`runs/closure_trials.rst`). The router's timer read +1.2 ps.
-- **Flat timing** (`flat_timing`): -3.0 ps at SS on four fronthaul inputs of
+- **Top setup** (`fpd_top:slack`): -9.1 ps at SS on 15 input paths, eight
+  from `rpt_tready` into the report registers and seven fronthaul inputs
+  (`rpt_tdata[0]` at worst), each with hold delay cells and +23 to +39 ps of
+  hold at FF. The ECO stage takes such a cell off only
+  where the router's timer reads the path under its 25 ps aim, and on these
+  paths it reads 14 to over 34 ps more setup than sign-off
+  (`runs/closure_trials.rst`).
+- **Flat timing** (`flat_timing`): -4.0 ps at SS on two `rpt_tready` paths of
   the same kind; every path across a partition boundary meets.
-- **Scan output drivers** (`fpd_top:structure`): the scan stitch takes each top
-  scan output from its tie and leaves the buffers that synthesis put between
-  tie and port, so four buffers drive unloaded nets named `scan_out[32]` to
-  `scan_out[35]`, which sign-off reads as fighting the ports' drivers. Removing
-  them in the stitch was tried; the top built with it left 18 crowded gcell
-  boxes at global route (limit 16), so it is not in the flow.
-- **Release 1.0 at the top**: its whole run failed `gatesim` as well, where the
-  partition's framing assertion fired from a register state during reset. The
-  assertion is mended in the commit after the release; the top's `gatesim`
-  passes 20 of 20 with it on the release netlists, and the partition's bench
-  and design groups pass, but no whole run has been made since.
 - Mutant survivors: six control mutants of the top's draw and four of the
   partition's survive. Each was applied by hand to a copy of the RTL and
   passes every run; they change no output that the interface specifies, or need
   an input that the top never gives (`runs/function.rst`). A later draw that
   picks them counts them again. The top's control figure stands at 70%, the
   bar.
-- The router's timer reads the top's setup up to 13 ps away from the sign-off
-  command's, either way (+1.2 ps against -11.9 ps on the release layout), so
-  the flow's own figures are not sign-off figures.
+- The router's timer reads the top's input paths up to 34 ps away from the
+  sign-off command's (+2.1 ps against -11.9 ps on `fh_tdata[51]` of the
+  release layout, 25 ps or more against -9.1 ps on `rpt_tdata[0]` of
+  f5c18d4), so the flow's own figures are not sign-off figures.
 - The design at 4 lanes has 333,117 synthesized cells in the release run,
   about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
   and 30,000 at the top at 8 lanes, about 315,000), and 402,573 after routing
