@@ -273,20 +273,57 @@ ready_hold_branches $hold_margin $port_pad_buffer 1 {}
 detailed_placement
 
 # REPAIR
-# Setup is aimed 25 ps over zero. On one layout the router's timer read the rpt_tready input paths 13.4 ps
-# better than sign-off's timer: its clock arrivals run a few percent earlier, and its port reference, the
-# register nearest the mean arrival, is another one. The rest is left for fill and the final extraction.
+# Setup is aimed 25 ps over zero. The port reference, the register nearest the mean clock arrival, is one
+# register for both corners here and one a corner at sign-off; the trim below reads input paths against each
+# corner's own. Sign-off's extraction still reads the clock later than the router's (the clk_core mean at the
+# slow corner 701.7 against 687.8 ps on one layout, the same with the router's extraction written and read as
+# SPEF), which put sign-off's reference on a register 8 to 10 ps later; the aim covers that, fill and the
+# final extraction.
 set eco_setup_margin 25
 
 # SURPLUS HOLD CELLS
-# Only in the functional pass, after the port groups have moved. The floor keeps 10 ps over the hold margin,
-# since the router's timer and sign-off's differ by a few picoseconds at the fast corner.
+# Only in the functional pass, after the port groups have moved. The floor keeps 3 ps over the hold margin:
+# read against each corner's own port reference, the trim's hold figures at the fast corner were within
+# 2.5 ps of sign-off's on the rpt_tready and fronthaul paths (sign-off's wires, layouts of release 1.0).
 source flow/hold_trim.tcl
 if {$balance_groups} {
-  trim_hold_cells $eco_setup_margin [expr {$hold_margin + 10}]
+  trim_hold_cells $eco_setup_margin [expr {$hold_margin + 3}]
   detailed_placement
 }
 repair_eco $eco_setup_margin $hold_margin $extraction_rules
+
+# SURPLUS HOLD CELLS ON THE REPAIRED WIRES
+# The repair pads hold on endpoints that meet it narrowly, which on one layout put a hold cell back on a path
+# that the trim had cleared (rpt_tready to beat[0], then -2.5 ps at sign-off). The trim runs once more on the
+# repaired and extracted wires; cells that the legaliser then moves lose the wires of their nets, and the
+# router wires those and the trimmed nets.
+if {$balance_groups} {
+  extract_for_timing $extraction_rules
+  if {[trim_hold_cells $eco_setup_margin [expr {$hold_margin + 3}]] > 0} {
+    set block [ord::get_db_block]
+    set places {}
+    foreach inst [$block getInsts] {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+        continue
+      }
+      incr moved
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    puts "second trim: $moved cells moved by the legaliser"
+    route_detailed $out_dir/drc_trim.rpt $route_time_limit
+  }
+}
 
 # ROUTER CHECK
 # A net that the reroute leaves open or in violation is routed again, with the wires of every net on the
