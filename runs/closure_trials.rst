@@ -374,6 +374,75 @@ sign-off's sessions take the register nearest each corner's own mean. The
 next step is to time the ECO stage's setup figures against the slow corner's
 own reference, not to widen the aim.
 
+Port reference at each corner, faster hold cells and a second trim
+-------------------------------------------------------------------
+
+Probes on the layouts of f5c18d4 (the router's timer in a session with both
+corners, first with its own extraction and then with sign-off's SPEF files)
+measured what the last section had only guessed:
+
+- The port reference differs. With both corners loaded the SDC's
+  ``at_mean_arrival`` took ``rpt_tdata[2]`` (late arrival 728.8 ps at SS),
+  sign-off's single-corner session took ``rpt_tdata[33]`` (737.9 ps on the
+  router's wires). With ``rpt_tdata[33]`` as reference the router's timer read
+  ``rpt_tready`` to ``rpt_tdata[0]`` at -8.9 ps, sign-off -9.1 ps: the
+  reference was the whole gap on that path.
+- Sign-off's extraction reads the clock later. Over the 10,738 ``clk_core``
+  registers the mean arrival at SS was 687.8 ps on the router's extraction and
+  701.7 ps on sign-off's SPEF, so the register nearest the mean is another one
+  (``u_fh_rx.in_progress`` against ``rpt_tdata[33]``, whose late arrivals
+  differ by 8 to 10 ps). Writing the router's extraction as SPEF and reading
+  it back gave the same 687.8 ps, so that is no fix; the 25 ps aim covers it.
+- The trim had not been held back by its setup reading: ``rpt_tdata[0]`` read
+  +0.2 ps, well under the aim, but its hold cell was 12.0 ps at FF on 30.6 ps
+  of hold, and the floor (hold margin + 10 ps) kept it. Read against each
+  corner's own reference, the trim's FF hold figures were within 2.5 ps of
+  sign-off's on these paths (``rpt_tdata[0]`` 30.6 against 28.2 ps,
+  ``rpt_tdata[34]`` 20.8 against 23.0 ps, ``in_progress`` 25.9 against
+  27.8 ps).
+
+Changes to the ECO stage (``flow/eco.tcl``, ``flow/hold_trim.tcl``):
+
+- Paths from input ports are read against the register nearest each corner's
+  own mean (setup at SS, hold at FF), found on the current wires as the trim
+  runs; the session's own reference is read from its written constraints.
+- The hold floor is the hold margin + 3 ps, after the 2.5 ps measured above.
+- Where no hold cell on a path may go, one may take a faster buffer
+  (BUFx2/x3/x4 at R, L or SL threshold) that keeps the floor; each is tried on
+  the timing graph and the best setup kept.
+- Up to three changes a path, each on the path as timed after the one before.
+- The trim runs once more after the repair, on the extracted wires: the
+  repair pads hold on endpoints that meet it narrowly, and on one layout put a
+  hold cell back on ``rpt_tready`` to ``beat[0]`` (-2.5 ps at sign-off).
+
+``signoff run --only slack,electrical,clocks`` (own ``--out``) on each
+layout, in a worktree on an unchanged partition and routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - Router's WNS at SS
+     - Sign-off setup at SS
+   * - f5c18d4 (whole run)
+     - +0.2 ps
+     - -9.1 ps, 15 endpoints
+   * - corner references, floor +3 ps, faster cells (79 out, 12 swapped)
+     - +6.5 ps
+     - -1.9 ps, 3 endpoints (``in_progress``, ``beat[0]``, ``rpt_tdata[5]``)
+   * - and up to three changes a path (84 out, 12 swapped)
+     - +7.4 ps
+     - -2.5 ps, 1 endpoint (``beat[0]``, a hold cell the repair put back)
+   * - and the second trim (3 out, 3 swapped)
+     - +16.1 ps
+     - +6.1 ps (hold +9.9 ps at FF; electrical and clocks pass)
+
+These layouts are commit 5f02f3d's. Flat timing of the top's ports on them
+(``make flat-timing``) reads +9.9 ps at SS (was -4.0 ps), and both netlists
+are proved equivalent (``make equiv``). The rows ``fpd_top:slack`` and
+``flat_timing`` left ``signoff/pending`` with that commit; the whole runs are
+in ``runs/top_signoff.rst``.
+
 Not run
 -------
 
