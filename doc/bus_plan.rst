@@ -207,7 +207,9 @@ QN outputs included. The regions come from the top's floorplan settings: the
 channels are the gaps between the partitions, the strip runs beside the whole
 leg, and the SE block is the die east of the strip below the notch. A region
 with less than 5% of a bus's wire is given in parentheses. The tables are
-those of the final layouts of commit 161e9dd.
+those of the final layouts of commit 161e9dd. They were not measured again on
+the signed-off layouts of commit 2eb9d2c, whose top differs from 161e9dd's only
+in its ECO stage; ``make bus-stages`` passed on those layouts.
 
 .. include:: bus_routes.rst
 

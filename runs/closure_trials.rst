@@ -438,7 +438,8 @@ layout, in a worktree on an unchanged partition and routed top:
      - +6.1 ps (hold +9.9 ps at FF; electrical and clocks pass)
 
 These layouts are commit 5f02f3d's. Flat timing of the top's ports on them
-(``make flat-timing``) reads +9.9 ps at SS (was -4.0 ps), and both netlists
+(``make flat-timing``) read +11.9 ps at SS (was -4.0 ps; the worst flat
+setup, +9.9 ps, lies inside the partitions), and both netlists
 are proved equivalent (``make equiv``). The rows ``fpd_top:slack`` and
 ``flat_timing`` left ``signoff/pending`` with that commit; the whole runs are
 in ``runs/top_signoff.rst``.

@@ -1,6 +1,158 @@
 Flat timing and partition budgets
 =================================
 
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 2eb9d2c ran
+the own checks (``make own-checks``) on the layouts that its own build made
+from an empty ``build/``. The tables are those that ``scripts/flat_report.py``
+wrote for that run. Both checks pass: the worst flat setup is +9.9 ps at SS
+(inside the partitions), the top's ports +11.9 ps, and every budget group
+fits in all four contexts.
+
+Flat timing
+-----------
+
+Worst slack in ps of each session, of the paths that cross a partition boundary by class, and of the paths that start or end at a top port or end in each partition.
+
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+session   check  wns_ps  tns_ps  violating  part_to_top  top_to_part  part_to_part  verdict
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+func_ss   setup  9.9     0.0     0          221.2        123.1        -             pass
+func_ff   hold   10.3    0.0     0          36.3         72.9         -             pass
+shift_ss  setup  452.5   0.0     0          6062.7       6135.0       -             pass
+shift_ff  hold   10.3    0.0     0          36.3         72.9         -             pass
+========  =====  ======  ======  =========  ===========  ===========  ============  =======
+
+========  =========  =======  =======  =======  =======
+session   top_ports  u_part0  u_part1  u_part2  u_part3
+========  =========  =======  =======  =======  =======
+func_ss   11.9       9.9      9.9      9.9      9.9
+func_ff   10.3       10.8     10.8     10.8     10.8
+shift_ss  669.7      6476.5   6481.3   6188.2   6135.0
+shift_ff  10.3       10.8     10.8     10.8     10.8
+========  =========  =======  =======  =======  =======
+
+The top's port delays refer to the top register nearest the mean clock arrival of the top's own registers (top), in place of the register nearest the mean of every register in the flat netlist (flat), which the SDC's at_mean_arrival would take. Arrivals in ps, late at SS and early at FF.
+
+========  ==========  =====  ============================================================  =======  =============================================  ======
+session   clock       side   flat                                                          flat_ps  top                                            top_ps
+========  ==========  =====  ============================================================  =======  =============================================  ======
+func_ss   clk_core    late   u_backend.u_report.report_count[6]$_DFFE_PP_/CLK              746.8    u_fh_rx.in_progress$_DFFE_PP_/CLK              733.0
+func_ss   clk_fabric  late   u_config_send.hold[43]$_DFFE_PP_/CLK                          101.9    u_config_send.hold[43]$_DFFE_PP_/CLK           101.9
+func_ff   clk_core    early  u_part1/u_whiten.g_lane[2].u_lane.estimate[15]$_DFFE_PP_/CLK  375.2    u_backend.u_power.step_row[2][16]$_DFF_P_/CLK  361.3
+func_ff   clk_fabric  early  u_ahb_regs.word[9]$_DFFE_PP_/CLK                              47.3     u_ahb_regs.word[9]$_DFFE_PP_/CLK               47.3
+shift_ss  clk_core    late   u_backend.u_report.report_count[6]$_DFFE_PP_/CLK              746.8    u_fh_rx.in_progress$_DFFE_PP_/CLK              733.0
+shift_ss  clk_fabric  late   u_config_send.hold[43]$_DFFE_PP_/CLK                          101.9    u_config_send.hold[43]$_DFFE_PP_/CLK           101.9
+shift_ff  clk_core    early  u_part1/u_whiten.g_lane[2].u_lane.estimate[15]$_DFFE_PP_/CLK  375.2    u_backend.u_power.step_row[2][16]$_DFF_P_/CLK  361.3
+shift_ff  clk_fabric  early  u_ahb_regs.word[9]$_DFFE_PP_/CLK                              47.3     u_ahb_regs.word[9]$_DFFE_PP_/CLK               47.3
+========  ==========  =====  ============================================================  =======  =============================================  ======
+
+func_ss (setup), worst boundary paths
+
+===========  ========  ========================================  ====================================
+class        slack_ps  startpoint                                endpoint
+===========  ========  ========================================  ====================================
+top_to_part  123.1     u_tone_station_a.out_data[33]$_DFF_P_/QN  u_part0/tone_data_port[33]$_DFF_P_/D
+top_to_part  123.8     u_tone_station_a.out_data[33]$_DFF_P_/QN  u_part1/tone_data_port[33]$_DFF_P_/D
+top_to_part  139.1     u_tone_station_a.out_data[36]$_DFF_P_/QN  u_part0/tone_data_port[36]$_DFF_P_/D
+top_to_part  140.0     u_occ_station_b.out_cmd[1]$_DFF_P_/QN     u_part3/occ_cmd_port[1]$_DFF_P_/D
+top_to_part  140.0     u_tone_station_a.out_data[36]$_DFF_P_/QN  u_part1/tone_data_port[36]$_DFF_P_/D
+===========  ========  ========================================  ====================================
+
+func_ff (hold), worst boundary paths
+
+===========  ========  =================================  =====================================
+class        slack_ps  startpoint                         endpoint
+===========  ========  =================================  =====================================
+part_to_top  36.3      u_part1/ret_data[49]$_DFFE_PP_/QN  u_ret_station1.out_data[49]$_DFF_P_/D
+part_to_top  36.4      u_part0/ret_data[19]$_DFFE_PP_/QN  u_ret_station0.out_data[19]$_DFF_P_/D
+part_to_top  39.0      u_part1/ret_data[18]$_DFFE_PP_/QN  u_ret_station1.out_data[18]$_DFF_P_/D
+part_to_top  39.0      u_part1/ret_data[86]$_DFFE_PP_/QN  u_ret_station1.out_data[86]$_DFF_P_/D
+part_to_top  39.2      u_part0/ret_data[23]$_DFFE_PP_/QN  u_ret_station0.out_data[23]$_DFF_P_/D
+===========  ========  =================================  =====================================
+
+shift_ss (setup), worst boundary paths
+
+===========  ========  =======================================================  ============
+class        slack_ps  startpoint                                               endpoint
+===========  ========  =======================================================  ============
+part_to_top  6062.7    u_part2/g_lane[2].u_lane.u_cmul.sum_im[22]$_DFF_P_/QN    scan_out[16]
+part_to_top  6069.4    u_part2/g_lane[1].u_lane.u_cmul.carry_im[24]$_DFF_P_/QN  scan_out[17]
+part_to_top  6085.9    u_part3/g_lane[2].u_lane.u_cmul.sum_im[22]$_DFF_P_/QN    scan_out[24]
+part_to_top  6097.9    u_part3/g_lane[1].u_lane.u_cmul.carry_im[24]$_DFF_P_/QN  scan_out[25]
+part_to_top  6111.5    u_part3/tone_data_port[61]$_DFF_P_/QN                    scan_out[26]
+===========  ========  =======================================================  ============
+
+shift_ff (hold), worst boundary paths
+
+===========  ========  =================================  =====================================
+class        slack_ps  startpoint                         endpoint
+===========  ========  =================================  =====================================
+part_to_top  36.3      u_part1/ret_data[49]$_DFFE_PP_/QN  u_ret_station1.out_data[49]$_DFF_P_/D
+part_to_top  36.4      u_part0/ret_data[19]$_DFFE_PP_/QN  u_ret_station0.out_data[19]$_DFF_P_/D
+part_to_top  39.0      u_part1/ret_data[18]$_DFFE_PP_/QN  u_ret_station1.out_data[18]$_DFF_P_/D
+part_to_top  39.0      u_part1/ret_data[86]$_DFFE_PP_/QN  u_ret_station1.out_data[86]$_DFF_P_/D
+part_to_top  39.2      u_part0/ret_data[23]$_DFFE_PP_/QN  u_ret_station0.out_data[23]$_DFF_P_/D
+===========  ========  =================================  =====================================
+
+FLAT TIMING PASS
+
+Flat partition budgets
+----------------------
+
+Budgets from signoff/fpd_part.toml. A late figure must not exceed the budget's most, an early one must not fall below its least.
+
+========  ==========  ===  ====  =======  =======  =======  =======  =========  =======
+session   group       dir  side  u_part0  u_part1  u_part2  u_part3  budget_ps  verdict
+========  ==========  ===  ====  =======  =======  =======  =======  =========  =======
+func_ss   tone_valid  in   max   185      231      161      139      310        pass
+func_ss   tone_data   in   max   260      259      239      240      310        pass
+func_ss   tone_tag    in   max   201      200      192      193      310        pass
+func_ss   occ_cmd     in   max   158      157      267      267      310        pass
+func_ss   occ_param   in   max   263      262      224      224      310        pass
+func_ss   rst_core_n  in   max   169      167      122      122      310        pass
+func_ss   ret_valid   out  max   86       -        -        -        355        pass
+func_ss   ret_data    out  max   255      258      95       91       355        pass
+func_ss   sts_busy    out  max   83       108      119      111      355        pass
+func_ss   sts_error   out  max   77       94       124      97       355        pass
+func_ff   tone_valid  in   min   69       88       62       51       -15        pass
+func_ff   tone_data   in   min   48       47       34       35       -15        pass
+func_ff   tone_tag    in   min   55       54       40       41       -15        pass
+func_ff   occ_cmd     in   min   58       57       105      105      -15        pass
+func_ff   occ_param   in   min   60       59       43       44       -15        pass
+func_ff   rst_core_n  in   min   65       64       47       48       -15        pass
+func_ff   ret_valid   out  min   49       -        -        -        0          pass
+func_ff   ret_data    out  min   23       23       36       40       0          pass
+func_ff   sts_busy    out  min   50       65       84       79       0          pass
+func_ff   sts_error   out  min   44       55       88       67       0          pass
+shift_ss  tone_valid  in   max   185      231      161      139      3000       pass
+shift_ss  tone_data   in   max   260      259      239      240      3000       pass
+shift_ss  tone_tag    in   max   201      200      192      193      3000       pass
+shift_ss  occ_cmd     in   max   158      157      267      267      3000       pass
+shift_ss  occ_param   in   max   263      262      224      224      3000       pass
+shift_ss  rst_core_n  in   max   169      167      122      122      3000       pass
+shift_ss  ret_valid   out  max   86       -        -        -        3000       pass
+shift_ss  ret_data    out  max   254      258      95       92       3000       pass
+shift_ss  sts_busy    out  max   84       108      119      111      3000       pass
+shift_ss  sts_error   out  max   77       95       125      96       3000       pass
+shift_ff  tone_valid  in   min   69       88       62       51       0          pass
+shift_ff  tone_data   in   min   48       47       34       35       0          pass
+shift_ff  tone_tag    in   min   55       54       40       41       0          pass
+shift_ff  occ_cmd     in   min   58       57       105      105      0          pass
+shift_ff  occ_param   in   min   60       59       43       44       0          pass
+shift_ff  rst_core_n  in   min   65       64       47       48       0          pass
+shift_ff  ret_valid   out  min   49       -        -        -        0          pass
+shift_ff  ret_data    out  min   23       23       36       40       0          pass
+shift_ff  sts_busy    out  min   51       66       84       79       0          pass
+shift_ff  sts_error   out  min   44       55       88       67       0          pass
+========  ==========  ===  ====  =======  =======  =======  =======  =========  =======
+
+Open in func_ss: u_part1/ret_valid (no load at the top), u_part2/ret_valid (no load at the top), u_part3/ret_valid (no load at the top).
+
+FLAT BUDGETS PASS
+
+Earlier run on the flow of f5c18d4
+----------------------------------
+
 ``make own-checks`` on the layouts of commit f5c18d4 (the flow of that
 commit, whose layouts up to the routed top are byte-identical to those of
 release 1.0, with the ECO stage's trim of surplus hold cells and the unloaded

@@ -1,14 +1,20 @@
 Hand-off views
 ==============
 
-``make handoff`` was last run in a worktree of commit 1ea1aee carrying the
-flow of f5c18d4 (the ECO stage's changes, which the commit then took in), on
-the layouts that its own build made from an empty ``build/`` (final stamps
-``done.0d20b94fb3285851`` of the partition and ``done.9f58efd825f5733e`` of
-the top). Every check passed and ``build/handoff/manifest.tsv`` listed 95
-files; it is kept as ``runs/handoff_manifest.tsv``. The integration notes were
-then written with ``make handoff-doc`` from these views and both levels'
-``report.json`` of the whole runs on the same layouts.
+``make handoff HANDOFF_STAGES=`` was last run in a worktree of commit
+2eb9d2c, on the layouts of its build (the stages up to the routed top made
+from an empty ``build/``, the top's ECO and final stages made again on this
+commit's flow; final stamps ``done.0d20b94fb3285851`` of the partition and
+``done.60ce8f94725e562b`` of the top). The clean clone of the same commit
+that ran ``make signoff SIGNOFF_ARGS=--record`` built byte-identical DEF files
+at both levels (compared with ``cmp``). Every check passed and
+``build/handoff/manifest.tsv`` listed 95 files; it is kept as
+``runs/handoff_manifest.tsv``. The integration notes were then written with
+``make handoff-doc`` from these views and both levels' ``report.json`` of the
+clean clone's sign-off run.
+
+The views of f5c18d4's flow (top stamp ``done.9f58efd825f5733e``) were the
+ones before; they passed every check with 95 files as well.
 
 The release run made the views once before, in a clean clone of commit
 161e9dd (final stamps ``done.ef4254b15413803c`` and ``done.38bd61830403d548``),

@@ -1,6 +1,19 @@
 Partition sign-off run
 ======================
 
+Sign-off run of 2eb9d2c
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 2eb9d2c,
+with ``build/`` empty. The partition's DEF is byte-identical to release 1.0's
+(compared with ``cmp``); its run took 18 minutes (1,084 s to its last check)
+and ended ``SIGNOFF PASS fpd_part: 28 passed``, with setup +16.1 ps at SS,
+hold +10.6 ps at FF, IR drop 0.65%, port register skew 24.3 ps, clock slew
+26.6 ps and 89,180 placed cells.
+
+Release 1.0
+-----------
+
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 161e9dd,
 with ``build/`` empty: both levels were built from the RTL, and the partition's
 DEF came out byte-identical to that of the layouts on which the closure runs

@@ -210,3 +210,43 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 31,237 synthesized
      - 6,875
+   * - flow of f5c18d4, whole run in a worktree (top_signoff.rst)
+     - fpd_top
+     - sign-off, FAIL (slack)
+     - -9.1
+     - -44.9
+     - 9.9
+     - -
+     - 0
+     - 31,237 synthesized
+     - 6,873
+   * - flow 5f02f3d, signoff --only slack,electrical,clocks in a worktree (closure_trials.rst)
+     - fpd_top
+     - sign-off checks, pass
+     - 6.1
+     - 0
+     - 9.9
+     - -
+     - 0
+     - -
+     - -
+   * - sign-off run on 2eb9d2c, make signoff from a clean clone (part_signoff.rst)
+     - fpd_part
+     - sign-off, PASS
+     - 16.1
+     - 0
+     - 10.6
+     - -
+     - 0
+     - 75,704 synthesized
+     - 13,010
+   * - sign-off run on 2eb9d2c, make signoff from a clean clone (top_signoff.rst)
+     - fpd_top
+     - sign-off, PASS
+     - 6.1
+     - 0
+     - 9.9
+     - -
+     - 0
+     - 31,237 synthesized
+     - 6,899

@@ -1,6 +1,38 @@
 Top sign-off run
 ================
 
+Sign-off run of 2eb9d2c
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 2eb9d2c,
+with ``build/`` empty. The top's run took 88 minutes (5,292 s to its last
+check) and passed all 29 checks that apply; an excerpt of its log::
+
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  gatesim      20 of 20 items passed, 404 s
+    PASS  drc          3 of 3 items passed, 2971 s
+    PASS  ir           2 of 2 items passed, 4035 s
+    PASS  electrical   13 of 13 items passed, 4207 s
+    PASS  slack        36 of 36 items passed, 4209 s
+    PASS  clocks       16 of 16 items passed, 4825 s
+    PASS  routing      6 of 6 items passed, 5292 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... synth_cells=31237 ... power_mw=352.5 period_ns=0.709 setup_slack_ns=0.006126 hold_slack_ns=0.009877 ... occasion_cycles_x_lanes=1.2532e+05
+    SIGNOFF PASS fpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Other figures of its ``report.json``: setup +6.1 ps at SS (``rpt_tready`` to
+``u_backend.u_report.beat[0]``), hold +9.9 ps at FF (a scan path between two
+report registers), IR drop 0.89% (6.24 mV), port register skew 30.1 ps, clock
+slew 35.8 ps, clock latency 702 ps, 39,449 placed cells, utilization 58.3%, 0
+router and DRC violations, lines 95.8%, branches 95.3%, mutants 100%
+(control 70%). The layout differs from release 1.0's only in the ECO stage,
+whose trim now reads input paths against each corner's own port reference,
+may make a hold cell faster where none may go, and runs again after the
+repair (``runs/closure_trials.rst``). The sign-off slack run on the
+worktree's byte-identical layout read the same +6.1 ps and +9.9 ps.
+``runs/fpd_top_final.png`` is this run's routed top, drawn by the final stage
+(``flow/picture.tcl``).
+
 Run on the flow of f5c18d4
 --------------------------
 
