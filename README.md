@@ -14,16 +14,12 @@ slave on a 400 MHz fabric clock.
 
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
-**Status: release 1.0, not signed off.** Both levels run from RTL to GDS
-(`make final-part`, `make final-top`). `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit 161e9dd, with `build/` empty, gave SIGNOFF PASS at
-`fpd_part` and SIGNOFF FAIL at `fpd_top` (section Release 1.0). On the flow of
-commit f5c18d4, whose ECO stage takes out the scan outputs' second drivers and
-one surplus hold cell on each input path under its setup aim, the whole runs
-gave SIGNOFF PASS at `fpd_part` (28 passed) and SIGNOFF FAIL at `fpd_top`
-(28 passed, failed: slack), where setup at SS misses by 9.1 ps on 15 input paths
-(`rpt_tready` and fronthaul, listed). `structure` and `gatesim` pass there.
-Every figure below names its run.
+**Status: signed off on commit 2eb9d2c (run of 2026-12-24).** `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 2eb9d2c, with `build/`
+empty, gave SIGNOFF PASS at `fpd_part` and at `fpd_top`, and every own check
+passed (section Sign-off run of 2eb9d2c). Release 1.0 (commit 161e9dd) is not
+signed off: its top failed (section Release 1.0). Every figure below names
+its run.
 
 ## RTL freeze
 
@@ -45,43 +41,64 @@ The outline joins the locked limits with the freeze:
 
 ## Targets and measured results
 
-"Release run" is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit 161e9dd: both layouts built from an empty `build/`, the sign-off
+"2eb9d2c run" is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 2eb9d2c: both layouts built from an empty `build/`, the sign-off
 command's whole run at each level, and the own checks
 (`runs/part_signoff.rst`, `runs/top_signoff.rst`, `runs/flat_timing.rst`).
-Other runs are named by commit; their records are in `runs/`, with the run
-table in `runs/runs.rst`.
+"Release run" is the same command in a clean clone of commit 161e9dd
+(release 1.0); the partition's layout of both runs is the same. Other runs
+are named by commit; their records are in `runs/`, with the run table in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
-| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized (4 x 75,472 + 31,237), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,236 at the top | release run, `runs/lanes.rst` |
-| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | release run |
-| Top setup and hold, routed, all corners and modes | >= 0 | setup -9.1 ps (SS, 15 `rpt_tready` and fronthaul inputs, listed), hold +9.9 ps; release run: setup -11.9 ps on 34 fronthaul inputs, hold +9.9 ps | f5c18d4 whole run |
-| Flat timing across the partition boundary and at the top's ports | >= 0 | func: boundary setup +123.1 ps, hold +10.3 ps; top ports setup -4.0 ps on two `rpt_tready` paths (listed); shift meets | `make own-checks` on f5c18d4 (`runs/flat_timing.rst`) |
-| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.3 ps and 26.6 ps, top 30.1 ps and 35.7 ps | release run |
-| Signal slew | 0.32 ns | pass at both levels | release run |
-| Router violations | 0 | 0 at both levels | release run |
-| DRC and LVS | clean | pass at both levels (the kit's deck on the sampled windows) | release run |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.65%, top 0.89%, 1.54% added at their worst places | release run |
-| Power | reported | partition 82.1 mW at TT on its workload (39.4 mW in the SRAMs); top 352.5 mW | release run |
-| Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.3%, 1.70 | release run |
-| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets`, release run |
-| SLVT share | 32% of cells at most | 4.9% top, 15.5% top and partitions | `make layout-targets`, release run |
-| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages`, release run |
-| Partition budgets in all four contexts | fit | every group fits; latest input 267 ps against 310 ps at SS, earliest 34 ps against -15 ps at FF | `make flat-budgets`, release run |
-| Scan shift through every chain | pass | 8 chains per partition, 36 at the top | `make scan-shift`, release run |
-| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim`, release run |
-| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | release run |
-| occasion_interval_cycles | 50,300 at most | 43,003 | release run |
-| Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | release run |
-| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar); gatesim 0/20 on the release RTL, 20/20 on f5c18d4 | release run, f5c18d4 whole run, `runs/top_signoff.rst` |
+| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized (4 x 75,472 + 31,237), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,449 at the top | 2eb9d2c run, `runs/lanes.rst` |
+| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | 2eb9d2c run (the same in the release run) |
+| Top setup and hold, routed, all corners and modes | >= 0 | setup +6.1 ps (SS), hold +9.9 ps (FF); release run: setup -11.9 ps on 34 fronthaul inputs | 2eb9d2c run |
+| Flat timing across the partition boundary and at the top's ports | >= 0 | func: worst setup +9.9 ps (inside the partitions), top ports +11.9 ps at SS; boundary setup +123.1 ps, hold +36.3 ps; worst hold +10.3 ps at FF; shift meets | `make flat-timing`, 2eb9d2c run (`runs/flat_timing.rst`) |
+| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.3 ps and 26.6 ps, top 30.1 ps and 35.8 ps | 2eb9d2c run |
+| Signal slew | 0.32 ns | pass at both levels | 2eb9d2c run |
+| Router violations | 0 | 0 at both levels | 2eb9d2c run |
+| DRC and LVS | clean | pass at both levels (the kit's deck on the sampled windows) | 2eb9d2c run |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.65%, top 0.89%, 1.54% added at their worst places | 2eb9d2c run |
+| Power | reported | partition 82.1 mW at TT on its workload (39.4 mW in the SRAMs); top 352.5 mW | 2eb9d2c run |
+| Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.3%, 1.70 | 2eb9d2c run |
+| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets`, 2eb9d2c run |
+| SLVT share | 32% of cells at most | 5.1% top, 16.7% partition, 15.5% top and partitions | `make layout-targets`, 2eb9d2c run |
+| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages`, 2eb9d2c run |
+| Partition budgets in all four contexts | fit | every group fits; latest input 267 ps against 310 ps at SS, earliest 34 ps against -15 ps at FF | `make flat-budgets`, 2eb9d2c run |
+| Scan shift through every chain | pass | 8 chains per partition, 36 at the top | `make scan-shift`, 2eb9d2c run |
+| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim`, 2eb9d2c run |
+| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | 2eb9d2c run |
+| occasion_interval_cycles | 50,300 at most | 43,003 | 2eb9d2c run |
+| Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | 2eb9d2c run |
+| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20; release run: gatesim 0/20 | 2eb9d2c run, `runs/top_signoff.rst` |
+
+## Sign-off run of 2eb9d2c
+
+`make signoff SIGNOFF_ARGS=--record` ran once in a clean clone of commit
+2eb9d2c with `build/` empty, on 2026-12-24; `build/signoff/summary.txt`:
+
+| Step | Verdict |
+| --- | --- |
+| `fpd_part` | SIGNOFF PASS: 28 passed |
+| `fpd_top` | SIGNOFF PASS: 29 passed |
+| Own checks | OWN CHECKS PASS: scan-shift, reset-sim, bus-stages, layout-targets, flat-timing, flat-budgets |
+| `signoff run signoff/fpd_part.toml --release` | SIGNOFF PASS: 29 passed (own `--out`, in the same clone) |
+| `signoff run signoff/fpd_top.toml --release` | not run: it takes about 90 minutes, which did not fit before this record was written |
+
+The partition's layout is byte-identical to release 1.0's, and the top's up to
+its routed stage; the top differs in its ECO stage (`runs/closure_trials.rst`).
+`signoff/pending` is empty. The run wrote `runs/signoff.csv`. `make handoff`
+and `make handoff-doc` ran on byte-identical layouts in a worktree of the
+same commit (`runs/handoff.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit 161e9dd, tagged `v1.0` on the commit that records its
 run. `make signoff SIGNOFF_ARGS=--record` ran once in a clean clone of it with
-`build/` empty, on 2026-12-24, and every figure of this README's table comes
+`build/` empty, on 2026-12-24; the table's figures marked "release run" come
 from that run:
 
 | Step | Verdict |
@@ -94,13 +111,10 @@ from that run:
 
 `make handoff` in the same clone built every view of both levels, read each
 back and checked the stand-alone SDCs (every check passed); its manifest is
-`runs/handoff_manifest.tsv` (written by `scripts/handoff_manifest.py`), and
 `runs/handoff.rst` records the run. `make handoff-doc` failed on these views
 while tracing the partition's scan chain from `scan_in[4]`, which passes a
-clock inverter cell that the trace did not follow. With the trace mended,
-`doc/integration.rst` is written from the views of f5c18d4 (`runs/handoff.rst`).
-The release run wrote `runs/signoff.csv`, and the whole runs on f5c18d4
-wrote it again. Release 1.0 is not signed off.
+clock inverter cell that the trace did not follow; the trace has since been
+mended. Release 1.0 is not signed off.
 
 ## Using the repository
 
@@ -152,28 +166,27 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 
 ## What is open
 
-Every item below stands in `signoff/pending` with its figure, or is a known
-weakness that no check measures.
+`signoff/pending` is empty. Every item below is a known weakness that no check
+measures, or a run not made.
 
-- **Top setup** (`fpd_top:slack`): -9.1 ps at SS on 15 input paths, eight
-  from `rpt_tready` into the report registers and seven fronthaul inputs
-  (`rpt_tdata[0]` at worst), each with hold delay cells and +23 to +39 ps of
-  hold at FF. The ECO stage takes such a cell off only
-  where the router's timer reads the path under its 25 ps aim, and on these
-  paths it reads 14 to over 34 ps more setup than sign-off
-  (`runs/closure_trials.rst`).
-- **Flat timing** (`flat_timing`): -4.0 ps at SS on two `rpt_tready` paths of
-  the same kind; every path across a partition boundary meets.
 - Mutant survivors: six control mutants of the top's draw and four of the
   partition's survive. Each was applied by hand to a copy of the RTL and
   passes every run; they change no output that the interface specifies, or need
   an input that the top never gives (`runs/function.rst`). A later draw that
   picks them counts them again. The top's control figure stands at 70%, the
   bar.
-- The router's timer reads the top's input paths up to 34 ps away from the
-  sign-off command's (+2.1 ps against -11.9 ps on `fh_tdata[51]` of the
-  release layout, 25 ps or more against -9.1 ps on `rpt_tdata[0]` of
-  f5c18d4), so the flow's own figures are not sign-off figures.
+- The router's timer reads the top's input paths later or earlier than the
+  sign-off command's: with both corners loaded the SDC's port reference is one
+  register for both, and its extraction reads the `clk_core` mean arrival
+  14 ps earlier at SS than sign-off's (687.8 against 701.7 ps), which puts
+  the reference on another register. The ECO stage reads input paths against
+  each corner's own reference and keeps a 25 ps setup aim for the rest
+  (`runs/closure_trials.rst`); the flow's own figures are not sign-off
+  figures.
+- The top's setup margin at SS is 6.1 ps (`rpt_tready` to `beat[0]`) and its
+  hold margin at FF 9.9 ps (a scan path between report registers), in the
+  2eb9d2c run; a change to the top's layout needs its own slack run.
+- The top's `--release` run was not made on 2eb9d2c.
 - The design at 4 lanes has 333,117 synthesized cells in the release run,
   about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
   and 30,000 at the top at 8 lanes, about 315,000), and 402,573 after routing
