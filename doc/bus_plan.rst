@@ -126,7 +126,7 @@ east end and run south in the strip into the SE block at y = 322. If the
 strip overflows, M7 over ``u_part2`` down to channel C is the overflow route.
 Channel C carries no planned bus.
 
-The routed top of commit 161e9dd keeps to this paragraph but for the share of
+The routed top of commit 2eb9d2c keeps to this paragraph but for the share of
 the strip: the channel A buses run partly in it. No top wire crosses a
 partition, so the overflow route over ``u_part2`` is not used (section As
 routed).
@@ -207,9 +207,11 @@ QN outputs included. The regions come from the top's floorplan settings: the
 channels are the gaps between the partitions, the strip runs beside the whole
 leg, and the SE block is the die east of the strip below the notch. A region
 with less than 5% of a bus's wire is given in parentheses. The tables are
-those of the final layouts of commit 161e9dd. They were not measured again on
-the signed-off layouts of commit 2eb9d2c, whose top differs from 161e9dd's only
-in its ECO stage; ``make bus-stages`` passed on those layouts.
+those of the signed-off layouts of commit 2eb9d2c, from ``make bus-routes`` in
+a clean clone of that commit after its ``make signoff`` run. Against the
+layouts of release 1.0 (161e9dd), whose top differs only in its ECO stage, a
+few lengths moved by up to 1.2 um and the occasion buses gained one repeater
+each in the SE block.
 
 .. include:: bus_routes.rst
 
@@ -237,13 +239,13 @@ in its ECO stage; ``make bus-stages`` passed on those layouts.
 Wire over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No top net has wire over a partition in the layout of 161e9dd (the check's
-list of such nets is empty). The earlier layout of 5a9644f had four tone data
-wires on M7 over ``u_part1``, from branch buffers that the placement repair
-had put in channel C, and ``test_mode`` on the overflow route over
-``u_part2``. Nothing in the floorplan keeps the repair out of channel C, so a
-later layout can cross ``u_part1`` again; ``make bus-routes`` lists every such
-net with its length.
+No top net has wire over a partition in the layout of 2eb9d2c, nor in that of
+161e9dd (the check's list of such nets is empty). The earlier layout of
+5a9644f had four tone data wires on M7 over ``u_part1``, from branch buffers
+that the placement repair had put in channel C, and ``test_mode`` on the
+overflow route over ``u_part2``. Nothing in the floorplan keeps the repair out
+of channel C, so a later layout can cross ``u_part1`` again;
+``make bus-routes`` lists every such net with its length.
 
 
 Partition budgets
@@ -292,7 +294,10 @@ partition pin, an output's the period less the earliest required time at the
 pin. ``make flat-budgets`` times the flat netlist of the final levels with
 both levels' parasitics, late at SS and early at FF, against the mean clock
 arrival at each partition's own registers (Flat timing and partition
-budgets). Both were run on the layouts of commit 161e9dd.
+budgets). Both were run on the signed-off layouts of commit 2eb9d2c, in the
+clean clone of its ``make signoff`` run (the flat run is that run's own; the
+figures differ from those of release 1.0's layouts, 161e9dd, by 1 ps in two
+cells).
 
 .. include:: budget_tables.rst
 
