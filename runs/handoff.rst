@@ -1,27 +1,31 @@
 Hand-off views
 ==============
 
-``make handoff HANDOFF_STAGES=`` was last run in a worktree of commit
-2eb9d2c, on the layouts of its build (the stages up to the routed top made
-from an empty ``build/``, the top's ECO and final stages made again on this
-commit's flow; final stamps ``done.0d20b94fb3285851`` of the partition and
-``done.60ce8f94725e562b`` of the top). The clean clone of the same commit
-that ran ``make signoff SIGNOFF_ARGS=--record`` built byte-identical DEF files
-at both levels (compared with ``cmp``). Every check passed and
-``build/handoff/manifest.tsv`` listed 95 files; it is kept as
-``runs/handoff_manifest.tsv``. The integration notes were then written with
-``make handoff-doc`` from these views and both levels' ``report.json`` of the
-clean clone's sign-off run.
+``make handoff`` was last run in the clean clone of commit 2eb9d2c that had
+run ``make signoff SIGNOFF_ARGS=--record`` with ``build/`` empty (section
+Sign-off run of 2eb9d2c in the README), after that run and beside the top's
+``--release`` run. It took the final stages of that build (stamps
+``done.0d20b94fb3285851`` of the partition and ``done.60ce8f94725e562b`` of
+the top) and rebuilt none. Every check passed and ``build/handoff/manifest.tsv``
+listed 95 files; it is kept as ``runs/handoff_manifest.tsv``. Its header says
+"with local changes": the only change in the clone was ``runs/signoff.csv``,
+which the ``--record`` run had written. ``make handoff-doc`` then wrote
+``doc/integration.rst`` from these views and both levels' ``report.json`` of
+the same clone's sign-off run.
 
-The views of f5c18d4's flow (top stamp ``done.9f58efd825f5733e``) were the
-ones before; they passed every check with 95 files as well.
+An earlier ``make handoff HANDOFF_STAGES=`` on the same commit, in a worktree
+whose layouts were byte-identical (DEF compared with ``cmp``), gave the same
+95 files. Its views were byte-identical to the clean clone's but for the two
+GDS files, which differ only in the date fields of their BGNLIB and BGNSTR
+records (1 and 249 records in the partition's, 1 and 295 in the top's; read
+with a record walk of both files).
 
 The release run made the views once before, in a clean clone of commit
 161e9dd (final stamps ``done.ef4254b15413803c`` and ``done.38bd61830403d548``),
 and passed every check with 95 files. ``make handoff-doc`` failed on those
 views, since its scan chain trace did not pass the clock inverter cell that the
-partition's repair put on chain 4. The tables below are those of the first
-build of the views, on the layouts of b277c15.
+partition's repair put on chain 4. The tables below are those of the clean
+clone of 2eb9d2c.
 
 
 What was built
@@ -41,14 +45,14 @@ own folder. The kit has one RC model, so one SPEF serves every corner.
      - ``fpd_part``
      - ``fpd_top``
    * - GDS (bytes)
-     - 128,885,032
-     - 359,008,044
+     - 130,812,096
+     - 371,535,614
    * - Netlist (bytes)
-     - 21,730,283
-     - 97,918,707
+     - 21,949,444
+     - 98,006,942
    * - SPEF (bytes)
-     - 125,059,469
-     - 60,773,754
+     - 127,552,531
+     - 63,614,588
    * - Abstract
      - 254.448 x 149.850 um, 218 signal pins
      - 436.200 x 645.400 um, 306 signal pins
@@ -75,35 +79,40 @@ arrival and the pin's own arrival are kept in the file's header.
      - Worst pin to mean (ps)
    * - ``fpd_part``
      - func
-     - 298.19
-     - 208.49
-     - 158.41
-     - 13,016
-     - 0.00
+     - 353.03
+     - 248.95
+     - 190.70
+     - 13,009
+     - 0.77
    * - ``fpd_part``
      - shift
-     - 296.54
-     - 206.91
-     - 156.92
-     - 7,168
-     - 0.00
+     - 349.95
+     - 245.64
+     - 187.42
+     - 7,161
+     - 2.73
    * - ``fpd_top``
      - func
-     - 658.96
-     - 476.51
-     - 370.18
+     - 687.68
+     - 497.69
+     - 388.65
      - 10,734
-     - 0.01
+     - 0.71
    * - ``fpd_top``
      - shift
-     - 671.62
-     - 481.15
-     - 370.63
+     - 681.90
+     - 495.36
+     - 386.57
      - 2,770
-     - 0.82
+     - 1.83
 
 ``clk_fabric`` at the top counts 176 registers in both modes, with means of
-120.37, 83.64 and 63.14 ps at SS, TT and FF.
+93.99, 66.77 and 51.51 ps at SS, TT and FF. The means are those of the flow's
+own extraction (the final stage's SPEF, which is the one handed off). The
+sign-off command extracts the routed top again and reads the ``clk_core`` mean
+at SS 14 ps later (701.7 ps, Closure runs, section Port reference at each
+corner, faster hold cells and a second trim), so its reference register at SS
+is another one than the hand-off SDC's.
 
 
 Checks
@@ -133,22 +142,26 @@ comparison now counts the lines regardless of their order.
 
 ::
 
-    HANDOFF READ fpd_part netlist SPEF: every loaded driver annotated, 31 drivers without a load
-    HANDOFF READ fpd_part netlist setup WNS at SS, func, hand-off SDC: worst slack max 4.5
+    HANDOFF READ fpd_part netlist SPEF: every loaded driver annotated, 25 drivers without a load
+    HANDOFF READ fpd_part netlist setup WNS at SS, func, hand-off SDC: worst slack max 12.6
+    HANDOFF GDS fpd_part 251 cells, without layout: fakeram_256x128, fakeram_256x64
     HANDOFF READ fpd_top netlist block fpd_part: 4: u_part0 u_part1 u_part2 u_part3
-    HANDOFF READ fpd_top netlist SPEF: every loaded driver annotated, 134 drivers without a load
-    HANDOFF READ fpd_top netlist setup WNS at SS, func, hand-off SDC: worst slack max 9.7
-    HANDOFF GDS fpd_top 291 cells, without layout: fakeram_256x128, fakeram_256x64
+    HANDOFF READ fpd_top netlist SPEF: every loaded driver annotated, 137 drivers without a load
+    HANDOFF READ fpd_top netlist setup WNS at SS, func, hand-off SDC: worst slack max 12.0
+    HANDOFF GDS fpd_top extent 0.000 0.000 436.200 645.400 um, LEF size 436.200 x 645.400 um
+    HANDOFF GDS fpd_top 297 cells, without layout: fakeram_256x128, fakeram_256x64
+    HANDOFF MANIFEST 95 files in build/handoff/manifest.tsv
 
 The drivers without a load are unused carry and sum outputs of adder cells.
-The slack is the read-back session's own and is no sign-off figure.
+The slack is the read-back session's own, with the flow's SPEF and the
+hand-off SDC, and is no sign-off figure (sign-off read +16.1 ps and +6.1 ps).
 
 
 Bad inputs
 ----------
 
-Each check was seen to fail once on a copy of a good view, from this run or
-an earlier one on the same layouts:
+Each check was seen to fail once on a copy of a good view of an earlier build
+(the checks' scripts have not changed since):
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +190,15 @@ What is open
 * The top's LEF blocks its whole bounding box, the empty notch included, on
   every layer. The fronthaul block can't be placed in the notch until the
   blockage there is cut back.
-* In ``shift``, ``at_mean_arrival`` counts 7,168 of the partition's 13,016 registers
-  and 2,770 of the top's 10,734. The lane registers behind their clock gates
-  show a rising clock only from the falling edge of ``clk_core`` in that mode
-  (for example ``g_lane[0].u_lane.acc_im[0][0]``), so they are left out of the
+* In ``shift``, the mean counts 7,161 of the partition's 13,009 registers and
+  2,770 of the top's 10,734. The lane registers behind their clock gates show
+  a rising clock only from the falling edge of ``clk_core`` in that mode (for
+  example ``g_lane[0].u_lane.acc_im[0][0]``), so they are left out of the
   mean. The hand-off SDC follows sign-off in this, and the cause is not
   examined here.
-* The hand-off SDC is written from the constraints of the checkout, which
-  carried uncommitted changes during this run (the partition's input budgets
-  at ``-max 330`` and ``-min -15``, against 355 and 0 in the build), while the
-  Liberty views were written with those of the build. The final run makes both
-  from one commit.
-* The top's straps in the integration notes come from the layout settings of
-  the checkout, which were being changed (M7 every 5.4 um, M8 and M9 at 1.4 um
-  every 5 um), while the supply pins come from this build (M9 at 1.6 um every
-  25 um).
-* No IR figure of a whole sign-off run was at hand, so the integration notes
-  leave the measured drop to the final run.
+* The hand-off SDC takes its reference from the handed-off SPEF, and sign-off
+  from its own extraction; at the top's SS corner they pick different
+  registers (above). An integrator who extracts the top again should expect
+  the reference to move with the extraction.
+* The GDS holds no layout of the SRAMs (fakeram), so the hand-off GDS is no
+  mask set.
