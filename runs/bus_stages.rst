@@ -46,7 +46,10 @@ be checked by the same command. Both runs gave the same table.
      - PASS
 
 On the final netlists of 5a9644f the check passed again with the same table
-(every bus 2 cycles, equal across the partitions). One planned bit ends at no
+(every bus 2 cycles, equal across the partitions), and so it did on the
+signed-off final netlists of 2eb9d2c in the clean clone's ``make signoff``
+run (``build/fpd_top/final/fpd_top.v``, 39,457 cells, sha256 8830dbf6;
+``build/fpd_part/final/fpd_part.v``, 89,190 cells, sha256 c04ee36d). One planned bit ends at no
 register, and the check accepts only this one:
 
 - ``ret_valid`` of ``u_part1`` to ``u_part3`` has no station register,
