@@ -72,3 +72,12 @@ non-zero exit: ``ret2`` and ``sts2`` took 1 cycle without a station against 2
 planned, and the return and status groups were no longer equal (2, 2, 1, 2).
 A copy with one station input cut (``ret_data[3]`` of ``u_part1``), one with
 an unknown cell and one with an unparsable line failed as well.
+The same bypass of ``u_ret_station2`` on the final top netlist of 2eb9d2c
+(``--top build/fpd_top/final/fpd_top.v``) failed the same way, with make's
+exit code 2::
+
+  FAIL ret2: 1 cycles against 2 planned, stations none against u_ret_station2 planned
+  FAIL sts2: 1 cycles against 2 planned, stations none against u_ret_station2 planned
+  FAIL ret group: cycles [2, 2, 1, 2], limit 4, equal False
+  FAIL sts group: cycles [2, 2, 1, 2], limit 4, equal False
+  BUS STAGES FAIL
