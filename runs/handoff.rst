@@ -187,9 +187,13 @@ Each check was seen to fail once on a copy of a good view of an earlier build
 What is open
 ------------
 
-* The top's LEF blocks its whole bounding box, the empty notch included, on
-  every layer. The fronthaul block can't be placed in the notch until the
-  blockage there is cut back.
+* The top's LEF gives the bounding box as its ``SIZE`` (436.2 x 645.4 um). Its
+  blockages follow the L-shaped outline on all 20 layers, so the notch is free
+  of them, but the kit's technology LEF has no ``OVERLAP`` layer, so the
+  outline is not stated as an overlap shape (Haderslev-FPD integration notes,
+  section Abstracts and pins). A record of an earlier build said that the
+  blockages covered the notch; the LEF of this run does not (read with
+  ``grep`` of its ``OBS`` section).
 * In ``shift``, the mean counts 7,161 of the partition's 13,009 registers and
   2,770 of the top's 10,734. The lane registers behind their clock gates show
   a rising clock only from the falling edge of ``clk_core`` in that mode (for
