@@ -11,6 +11,22 @@ and ended ``SIGNOFF PASS fpd_part: 28 passed``, with setup +16.1 ps at SS,
 hold +10.6 ps at FF, IR drop 0.65%, port register skew 24.3 ps, clock slew
 26.6 ps and 89,180 placed cells.
 
+``signoff run signoff/fpd_part.toml --release`` with its own ``--out``, in the
+same clone after that run, took 42 minutes (2,525 s to its last check) and
+ended ``SIGNOFF PASS fpd_part: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the release bars ``goals`` (2 of 2) and
+``record`` (14 of 14 figures within their tolerance of ``runs/signoff.csv``)
+passed; its ``report.json`` says ``"release": true`` and lists no check as
+not run::
+
+    PASS  slack        36 of 36 items passed, 846 s
+    PASS  ir           2 of 2 items passed, 1709 s
+    PASS  gatesim      18 of 18 items passed, 2102 s
+    PASS  drc          3 of 3 items passed, 2425 s
+    PASS  mutants      2 of 2 items passed, 2525 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       14 of 14 items passed, 0 s
+
 Release 1.0
 -----------
 

@@ -33,6 +33,34 @@ worktree's byte-identical layout read the same +6.1 ps and +9.9 ps.
 ``runs/fpd_top_final.png`` is this run's routed top, drawn by the final stage
 (``flow/picture.tcl``).
 
+Release run of 2eb9d2c
+----------------------
+
+``signoff run signoff/fpd_top.toml --release`` with its own ``--out``, in the
+same clean clone after its ``make signoff`` run, on the same layouts. It took
+98 minutes (5,864 s to its last check) and passed all 30 checks that apply,
+the release bars among them; an excerpt of its log::
+
+    PASS  gatesim      20 of 20 items passed, 398 s
+    PASS  mutants      2 of 2 items passed, 901 s
+    PASS  slack        36 of 36 items passed, 2498 s
+    PASS  clocks       16 of 16 items passed, 3823 s
+    PASS  lvs          7 of 7 items passed, 4242 s
+    PASS  drc          3 of 3 items passed, 4278 s
+    PASS  ir           2 of 2 items passed, 5217 s
+    PASS  routing      6 of 6 items passed, 5864 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=31237 ... power_mw=352.5 period_ns=0.709 setup_slack_ns=0.006126 hold_slack_ns=0.009877 ... occasion_cycles_x_lanes=1.2532e+05
+    SIGNOFF PASS fpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``report.json`` says ``"release": true`` and lists no check as not run.
+``record`` compared the run's 19 figures with ``runs/signoff.csv`` as the
+``--record`` run had written it, each within its tolerance; ``levels`` read the
+partition's PASS from the same clone's ``build/signoff/fpd_part``. The figures
+equal those of the ``--record`` run.
+
 Run on the flow of f5c18d4
 --------------------------
 
