@@ -53,18 +53,23 @@ the rest, so the design is over the estimate at every lane count, about 1.9
 times at 8 lanes (587,000 against 315,000) and 1.7 times at 4 (365,000 against
 210,000).
 
-The design as built at 4 lanes has 402,573 cells after routing and fill
-(4 x 90,637 + 40,025), about 1.9 times the 4-lane estimate. Synthesis gives
-78,931 cells per partition and 31,493 at the top, 347,217 in all (1.65 times).
-The rest is repair buffers and the clock trees.
+The design as signed off at 4 lanes (2eb9d2c run) has 396,217 cells in its
+final netlists (4 x 89,190 + 39,457, as ``make bus-stages`` counts them), about
+1.9 times the 4-lane estimate; the layouts of 0f8e71e had 402,573 after routing
+and fill (4 x 90,637 + 40,025). Synthesis gives 75,704 cells per partition and
+31,237 at the top, 334,053 in all (1.59 times); the sign-off command counts
+333,117 of them once buffers and ties are set aside (4 x 75,472 + 31,229). The
+rest is repair buffers and the clock trees.
 
 The units below are counted by ``scripts/cell_units.py`` on the synthesized
-netlists of the layouts of b277c15 (synthesis stamps ``done.a4fe45b7c7b129e6``
-and ``done.00b8d44f335b12f3``). A register or SRAM counts for the unit of its
+netlists of the 2eb9d2c run (a clean clone of that commit; synthesis stamps
+``done.f1c4805c9189981f`` and ``done.429ac6707784d7a0``). The earlier tables,
+on the netlists of b277c15, gave 78,931 cells per partition and 31,493 at the
+top. A register or SRAM counts for the unit of its
 instance name, and a combinational cell for the unit of the nearest register
 or SRAM that it feeds.
 
-.. list-table:: Synthesized partition at 4 lanes
+.. list-table:: Synthesized partition at 4 lanes (2eb9d2c run)
    :header-rows: 1
 
    * - Unit
@@ -72,78 +77,78 @@ or SRAM that it feeds.
      - Share
      - Registers
    * - Lanes (``g_lane[*].u_lane``)
-     - 18,038
-     - 22.9%
+     - 17,082
+     - 22.6%
      - 2,144
    * - Twiddle generators (``g_lane[*].u_twiddle``)
-     - 15,528
+     - 14,934
      - 19.7%
      - 1,600
    * - Whitening (``u_whiten``)
-     - 30,149
-     - 38.2%
+     - 29,305
+     - 38.7%
      - 5,923
    * - Covariance (``u_cov``, ``u_cov_mem``)
-     - 6,395
-     - 8.1%
+     - 6,405
+     - 8.5%
      - 1,711
    * - Ingress (``u_ingress``, ``u_tone_mem``, tone port registers)
-     - 2,402
-     - 3.0%
-     - 387
+     - 2,122
+     - 2.8%
+     - 379
    * - Transform (``u_xform``)
-     - 1,098
+     - 1,034
      - 1.4%
      - 160
    * - Return (``u_collect``, return and status registers)
-     - 5,132
-     - 6.5%
-     - 1,037
+     - 4,643
+     - 6.1%
+     - 1,038
    * - Control (``u_seq``, occasion port registers)
-     - 189
+     - 179
      - 0.2%
      - 54
    * - Partition
-     - 78,931
+     - 75,704
      - 100%
-     - 13,016
+     - 13,009
 
-A lane with its twiddle generator takes about 8,400 cells, above the
+A lane with its twiddle generator takes about 8,000 cells, above the
 estimate's 6,500 a lane before the whitening, covariance and return logic
 that each lane also feeds are counted.
 
-.. list-table:: Synthesized top
+.. list-table:: Synthesized top (2eb9d2c run)
    :header-rows: 1
 
    * - Unit
      - Cells
      - Share
    * - Back end (power, CFAR, pick, report)
-     - 25,300
-     - 80.3%
+     - 25,045
+     - 80.2%
    * - Combiner and profile memory
      - 3,315
-     - 10.5%
+     - 10.6%
    * - Registers and clock crossings
-     - 1,022
+     - 1,011
      - 3.2%
    * - Return stations
      - 604
      - 1.9%
    * - Fronthaul and tone router
-     - 528
+     - 529
      - 1.7%
    * - Occasion control and stations
-     - 474
+     - 484
      - 1.5%
    * - Tone stations
-     - 250
+     - 249
      - 0.8%
    * - Top
-     - 31,493
+     - 31,237
      - 100%
 
 What this leaves open: the partition and the die are larger than the plan's
 first outline (see the placement record), and the cell count is over the
-estimate at every lane count, at 4 lanes by 1.65 times after synthesis and
-1.9 times after routing.
+estimate at every lane count, at 4 lanes by 1.59 times after synthesis and
+1.9 times after routing (2eb9d2c run).

@@ -14,12 +14,13 @@ slave on a 400 MHz fabric clock.
 
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
-**Status: signed off on commit 2eb9d2c (run of 2026-12-24).** `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 2eb9d2c, with `build/`
-empty, gave SIGNOFF PASS at `fpd_part` and at `fpd_top`, and every own check
-passed (section Sign-off run of 2eb9d2c). Release 1.0 (commit 161e9dd) is not
-signed off: its top failed (section Release 1.0). Every figure below names
-its run.
+**Status: release 1.1 is signed off (layouts and figures of commit 2eb9d2c,
+runs of 2026-12-24 and 2026-12-25).** `make signoff SIGNOFF_ARGS=--record` in
+a clean clone of commit 2eb9d2c, with `build/` empty, gave SIGNOFF PASS at
+`fpd_part` and at `fpd_top`, every own check passed, and `signoff run
+--release` then passed at both levels (section Release 1.1). Release 1.0
+(commit 161e9dd) is not signed off: its top failed (section Release 1.0).
+Every figure below names its run.
 
 ## RTL freeze
 
@@ -28,7 +29,7 @@ report, a review or a failing test, named in their commit. Two have been made,
 both for the top's gate-level sign-off report, where the partitions' RTL
 assertions fired from random register states before the first reset: the
 partition's checks wait for a reset (124cfb7, 109623e). A third came from the
-release run's gate-level report at the top, where the framing assertion
+release 1.0 run's gate-level report at the top, where the framing assertion
 looked back into a reset: it now skips a fault seen during a reset or an open
 (the commit after release 1.0). None changes the synthesized netlist.
 
@@ -45,7 +46,7 @@ The outline joins the locked limits with the freeze:
 commit 2eb9d2c: both layouts built from an empty `build/`, the sign-off
 command's whole run at each level, and the own checks
 (`runs/part_signoff.rst`, `runs/top_signoff.rst`, `runs/flat_timing.rst`).
-"Release run" is the same command in a clean clone of commit 161e9dd
+"161e9dd run" is the same command in a clean clone of commit 161e9dd
 (release 1.0); the partition's layout of both runs is the same. Other runs
 are named by commit; their records are in `runs/`, with the run table in
 `runs/runs.rst`.
@@ -53,9 +54,9 @@ are named by commit; their records are in `runs/`, with the run table in
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
-| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized (4 x 75,472 + 31,237), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,449 at the top | 2eb9d2c run, `runs/lanes.rst` |
-| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | 2eb9d2c run (the same in the release run) |
-| Top setup and hold, routed, all corners and modes | >= 0 | setup +6.1 ps (SS), hold +9.9 ps (FF); release run: setup -11.9 ps on 34 fronthaul inputs | 2eb9d2c run |
+| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized logic cells, buffers and ties aside (4 x 75,472 + 31,229; 75,704 and 31,237 with them), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,449 at the top | 2eb9d2c run, `runs/lanes.rst` |
+| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | 2eb9d2c run (the same in the 161e9dd run) |
+| Top setup and hold, routed, all corners and modes | >= 0 | setup +6.1 ps (SS), hold +9.9 ps (FF); 161e9dd run: setup -11.9 ps on 34 fronthaul inputs | 2eb9d2c run |
 | Flat timing across the partition boundary and at the top's ports | >= 0 | func: worst setup +9.9 ps (inside the partitions), top ports +11.9 ps at SS; boundary setup +123.1 ps, hold +36.3 ps; worst hold +10.3 ps at FF; shift meets | `make flat-timing`, 2eb9d2c run (`runs/flat_timing.rst`) |
 | Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.3 ps and 26.6 ps, top 30.1 ps and 35.8 ps | 2eb9d2c run |
 | Signal slew | 0.32 ns | pass at both levels | 2eb9d2c run |
@@ -73,32 +74,38 @@ are named by commit; their records are in `runs/`, with the run table in
 | occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | 2eb9d2c run |
 | occasion_interval_cycles | 50,300 at most | 43,003 | 2eb9d2c run |
 | Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | 2eb9d2c run |
-| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20; release run: gatesim 0/20 | 2eb9d2c run, `runs/top_signoff.rst` |
+| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20; 161e9dd run: gatesim 0/20 | 2eb9d2c run, `runs/top_signoff.rst` |
 
-## Sign-off run of 2eb9d2c
+## Release 1.1
 
-`make signoff SIGNOFF_ARGS=--record` ran once in a clean clone of commit
-2eb9d2c with `build/` empty, on 2026-12-24; `build/signoff/summary.txt`:
+Release 1.1 is the layouts of commit 2eb9d2c, tagged `v1.1` on the commit
+that records its runs; the commits between change only records (`doc/`,
+`runs/`, this file). In one clean clone of 2eb9d2c, with `build/` empty:
 
 | Step | Verdict |
 | --- | --- |
-| `fpd_part` | SIGNOFF PASS: 28 passed |
-| `fpd_top` | SIGNOFF PASS: 29 passed |
-| Own checks | OWN CHECKS PASS: scan-shift, reset-sim, bus-stages, layout-targets, flat-timing, flat-budgets |
-| `signoff run signoff/fpd_part.toml --release` | SIGNOFF PASS: 29 passed (own `--out`, in the same clone) |
-| `signoff run signoff/fpd_top.toml --release` | not run: it takes about 90 minutes, which did not fit before this record was written |
+| `make signoff SIGNOFF_ARGS=--record`: `fpd_part` | SIGNOFF PASS: 28 passed |
+| `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 29 passed |
+| `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS PASS: scan-shift, reset-sim, bus-stages, layout-targets, flat-timing, flat-budgets |
+| `signoff run signoff/fpd_part.toml --release` (own `--out`) | SIGNOFF PASS: 29 passed |
+| `signoff run signoff/fpd_top.toml --release` (own `--out`) | SIGNOFF PASS: 30 passed |
+| `make handoff` | every view of both levels built from that build, read back and checked; 95 files |
+| `make handoff-doc`, `make bus-routes`, `make budgets` | `doc/integration.rst`, the as-routed and budget tables of `doc/bus_plan.rst` |
 
+The sign-off runs are recorded in `runs/part_signoff.rst` and
+`runs/top_signoff.rst`, the flat timing in `runs/flat_timing.rst`, the
+hand-off in `runs/handoff.rst`, and the hand-off manifest (file, bytes,
+sha256, origin) in `runs/handoff_manifest.tsv`. The `--record` run wrote
+`runs/signoff.csv`, and both `--release` runs compared their figures with it.
 The partition's layout is byte-identical to release 1.0's, and the top's up to
 its routed stage; the top differs in its ECO stage (`runs/closure_trials.rst`).
-`signoff/pending` is empty. The run wrote `runs/signoff.csv`. `make handoff`
-and `make handoff-doc` ran on byte-identical layouts in a worktree of the
-same commit (`runs/handoff.rst`).
+`signoff/pending` is empty.
 
 ## Release 1.0
 
 Release 1.0 is commit 161e9dd, tagged `v1.0` on the commit that records its
 run. `make signoff SIGNOFF_ARGS=--record` ran once in a clean clone of it with
-`build/` empty, on 2026-12-24; the table's figures marked "release run" come
+`build/` empty, on 2026-12-24; the table's figures marked "161e9dd run" come
 from that run:
 
 | Step | Verdict |
@@ -186,8 +193,8 @@ measures, or a run not made.
 - The top's setup margin at SS is 6.1 ps (`rpt_tready` to `beat[0]`) and its
   hold margin at FF 9.9 ps (a scan path between report registers), in the
   2eb9d2c run; a change to the top's layout needs its own slack run.
-- The top's `--release` run was not made on 2eb9d2c.
-- The design at 4 lanes has 333,117 synthesized cells in the release run,
+- The design at 4 lanes has 333,117 synthesized logic cells (buffers and
+  ties aside, as the sign-off command counts them) in the 2eb9d2c run,
   about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
   and 30,000 at the top at 8 lanes, about 315,000), and 402,573 after routing
   and fill on 0f8e71e; `runs/lanes.rst` gives the cells by unit.
