@@ -250,3 +250,23 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 31,237 synthesized
      - 6,899
+   * - release 1.1, signoff run --release on 2eb9d2c in the same clone (part_signoff.rst)
+     - fpd_part
+     - release, PASS
+     - 16.1
+     - 0
+     - 10.6
+     - -
+     - 0
+     - 75,704 synthesized
+     - 13,010
+   * - release 1.1, signoff run --release on 2eb9d2c in the same clone (top_signoff.rst)
+     - fpd_top
+     - release, PASS
+     - 6.1
+     - 0
+     - 9.9
+     - -
+     - 0
+     - 31,237 synthesized
+     - 6,899
