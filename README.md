@@ -138,7 +138,9 @@ top and partition benches in the simulator, and the model's tests.
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels, and the partition budgets in all four contexts |
 | `make scan-shift`, `make reset-sim` | gate-level scan shift and four-state reset runs of both levels |
 | `make bus-stages`, `make layout-targets` | register stages on every bus, SLVT share, utilization and channels |
-| `make budgets` | the four placed contexts against the partition's port budgets |
+| `make budgets` | the four placed contexts against the partition's port budgets; `scripts/budget_table.py` then writes `doc/budget_tables.rst` from it and `make flat-budgets` |
+| `make bus-routes` | the routed top's bus wires, layers, repeaters and stations beside the bus plan in `build/checks/bus_routes.rst`, kept as `doc/bus_routes.rst` |
+| `make handoff-doc` | the generated tables of `doc/integration.rst`, from `build/handoff` and the sign-off reports |
 | `make ci-flow` | sign-off function checks, layout to GDS, early sign-off, stage results, own checks and equivalence |
 | `make equiv` | equivalence of the last netlists with the RTL |
 
