@@ -117,8 +117,8 @@ from that run:
 | `signoff run signoff/fpd_top.toml --release` | not run: the top fails its whole run, and the release bars admit nothing open |
 
 `make handoff` in the same clone built every view of both levels, read each
-back and checked the stand-alone SDCs (every check passed); its manifest is
-`runs/handoff.rst` records the run. `make handoff-doc` failed on these views
+back and checked the stand-alone SDCs (every check passed, 95 files; its
+record is now replaced by release 1.1's). `make handoff-doc` failed on these views
 while tracing the partition's scan chain from `scan_in[4]`, which passes a
 clock inverter cell that the trace did not follow; the trace has since been
 mended. Release 1.0 is not signed off.
