@@ -2,8 +2,8 @@ Hand-off views
 ==============
 
 ``make handoff`` was last run in the clean clone of commit 2eb9d2c that had
-run ``make signoff SIGNOFF_ARGS=--record`` with ``build/`` empty (section
-Sign-off run of 2eb9d2c in the README), after that run and beside the top's
+run ``make signoff SIGNOFF_ARGS=--record`` with ``build/`` empty (README,
+section Release 1.1), after that run and beside the top's
 ``--release`` run. It took the final stages of that build (stamps
 ``done.0d20b94fb3285851`` of the partition and ``done.60ce8f94725e562b`` of
 the top) and rebuilt none. Every check passed and ``build/handoff/manifest.tsv``
