@@ -261,7 +261,7 @@ Found while writing the specification
        machine.
      - high
      - LANES is 4: 84,795 cells placed per partition, about 372,000 in all. The partition
-       outline and the die are re-derived in the plan (257.04 x 151.47 um, die 439.0 x 651.9 um).
+       outline and the die are re-derived in the plan (254.448 x 149.850 um, die 436.2 x 645.4 um).
        The count is still over the estimate and is reported as measured.
      - Partition and top placement runs.
    * - DR29

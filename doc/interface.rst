@@ -325,6 +325,9 @@ all of the following hold:
 * the profile half that the next occasion will write is free, because the
   report of the occasion that last wrote it has been fully accepted.
 
+After an aborted occasion, ``fh_tready`` is 1 again within 8 cycles of the
+beat that ends it, if the other conditions hold.
+
 With ``rpt_tready`` held at 1 and no reset, the last two conditions mean that
 the next occasion is accepted from about the end of the previous occasion's
 delay transform. The Haderslev-FPD plan (section Schedule and throughput)
@@ -387,10 +390,10 @@ else 0), and c(p, u*) is the combined value of port p at that tap.
      - found (a detection exists)
    * -
      - [21]
-     - edge (the peak is at window tap 0 or 63, no interpolation)
+     - edge (the peak is at window tap 0 or 63, no interpolation), 0 when found is 0
    * -
      - [22]
-     - unresolved (the peak gave no usable parabola, no interpolation)
+     - unresolved (the peak gave no usable parabola, no interpolation), 0 when found is 0
    * -
      - [23]
      - covariance-late (``sts_error`` of any partition in this occasion)
@@ -409,7 +412,7 @@ else 0), and c(p, u*) is the combined value of port p at that tap.
      - up, the peak tap within the window (0 when found is 0)
    * -
      - [34:26]
-     - frac, 9-bit two's complement, -128 to 128
+     - frac, 9-bit two's complement, -128 to 128, 0 when found is 0
    * -
      - [63:35]
      - 0
@@ -676,11 +679,12 @@ STATUS bits:
 * [1] covariance-late is set when any partition raises ``sts_error`` and
   stays set until the next core reset.
 * [2] config current is kept in the fabric domain. It reads 0 from the cycle
-  after the data phase of any write to a RW register, and while the fabric
-  sees either reset or has a resend after a reset pending. It reads 1 when the
-  core, out of reset, has acknowledged an image that holds every write so
-  far. With no further write it returns to 1 within 12 fabric cycles of the
-  last write's data phase, or of the end of a reset as the fabric sees it.
+  after the data phase of any write (read-only and unmapped addresses
+  included), and while the fabric sees either reset or has a resend after a
+  reset pending. It reads 1 when the core, out of reset, has acknowledged an
+  image that holds every write so far. With no further write it returns to 1
+  within 12 fabric cycles of the last write's data phase, or of the end of a
+  reset as the fabric sees it.
 
 Bits [0] and [1], REPORTS and MALFORMED come from the core in one status image
 and are updated together, so a read never mixes two images. A change in the
@@ -699,9 +703,12 @@ AHB-Lite behaviour
   whose address phase is that data phase (the next transfer) returns the new
   value.
 * Reads of unmapped addresses return 0. Writes to RO or unmapped addresses
-  are ignored. ``ahb_hresp`` is always OKAY.
+  store nothing. ``ahb_hresp`` is always OKAY.
 * A transfer whose address phase is the first cycle after ``rst_fabric_n`` is
   sampled high is taken normally.
+* A transfer whose data phase ends on the edge that first samples
+  ``rst_fabric_n`` low is lost: a write is not stored, and its read data is
+  free.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -717,8 +724,8 @@ a reset does not clear it, so the core never samples it while it changes.
   4 fabric cycles from the end of the reset as it sees it before sending, so
   the core has seen the end of the reset first.
 * The fabric sees the core reset through its own two-flop synchronizer of
-  ``rst_core_n``, and the core sees the fabric reset through a two-flop
-  synchronizer of ``rst_fabric_n``.
+  ``rst_core_n``, and the core sees the fabric reset through a ``clk_fabric``
+  flop and a two-flop synchronizer of ``rst_fabric_n``.
 * A side in reset answers every request it sees without taking the image.
 * The core keeps the last image as its pending copy. An occasion takes the
   pending copy at open and keeps it to its report. The back-end parameters
@@ -784,6 +791,8 @@ gives the outcome of each reset alone. Both together give both columns.
      - as for the core reset
 
 During a core reset the fabric's status registers keep the last image received.
+The status image sent after either reset shows in the registers within 16
+fabric cycles of the reset's end.
 With no AHB write in between, ``fh_tready`` rises within 16 fabric cycles
 (40 ns) of the end of either reset, if the other conditions under Ready hold.
 The top sends no open before the partitions are out of reset. The image
@@ -854,12 +863,12 @@ Requests that meet
      - The next occasion, which writes the other profile half, is accepted. The occasion
        after it waits with ``fh_tready`` at 0 until the held report's last beat is
        accepted and its profile half is free. No profile is overwritten and no report is
-       lost.
+       lost. An aborted occasion writes no profile half.
    * - Reset of either domain during a configuration or status transfer
      - The transfer in flight is answered and dropped. The image is resent after the reset
        ends, and no occasion opens before the core holds it.
-   * - Fabric reset and the first beat of an occasion within the synchronizer window (3
-       core cycles)
+   * - Fabric reset and the first beat of an occasion up to 4 core cycles after the first
+       ``clk_fabric`` edge that samples ``rst_fabric_n`` low
      - The order is free. The occasion opens with the image taken before the reset, or waits for
        the image sent after it.
    * - Read of a register right after a write to it
