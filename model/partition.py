@@ -11,6 +11,7 @@ SUBBAND_TONES = 48
 SRS_PER_SUBBAND = 12
 TAPS = 64
 COV_SHIFT = 7
+COV_EXACT_BITS = 31
 PIVOT_FLOOR = 8
 PHASES = 4096
 
@@ -28,6 +29,16 @@ def srs_tones(comb_offset):
 
 
 # COVARIANCE
+# An entry is kept exact while both parts fit 31 bits, else as rs 7 with a scale bit; the value returned is
+# the stored one times its scale.
+
+def stored_entry(acc_re, acc_im):
+    limit = 1 << (COV_EXACT_BITS - 1)
+    exact = (-limit <= acc_re) & (acc_re < limit) & (-limit <= acc_im) & (acc_im < limit)
+    scaled_re = rs(acc_re, COV_SHIFT) << COV_SHIFT
+    scaled_im = rs(acc_im, COV_SHIFT) << COV_SHIFT
+    return np.where(exact, acc_re, scaled_re), np.where(exact, acc_im, scaled_im)
+
 
 def covariance(x_re, x_im, subband, comb_offset):
     tones = subband_tones(subband, comb_offset, srs=False)
@@ -35,29 +46,36 @@ def covariance(x_re, x_im, subband, comb_offset):
     a_im = x_im[:, tones]
     acc_re = a_re @ a_re.T + a_im @ a_im.T
     acc_im = a_im @ a_re.T - a_re @ a_im.T
-    return rs(acc_re, COV_SHIFT), rs(acc_im, COV_SHIFT)
+    return stored_entry(acc_re, acc_im)
 
 
 # LOADING AND NORMALIZATION
+# rs with a negative shift is an exact left shift.
+
+def rs_signed(x, shift):
+    if shift < 0:
+        return x * (1 << -shift)
+    return rs(x, shift)
+
 
 def load_normalize(r_re, r_im, load_shift):
     rmax = max(int(r_re[r, r]) for r in range(PORTS))
-    load = rmax >> load_shift
-    rd_re = r_re.copy()
-    for r in range(PORTS):
-        rd_re[r, r] += load
-
-    total = rmax + load
+    total = rmax + (rmax >> load_shift)
     exponent = floor_log2(total) if total > 0 else 0
-    sh = max(0, exponent - 14)
-    sh += sh & 1
+    sh = exponent - 14
+    sh += 1 - (sh & 1)
+    load = rs_signed(rmax, sh) >> load_shift
+
+    rn_re = rs_signed(r_re.copy(), sh)
+    for r in range(PORTS):
+        rn_re[r, r] += load
 
     return {
         "rmax": rmax,
         "load": load,
         "sh": sh,
-        "rn_re": sat(rs(rd_re, sh), 16),
-        "rn_im": sat(rs(r_im.copy(), sh), 16),
+        "rn_re": sat(rn_re, 16),
+        "rn_im": sat(rs_signed(r_im.copy(), sh), 16),
     }
 
 
@@ -140,12 +158,15 @@ def cholesky(rn_re, rn_im):
 # FORWARD SUBSTITUTION
 
 def forward_substitution(y_re, y_im, l_re, l_im, sh):
+    half = (sh - COV_SHIFT) // 2
+    up = max(0, -half)
+    down = 3 + max(0, half)
     zw_re = np.zeros_like(y_re)
     zw_im = np.zeros_like(y_im)
 
     for i in range(PORTS):
-        acc_re = y_re[i] * (1 << 15)
-        acc_im = y_im[i] * (1 << 15)
+        acc_re = sat(y_re[i] * (1 << up), 16) * (1 << 15)
+        acc_im = sat(y_im[i] * (1 << up), 16) * (1 << 15)
         for m in range(i):
             acc_re = acc_re - (l_re[i, m] * zw_re[m] - l_im[i, m] * zw_im[m])
             acc_im = acc_im - (l_re[i, m] * zw_im[m] + l_im[i, m] * zw_re[m])
@@ -155,8 +176,7 @@ def forward_substitution(y_re, y_im, l_re, l_im, sh):
         zw_re[i] = sat(rs(w_re * g, 8), 16)
         zw_im[i] = sat(rs(w_im * g, 8), 16)
 
-    shift = 3 + sh // 2
-    return sat(rs(zw_re, shift), 16), sat(rs(zw_im, shift), 16)
+    return sat(rs(zw_re, down), 16), sat(rs(zw_im, down), 16)
 
 
 # TWIDDLES

@@ -78,12 +78,26 @@ def float_whitening(x_re, x_im, subband, comb_offset, load_shift):
 
 def test_covariance_is_exact_and_hermitian():
     x_re, x_im = interference_partition(11)
+    x_re[:4] *= 3
+    x_im[:4] *= 3
     r_re, r_im = part.covariance(x_re, x_im, 3, 0)
     x = (x_re + 1j * x_im)[:, part.subband_tones(3, 0, srs=False)]
-    exact = x @ x.conj().T
-    assert np.array_equal(r_re, np.floor((exact.real + 64) / 128).astype(np.int64))
-    assert np.array_equal(r_im, np.floor((exact.imag + 64) / 128).astype(np.int64))
+    exact_re = (x @ x.conj().T).real.astype(np.int64)
+    exact_im = (x @ x.conj().T).imag.astype(np.int64)
+    small = np.maximum(np.abs(exact_re), np.abs(exact_im)) < 1 << 30
+    assert small.any() and not small.all()
+    assert np.array_equal(r_re[small], exact_re[small])
+    assert np.array_equal(r_im[small], exact_im[small])
+    assert np.array_equal(r_re[~small], np.floor((exact_re[~small] + 64) / 128).astype(np.int64) * 128)
     assert np.all(r_im.diagonal() == 0)
+
+
+def test_stored_entry_limit():
+    limit = 1 << 30
+    values = np.array([limit - 1, -limit, limit, -limit - 1, (1 << 37) - 1])
+    stored_re, _ = part.stored_entry(values, np.zeros_like(values))
+    assert list(stored_re[:2]) == [limit - 1, -limit]
+    assert list(stored_re[2:]) == [limit, -limit, 1 << 37]
 
 
 def test_whitening_matches_float_reference():
@@ -113,6 +127,18 @@ def test_whitened_interference_scale_is_the_same_in_every_subband():
     # whitening with a 36-tone estimate leaves a little more than unit variance
     assert all(0.6 < v < 2.0 for v in variances), variances
     assert 0.9 < np.mean(variances) < 1.5, variances
+
+
+@pytest.mark.parametrize("rms", [1, 2, 4, 30, 300, 3000])
+def test_whitened_scale_does_not_follow_the_input_level(rms):
+    rng = np.random.default_rng(15)
+    x = (rng.standard_normal((8, 768)) + 1j * rng.standard_normal((8, 768))) * rms / np.sqrt(2)
+    x_re = np.round(x.real).astype(np.int64)
+    x_im = np.round(x.imag).astype(np.int64)
+    result = part.run_partition(x_re, x_im, 0, 0, 10, 0, 12)
+    variance = np.mean(result["z_re"] ** 2 + result["z_im"] ** 2) / Z_SCALE ** 2
+    assert result["clamps"] == 0
+    assert 1.0 < variance < 1.5, variance
 
 
 def test_pivot_clamp_on_dead_port():

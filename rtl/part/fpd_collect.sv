@@ -69,20 +69,27 @@ module fpd_collect
   end
 
   // COVARIANCE WRITE-OUT
-  // Entries 0 to p go to the subband's bank as Rs = rs(Racc, 7), which fits 32 bits.
-  logic       writeout_active;
-  logic [2:0] writeout_column;
-  logic [2:0] writeout_last;
-  logic [3:0] writeout_band;
-  logic [38:6] column_re;
-  logic [38:6] column_im;
-  logic [31:0] rounded_re;
-  logic [31:0] rounded_im;
+  // Entries 0 to p go to the subband's bank exact while both parts fit 31 bits, else as rs(Racc, 7) with
+  // bit 63 set. The sums are below 2^37, so the rounded value always fits.
+  logic        writeout_active;
+  logic [2:0]  writeout_column;
+  logic [2:0]  writeout_last;
+  logic [3:0]  writeout_band;
+  logic [39:0] column_re;
+  logic [39:0] column_im;
+  logic        column_exact;
+  logic [30:0] rounded_re;
+  logic [30:0] rounded_im;
 
-  assign column_re = entry_re[writeout_column][38:6];
-  assign column_im = entry_im[writeout_column][38:6];
-  assign rounded_re = column_re[38:7] + 32'(column_re[6]);
-  assign rounded_im = column_im[38:7] + 32'(column_im[6]);
+  function automatic logic fits31(input logic [39:0] x);
+    return x[39:30] == '0 || x[39:30] == '1;
+  endfunction
+
+  assign column_re = entry_re[writeout_column];
+  assign column_im = entry_im[writeout_column];
+  assign column_exact = fits31(column_re) && fits31(column_im);
+  assign rounded_re = column_re[37:7] + 31'(column_re[6]);
+  assign rounded_im = column_im[37:7] + 31'(column_im[6]);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -113,7 +120,11 @@ module fpd_collect
   always_ff @(posedge clk) begin
     if (writeout_active) begin
       cov_write_addr <= {writeout_band[3:2], writeout_last, writeout_column};
-      cov_write_data <= {rounded_im, rounded_re};
+      if (column_exact) begin
+        cov_write_data <= {1'b0, column_im[30:0], column_re[31:0]};
+      end else begin
+        cov_write_data <= {1'b1, rounded_im, rounded_re[30], rounded_re};
+      end
     end
   end
 

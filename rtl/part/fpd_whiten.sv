@@ -269,6 +269,7 @@ module fpd_whiten
   logic       tone_load_set;
   logic       tone_load_step;
   logic [2:0] tone_load_rotation;
+  logic [7:0] fwd_tone_load_first;
 
   fpd_whiten_fwd #(
     .LANES(LANES)
@@ -308,13 +309,14 @@ module fpd_whiten
     .tone_load_set  (tone_load_set),
     .tone_load_step (tone_load_step),
     .tone_load_rotation(tone_load_rotation),
+    .tone_load_first(fwd_tone_load_first),
     .done           (fwd_done)
   );
 
   // COVARIANCE BANKS
   logic [3:0]        cov_capture;
   logic [3:0][31:0]  nrm;
-  logic [4:0]        bank_sh [4][GROUPS];
+  logic signed [5:0] bank_sh [4][GROUPS];
   logic              norm_group;
   logic [LANES-1:0][31:0] lane_result_word;
   logic [LANES-1:0][15:0] lane_gain;
@@ -414,7 +416,7 @@ module fpd_whiten
   end
 
   // SUBBAND SHIFTS
-  logic [3:0]        sh_half [SUBBANDS];
+  logic signed [4:0] sh_half [SUBBANDS];      // (sh - 7) / 2
   logic [GROUPS-1:0] sh_store;
 
   always_ff @(posedge clk) begin
@@ -429,7 +431,7 @@ module fpd_whiten
     for (int g = 0; g < GROUPS; g++) begin
       for (int b = 0; b < 4; b++) begin
         if (sh_store[g] && bank_used[g][b]) begin
-          sh_half[bank_subband[g][b]] <= bank_sh[b][g][4:1];
+          sh_half[bank_subband[g][b]] <= 5'((bank_sh[b][g] - 6'sd7) >>> 1);
         end
       end
     end
@@ -531,10 +533,12 @@ module fpd_whiten
       end
     end
 
-    logic [3:0]  z_half;
+    logic signed [4:0] z_half;
+    logic signed [4:0] y_half;
 
     always_ff @(posedge clk) begin
       z_half <= sh_half[subband_of(fwd_z_tone, 3'(l))];
+      y_half <= sh_half[subband_of(fwd_tone_load_first, 3'(l))];
     end
 
     assign op_bank = fwd_mode ? fwd_bank_q : lane_bank[l];
@@ -573,6 +577,7 @@ module fpd_whiten
       .z_round        (fwd_z_round),
       .z_set          (fwd_z_set),
       .z_half         (z_half),
+      .y_half         (y_half),
       .tone_load      (tone_load && 32'(tone_load_step) == l / 6),
       .tone_set       (tone_load_set),
       .tone_word      (tone_read[tone_bank]),

@@ -48,6 +48,7 @@ module fpd_whiten_fwd #(
   output logic       tone_load_set,
   output logic       tone_load_step,
   output logic [2:0] tone_load_rotation, // bank of lane 0, (first + row) mod 6
+  output logic [7:0] tone_load_first,    // a cycle ahead of tone_load
 
   output logic       done
 );
@@ -358,6 +359,7 @@ module fpd_whiten_fwd #(
   assign tone_load_set = tone_pipe[LEAD + 3].set;
   assign tone_load_step = tone_pipe[LEAD + 3].step;
   assign tone_load_rotation = rotation;
+  assign tone_load_first = tone_pipe[LEAD + 2].first;
 
   // FINISH
   logic [3:0] drain;

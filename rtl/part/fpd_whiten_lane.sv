@@ -33,7 +33,8 @@ module fpd_whiten_lane
   input  logic        z_shift,
   input  logic        z_round,
   input  logic        z_set,
-  input  logic [3:0]  z_half,           // subband sh / 2
+  input  logic signed [4:0] z_half,     // subband (sh - 7) / 2
+  input  logic signed [4:0] y_half,     // the same for the tone being loaded
   input  logic        tone_load,
   input  logic        tone_set,
   input  logic [31:0] tone_word,        // SRS tone, {Q, I}
@@ -261,10 +262,28 @@ module fpd_whiten_lane
   end
 
   // TONE WORDS
-  // Each entry holds y(i) of its tone set, then w(i) = sat16(y(i) + rs(acc, 15)).
+  // Each entry holds y(i) of its tone set, raised to the subband's scale, then w(i) = sat16(y(i) + rs(acc, 15)).
+  logic [3:0]  y_amount;
+  logic [31:0] y_scaled;
+
+  function automatic logic signed [15:0] raise16(input logic signed [15:0] x, input logic [3:0] amount);
+    logic signed [25:0] wide;
+    wide = 26'(x) <<< amount;
+    if (wide > 26'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (wide < -26'sd32768) begin
+      return 16'sh8000;
+    end
+    return wide[15:0];
+  endfunction
+
+  assign y_amount = y_half[4] ? 4'(-y_half) : 4'd0;
+  assign y_scaled = {raise16(tone_word[31:16], y_amount), raise16(tone_word[15:0], y_amount)};
+
   always_ff @(posedge clk) begin
     if (tone_load) begin
-      tone_value[tone_set] <= tone_word;
+      tone_value[tone_set] <= y_scaled;
     end else if (p2_kind == P2_FROW) begin
       tone_value[p2_set] <= result_word;
     end
@@ -273,7 +292,7 @@ module fpd_whiten_lane
   // OUTPUT SCALING
   logic [3:0] z_amount;
 
-  assign z_amount = z_half + 4'd2;
+  assign z_amount = z_half[4] ? 4'd2 : 4'(z_half) + 4'd2;
 
   always_ff @(posedge clk) begin
     if (p2_kind == P2_FSCALE) begin
