@@ -754,18 +754,19 @@ gives the outcome of each reset alone. Both together give both columns.
      - Core reset (``rst_core_n`` low)
      - Fabric reset (``rst_fabric_n`` low)
    * - Reaches the logic
-     - 2 to 3 cycles after the fall of ``rst_core_n`` (synchronizer), the partitions 2 cycles
-       later
+     - 3 to 4 cycles after the fall of ``rst_core_n`` (synchronizer and one register), the
+       partitions 2 cycles later
      - on the first ``clk_fabric`` edge that samples it low
    * - Occasion in flight
      - aborted, no report, a report partly sent is cut off
      - finishes with the configuration it took at open and is reported
    * - ``fh_tready``
-     - 0 from the internal reset until the core holds the image sent after the reset
+     - 0 from 2 to 3 cycles after the fall, a cycle before the logic behind it is in reset,
+       until the core holds the image sent after the reset
      - not lowered within an occasion. Before the next occasion, 0 until the core holds the
        image sent after the reset
    * - ``rpt_tvalid``
-     - 0
+     - 0 from 2 to 3 cycles after the fall, a cycle before the logic behind it is in reset
      - unchanged
    * - Partitions
      - reset through the occasion stations
@@ -813,9 +814,9 @@ that the reset must clear:
    * - Item
      - Cycles
      - Time
-   * - Core synchronizer of ``rst_core_n``, assertion seen
-     - 3 core
-     - 2.1 ns
+   * - Core synchronizer of ``rst_core_n`` and the logic's reset register, assertion seen
+     - 4 core
+     - 2.8 ns
    * - Station pipeline to the partitions, and the partition's own reset register
      - 3 core
      - 2.1 ns

@@ -2,6 +2,7 @@
 module fpd_backend (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,       // report stream output register
   input  logic        test_enable,
 
   // PROFILE HALF AND ITS OCCASION COPY
@@ -398,6 +399,7 @@ module fpd_backend (
   fpd_report_tx u_report (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (port_rst),
     .start        (report_start),
     .symbol       (symbol),
     .found        (found),

@@ -2,6 +2,7 @@
 module fpd_fh_rx (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,       // asserts a cycle ahead of rst, releases with it
 
   // FRONTHAUL
   input  logic        fh_tvalid,
@@ -49,14 +50,18 @@ module fpd_fh_rx (
   assign fh_tready = ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       ready <= 1'b0;
-      in_progress <= 1'b0;
     end else begin
       ready <= ~(accept & fh_tlast) & (accept | in_progress | allow);
-      if (accept) begin
-        in_progress <= ~fh_tlast;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_progress <= 1'b0;
+    end else if (accept) begin
+      in_progress <= ~fh_tlast;
     end
   end
 

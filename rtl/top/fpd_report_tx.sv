@@ -2,6 +2,7 @@
 module fpd_report_tx (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,       // asserts a cycle ahead of rst, releases with it
   input  logic        start,
 
   // REPORT FIELDS, STABLE UNTIL DONE
@@ -61,7 +62,7 @@ module fpd_report_tx (
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       rpt_tvalid <= 1'b0;
       rpt_tlast <= 1'b0;
       beat <= '0;

@@ -41,7 +41,9 @@ module fpd_top (
   logic        core_reset_sync_n;
   logic        fabric_reset_sync_n;
   logic        fabric_reset_flop_n;             // rst_fabric_n as the fabric clock takes it
+  logic        core_reset_late_n;
   logic        core_rst;
+  logic        port_rst;                        // fh_tready and rpt_tvalid, a cycle ahead of core_rst
   logic        fabric_reset_seen;
 
   // FABRIC RESETS
@@ -156,7 +158,14 @@ module fpd_top (
     .q   (fabric_reset_sync_n)
   );
 
-  assign core_rst = ~core_reset_sync_n & ~test_mode;
+  // The logic takes the reset a cycle after the port registers, so that no port hands over a beat on
+  // an edge at which the logic behind it is in reset. Both release together.
+  always_ff @(posedge clk_core) begin
+    core_reset_late_n <= core_reset_sync_n;
+  end
+
+  assign core_rst = ~core_reset_late_n & ~test_mode;
+  assign port_rst = ~(core_reset_sync_n & core_reset_late_n) & ~test_mode;
   assign fabric_reset_seen = ~fabric_reset_sync_n & ~test_mode;
 
   // FABRIC RESET
@@ -177,6 +186,7 @@ module fpd_top (
   fpd_fh_rx u_fh_rx (
     .clk          (clk_core),
     .rst          (core_rst),
+    .port_rst     (port_rst),
     .fh_tvalid    (fh_tvalid),
     .fh_tready    (fh_tready),
     .fh_tdata     (fh_tdata),
@@ -463,6 +473,7 @@ module fpd_top (
   fpd_backend u_backend (
     .clk            (clk_core),
     .rst            (core_rst),
+    .port_rst       (port_rst),
     .test_enable    (scan_en),
     .profile_ready  (profile_ready),
     .read_half      (read_half),
@@ -567,5 +578,26 @@ module fpd_top (
     .image      (status_fabric),
     .image_new  (status_new)
   );
+
+  // CHECKS
+  // The check starts once a first core reset has ended, because the ports hold their power-up values before it.
+`ifndef SYNTHESIS
+  logic core_rst_before = 1'b0;
+  logic core_reset_ended = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    core_rst_before <= core_rst;
+    if (core_rst_before && !core_rst) begin
+      core_reset_ended <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_ended && core_rst) begin
+      assert (!fh_tready) else $error("fh_tready is 1 while the fronthaul logic is in reset");
+      assert (!rpt_tvalid) else $error("rpt_tvalid is 1 while the report logic is in reset");
+    end
+  end
+`endif
 
 endmodule
