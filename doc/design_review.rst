@@ -85,7 +85,7 @@ First review
        cannot serve strong and quiet subbands.
      - medium
      - Loading R_max x 2^-load_shift per subband with a nonzero default. Pivot clamped to a
-       floor of 8 and counted.
+       floor of max(8, load) and counted.
      - degenerate (zero_input, dead_port, duplicate_ports, interferer_60db) against the
        model.
    * - DR9

@@ -113,7 +113,7 @@ def rsqrt(d):
 
 # CHOLESKY
 
-def cholesky(rn_re, rn_im):
+def cholesky(rn_re, rn_im, floor=PIVOT_FLOOR):
     a_re = [[int(rn_re[r, c]) << 15 for c in range(PORTS)] for r in range(PORTS)]
     a_im = [[int(rn_im[r, c]) << 15 for c in range(PORTS)] for r in range(PORTS)]
     l_re = [[0] * PORTS for _ in range(PORTS)]
@@ -123,8 +123,8 @@ def cholesky(rn_re, rn_im):
 
     for j in range(PORTS):
         d = sat(rs(a_re[j][j], 15), 16)
-        if d < PIVOT_FLOOR:
-            d = PIVOT_FLOOR
+        if d < floor:
+            d = floor
             clamps += 1
         pivots.append(d)
         g = rsqrt(d)
@@ -266,7 +266,7 @@ def run_partition(x_re, x_im, base_tone, comb_offset, load_shift, t0, ret_shift)
     for s in range(SUBBANDS):
         r_re, r_im = covariance(x_re, x_im, s, comb_offset)
         norm = load_normalize(r_re, r_im, load_shift)
-        chol = cholesky(norm["rn_re"], norm["rn_im"])
+        chol = cholesky(norm["rn_re"], norm["rn_im"], max(PIVOT_FLOOR, norm["load"]))
 
         tones = subband_tones(s, comb_offset, srs=True)
         sz_re, sz_im = forward_substitution(x_re[:, tones], x_im[:, tones],

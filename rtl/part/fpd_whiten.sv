@@ -2,6 +2,7 @@
 module fpd_whiten
   import fpd_pkg::LANES;
   import fpd_pkg::SUBBANDS;
+  import fpd_pkg::PIVOT_FLOOR;
 (
   input  logic                   clk,
   input  logic                   rst,
@@ -258,7 +259,6 @@ module fpd_whiten
   logic       fwd_z_shift;
   logic       fwd_z_round;
   logic       fwd_z_set;
-  logic [7:0] fwd_z_tone;
   logic       tone_request;
   logic       tone_write;
   logic       tone_set;
@@ -270,6 +270,7 @@ module fpd_whiten
   logic       tone_load_step;
   logic [2:0] tone_load_rotation;
   logic [7:0] fwd_tone_load_first;
+  logic [7:0] fwd_z_tone;
 
   fpd_whiten_fwd #(
     .LANES(LANES)
@@ -298,7 +299,6 @@ module fpd_whiten
     .z_shift        (fwd_z_shift),
     .z_round        (fwd_z_round),
     .z_set          (fwd_z_set),
-    .z_tone         (fwd_z_tone),
     .tone_request   (tone_request),
     .tone_write     (tone_write),
     .tone_set       (tone_set),
@@ -310,6 +310,7 @@ module fpd_whiten
     .tone_load_step (tone_load_step),
     .tone_load_rotation(tone_load_rotation),
     .tone_load_first(fwd_tone_load_first),
+    .z_tone         (fwd_z_tone),
     .done           (fwd_done)
   );
 
@@ -317,6 +318,7 @@ module fpd_whiten
   logic [3:0]        cov_capture;
   logic [3:0][31:0]  nrm;
   logic signed [5:0] bank_sh [4][GROUPS];
+  logic [15:0]       bank_load [4][GROUPS];
   logic              norm_group;
   logic [LANES-1:0][31:0] lane_result_word;
   logic [LANES-1:0][15:0] lane_gain;
@@ -346,7 +348,8 @@ module fpd_whiten
       .total_compute(chol_total_compute),
       .shift_compute(chol_shift_compute),
       .nrm          (nrm[b]),
-      .sh           (bank_sh[b])
+      .sh           (bank_sh[b]),
+      .load         (bank_load[b])
     );
 
     // Ports are registered here, so the sequencers' requests reach the bank one cycle later.
@@ -535,10 +538,20 @@ module fpd_whiten
 
     logic signed [4:0] z_half;
     logic signed [4:0] y_half;
+    logic [15:0]       pivot_floor;
 
     always_ff @(posedge clk) begin
       z_half <= sh_half[subband_of(fwd_z_tone, 3'(l))];
       y_half <= sh_half[subband_of(fwd_tone_load_first, 3'(l))];
+    end
+
+    // The pivot floor is the subband's load where that exceeds the fixed floor, because no pivot of the
+    // loaded matrix lies below the load but for rounding.
+    always_comb begin
+      pivot_floor = 16'(PIVOT_FLOOR);
+      if (bank_load[lane_bank[l]][GROUP] > pivot_floor) begin
+        pivot_floor = bank_load[lane_bank[l]][GROUP];
+      end
     end
 
     assign op_bank = fwd_mode ? fwd_bank_q : lane_bank[l];
@@ -578,6 +591,7 @@ module fpd_whiten
       .z_set          (fwd_z_set),
       .z_half         (z_half),
       .y_half         (y_half),
+      .pivot_floor    (pivot_floor),
       .tone_load      (tone_load && 32'(tone_load_step) == l / 6),
       .tone_set       (tone_load_set),
       .tone_word      (tone_read[tone_bank]),

@@ -20,7 +20,8 @@ module fpd_whiten_bank #(
   input  logic [GROUPS-1:0]       shift_compute,
 
   output logic [31:0]             nrm,            // {Q, I}, three cycles after capture
-  output logic signed [5:0]       sh [GROUPS]
+  output logic signed [5:0]       sh [GROUPS],
+  output logic [15:0]             load [GROUPS]
 );
 
   function automatic logic signed [15:0] sat16(input logic signed [17:0] x);
@@ -40,7 +41,6 @@ module fpd_whiten_bank #(
   logic              add_load;
   logic              load_group;
   logic signed [5:0] word_shift;
-  logic [15:0]       load [GROUPS];
 
   always_ff @(posedge clk) begin
     if (capture) begin

@@ -1,6 +1,5 @@
 // Whitening datapath beside one lane: operand selection, result rounding and local state.
 module fpd_whiten_lane
-  import fpd_pkg::PIVOT_FLOOR;
 (
   input  logic        clk,
   input  logic        rst,
@@ -35,6 +34,7 @@ module fpd_whiten_lane
   input  logic        z_set,
   input  logic signed [4:0] z_half,     // subband (sh - 7) / 2
   input  logic signed [4:0] y_half,     // the same for the tone being loaded
+  input  logic [15:0] pivot_floor,      // of the subband in the Cholesky
   input  logic        tone_load,
   input  logic        tone_set,
   input  logic [31:0] tone_word,        // SRS tone, {Q, I}
@@ -165,7 +165,7 @@ module fpd_whiten_lane
   assign t1_value = p1_re[15:0];
   assign t3_wide = THREE - p1_re;
   assign t3_value = t3_wide[15:0];
-  assign below_floor = p2_re < 16'(PIVOT_FLOOR);
+  assign below_floor = 17'(p2_re) < $signed({1'b0, pivot_floor});
   assign result_word = {p2_im, p2_re};
 
   always_ff @(posedge clk) begin
@@ -187,7 +187,7 @@ module fpd_whiten_lane
 
   always_ff @(posedge clk) begin
     if (p2_kind == P2_DIAG) begin
-      pivot <= below_floor ? 16'(PIVOT_FLOOR) : p2_re;
+      pivot <= below_floor ? pivot_floor : p2_re;
     end else if (rsqrt_shift) begin
       pivot <= pivot << normalize;
     end
