@@ -89,7 +89,9 @@
       "+test=malformed",
       "+test=edges",
       "+test=degenerate",
-      "+test=pick"
+      "+test=pick",
+      "+test=quiet",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/interface.rst",

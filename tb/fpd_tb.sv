@@ -506,6 +506,8 @@ module fpd_tb;
   longint job_first_cycle [$];
   longint job_last_cycle [$];
   longint job_report_cycle [$];
+  logic [63:0] job_header [$];                               // report beat 0 as received
+  logic [63:0] job_position [$];                             // report beat 1 as received
 
   function automatic logic [63:0] expected_beat(int job, int beat);
     logic [63:0] word = report_pool[occ_report[job_occ[job]] + beat];
@@ -558,7 +560,10 @@ module fpd_tb;
         end else begin
           job = expect_jobs[0];
           expected = expected_beat(job, report_beat);
+          if (report_beat == 1)
+            job_position[job] = rpt_tdata;
           if (report_beat == 0) begin
+            job_header[job] = rpt_tdata;
             lanes_seen = int'(rpt_tdata[27:24]);
             if (rpt_tdata[23] !== 1'b0)
               fail($sformatf("report of %s: covariance-late flag set", occ_name[job_occ[job]]));
@@ -599,12 +604,14 @@ module fpd_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
   int ready_mode = READY_HIGH;
 
   always @(posedge clk_core)
     case (ready_mode)
       READY_HIGH: rpt_tready <= 1'b1;
       READY_LOW: rpt_tready <= 1'b0;
+      READY_TOGGLE: rpt_tready <= !rpt_tready;
       default: rpt_tready <= $urandom_range(99) < 70;
     endcase
 
@@ -616,21 +623,22 @@ module fpd_tb;
       return;
     core_reset_epoch++;
     core_reset_window = 1'b1;
-    expect_jobs.delete();
-    reports_due = 0;
-    report_beat = 0;
-    report_held = 1'b0;
-    reports_since_reset = 0;
-    malformed_since_reset = 0;
     fork
       begin
-        // Edges count from the fall as the design sees it, after the input skew.
+        // Edges count from the fall as the design sees it, after the input skew. Beats handed over before the
+        // reset has acted still belong to the traffic in flight, so the expected reports are dropped only then.
         wait (rst_core_n_at_dut === 1'b0);
         repeat (SYNC_EDGES) @(core_edge);
         #0.05;
         if (fh_tready !== 1'b0 || rpt_tvalid !== 1'b0)
           fail($sformatf("%0d core edges after rst_core_n fell: fh_tready %b, rpt_tvalid %b", SYNC_EDGES, fh_tready,
                          rpt_tvalid));
+        expect_jobs.delete();
+        reports_due = 0;
+        report_beat = 0;
+        report_held = 1'b0;
+        reports_since_reset = 0;
+        malformed_since_reset = 0;
         core_reset_hold = !rst_core_n;
         core_reset_window = 1'b0;
       end
@@ -822,6 +830,8 @@ module fpd_tb;
     job_first_cycle.push_back(-1);
     job_last_cycle.push_back(-1);
     job_report_cycle.push_back(-1);
+    job_header.push_back('x);
+    job_position.push_back('x);
     align_core();
     while (core_reset_window)
       @(core_edge);
@@ -852,7 +862,8 @@ module fpd_tb;
         end
         @(core_edge);
       end
-      if (core_reset_epoch != epoch)
+      // The fronthaul does not see a core reset, so beats go on while the design still takes them.
+      if (core_reset_epoch != epoch && fh_ready_sampled !== 1'b1)
         break;
       if (n == 0)
         job_first_cycle[job] = core_cycle;
@@ -1277,6 +1288,125 @@ module fpd_tb;
     check_idle_status("malformed occasions");
   endtask
 
+  // The scene's true delay, in 1/256 tap on the scale of the report's position, one line per occasion.
+  task automatic load_delays(input string name, input int count, output int delays [$]);
+    delays.delete();
+    if (read_words({"tests/cases/", name, "/delay.hex"}) != count) begin
+      fail($sformatf("delay.hex of %s does not hold %0d lines", name, count));
+      return;
+    end
+    foreach (file_words[i])
+      delays.push_back(int'(file_words[i]));
+  endtask
+
+  // A rank-one interferer 40 dB over a 2 LSB floor in partition 0, then the same occasion times 16. Besides the
+  // model's reports, each must find the path within half a tap of the scene's delay.
+  task automatic run_quiet();
+    int quiet = load_case("quiet_floor");
+    int base = job_occ.size();
+    int delays [$];
+    longint distance;
+    load_delays("quiet_floor", 2, delays);
+    reset_all();
+    plan(quiet, 1'b1);
+    plan(quiet + 1, 1'b0);
+    play();
+    wait_reports();
+    check_idle_status("quiet floor");
+
+    // PATH AGAINST THE SCENE
+    for (int j = base; j < job_occ.size() && j - base < delays.size(); j++) begin
+      distance = longint'(job_position[j][19:0]) - delays[j - base];
+      if (distance < 0)
+        distance = -distance;
+      $display("%s: found %b, position %0.2f taps, path at %0.2f taps", occ_name[job_occ[j]], job_header[j][20],
+               job_position[j][19:0] / 256.0, delays[j - base] / 256.0);
+      if (job_header[j][20] !== 1'b1 || distance > 128)
+        fail($sformatf("%s: the path at %0.2f taps is not reported within half a tap (found %b, position %0.2f)",
+                       occ_name[job_occ[j]], delays[j - base] / 256.0, job_header[j][20],
+                       job_position[j][19:0] / 256.0));
+    end
+  endtask
+
+  // EDGES AFTER A CORE RESET
+  // Counts clk_core edges from the fall of rst_core_n at the design to its release. Edges 1 to 3 are recorded for
+  // the caller, and from edge 4 on both ports must be 0 and no report beat may pass.
+  string edge_ready = "";
+  string edge_valid = "";
+  int edge_fronthaul_beats = 0;
+  int edge_report_beats = 0;
+  int edge_low_count = 0;
+
+  task automatic watch_reset_edges();
+    edge_ready = "";
+    edge_valid = "";
+    edge_fronthaul_beats = 0;
+    edge_report_beats = 0;
+    edge_low_count = 0;
+    wait (rst_core_n_at_dut === 1'b0);
+    for (int edge_number = 1; rst_core_n_at_dut === 1'b0; edge_number++) begin
+      @(core_edge);
+      if (rst_core_n_at_dut !== 1'b0)
+        break;
+      if (edge_number <= 3) begin
+        edge_ready = {edge_ready, fh_tready === 1'b1 ? "1" : "0"};
+        edge_valid = {edge_valid, rpt_tvalid === 1'b1 ? "1" : "0"};
+        if (fh_tvalid_at_dut !== 1'b1)
+          fail($sformatf("setup: fh_tvalid is 0 on edge %0d after the fall of rst_core_n", edge_number));
+        edge_fronthaul_beats += int'(fh_tvalid_at_dut === 1'b1 && fh_tready === 1'b1);
+        edge_report_beats += int'(rpt_tvalid === 1'b1 && rpt_tready === 1'b1);
+      end else begin
+        if (fh_tready !== 1'b0 || rpt_tvalid !== 1'b0)
+          fail($sformatf("edge %0d after the fall of rst_core_n: fh_tready %b, rpt_tvalid %b", edge_number, fh_tready,
+                         rpt_tvalid));
+        if (rpt_tvalid === 1'b1 && rpt_tready === 1'b1)
+          fail($sformatf("report beat handed over on edge %0d after the fall of rst_core_n", edge_number));
+        edge_low_count++;
+      end
+    end
+  endtask
+
+  // Core reset at the ports in mid-traffic. rst_core_n falls a quarter period after a core edge (edge 0), so its
+  // synchronizer takes exactly two edges, while an occasion comes in at full rate and the previous report goes
+  // out with rpt_tready toggling. The run needs both ports at 1 on edges 1 to 3. The occasion after the reset
+  // must be taken and reported.
+  task automatic run_reset_ports();
+    int nominal = load_case("nominal");
+    int base = job_occ.size();
+    reset_all();
+    ready_mode = READY_TOGGLE;
+    plan(nominal, 1'b1);
+    plan(nominal, 1'b0);
+    plan(nominal, 1'b0);
+    fork
+      play();
+      begin
+        wait (fh_job == base + 1 && fh_beat >= 0);
+        if (reports_due == 0) begin
+          fail("setup: the first report was sent before the second occasion started");
+        end else begin
+          wait (report_beat >= 3);
+          @(core_edge);
+          #(period_ns / 4.0 - INPUT_SKEW_NS);
+          fork
+            core_reset(FABRIC_PERIOD_NS * RESET_CYCLES, AFTER_NOTHING);
+            watch_reset_edges();
+          join
+          $display("edges 1 to 3 after the fall of rst_core_n: fh_tready %s, rpt_tvalid %s", edge_ready, edge_valid);
+          $display("beats taken on them: %0d fronthaul, %0d report; both ports 0 on edges 4 to %0d",
+                   edge_fronthaul_beats, edge_report_beats, 3 + edge_low_count);
+          if (edge_ready != "111" || edge_valid != "111")
+            fail($sformatf("setup: fh_tready %s and rpt_tvalid %s on edges 1 to 3 after the fall, 111 needed",
+                           edge_ready, edge_valid));
+        end
+      end
+    join
+    wait_reports();
+    check_idle_status("reset at the ports");
+    if (reports_since_reset != 1)
+      fail($sformatf("%0d reports since the core reset, expected 1", reports_since_reset));
+  endtask
+
   task automatic run_cases(input string names [$], input int gaps, input int ready);
     int first [$];
     foreach (names[i])
@@ -1310,6 +1440,8 @@ module fpd_tb;
       "edges": return 3 * occasion;
       "degenerate": return 3 * occasion;
       "pick": return 3 * occasion;
+      "quiet": return 2 * occasion;
+      "reset_ports": return 3 * occasion;
       default: return 2 * occasion;
     endcase
   endfunction
@@ -1332,6 +1464,8 @@ module fpd_tb;
       "edges": run_cases('{"early_path", "edge_first", "edge_last"}, 3, READY_RANDOM);
       "degenerate": run_cases('{"zero_input", "dead_port", "quadrature_ports"}, 0, READY_RANDOM);
       "pick": run_cases('{"peak_climb", "flat_top", "fine_power"}, 3, READY_HIGH);
+      "quiet": run_quiet();
+      "reset_ports": run_reset_ports();
       default: fail({"unknown run ", test_name});
     endcase
     repeat (200) @(core_edge);

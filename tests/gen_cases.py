@@ -7,14 +7,16 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import partition as part  # noqa: E402
-from model.fpd_model import (Config, describe_report, occasion_beats, package_lanes,  # noqa: E402
-                             run_stream, tone_bus_beats)
+from model.fpd_model import (PORTS, TONES, Config, describe_report, occasion_beats,  # noqa: E402
+                             package_lanes, run_stream, tone_bus_beats)
 from model.scenario import make_tones  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent / "cases"
 QUADRATURE_LEVEL = 21844
 QUADRATURE_STRONG = 24000.0
 LANE_OPTIONS = (4, 6, 8)
+QUIET_SEED = 1401
+QUIET_COPY_GAIN = 16
 
 
 def occasion(seed, symbol=0, comb_offset=0, **scenario):
@@ -127,6 +129,39 @@ def fine_power():
     return beats, [Config.make(ret_shift=16, pwr_shift=0)]
 
 
+def complex_gaussian(rng, rms, shape):
+    return rms / np.sqrt(2) * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+
+
+def quiet_floor():
+    # A rank-one interferer 40 dB over a 2 LSB floor on tones 0 to 767, so partition 0 sees the interferer and
+    # partitions 1 to 3 the floor alone, and a weak path on the SRS tones. The second occasion is the first
+    # times 16. Seed 1401 was taken because the partition arithmetic of 391b312 misses the first occasion
+    # (found 0) and puts the copy within 0.1 tap of the path.
+    rng = np.random.default_rng(QUIET_SEED)
+    comb_offset = int(rng.integers(0, 4))
+    t0 = int(rng.integers(0, 1024))
+    delay = t0 + rng.uniform(4.0, 54.0)
+    k = np.arange(TONES)
+    srs = (k % 4) == comb_offset
+
+    x = complex_gaussian(rng, 2.0, (PORTS, TONES))
+    weight = 0.5 * (rng.standard_normal(PORTS) + 1j * rng.standard_normal(PORTS))
+    x[:, :768] += weight[:, None] * complex_gaussian(rng, 200.0, 768)[None, :]
+    port_phase = 2 * np.pi * rng.random(PORTS)
+    x[:, srs] += 6.0 * np.exp(1j * (port_phase[:, None] - 2 * np.pi * k[srs] * delay / 4096))
+
+    x_re = np.round(x.real).astype(np.int64)
+    x_im = np.round(x.imag).astype(np.int64)
+    limit = 32768 // QUIET_COPY_GAIN
+    if min(x_re.min(), x_im.min()) < -limit or max(x_re.max(), x_im.max()) >= limit:
+        raise ValueError(f"quiet_floor: seed {QUIET_SEED} overflows 16 bits in the copy")
+    beats = (occasion_beats(x_re, x_im, 5)
+             + occasion_beats(QUIET_COPY_GAIN * x_re, QUIET_COPY_GAIN * x_im, 5))
+    config = Config.make(comb_offset=comb_offset, t0=t0)
+    return beats, [config, config], [delay, delay]
+
+
 CASES = {
     "nominal": nominal,
     "early_path": early_path,
@@ -141,6 +176,7 @@ CASES = {
     "peak_climb": peak_climb,
     "flat_top": flat_top,
     "fine_power": fine_power,
+    "quiet_floor": quiet_floor,
 }
 
 
@@ -150,7 +186,9 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_case(name, beats, configs, out_dir, lanes):
+# delays: the true first-path delay of each occasion, written to delay.hex in 1/256 tap on the report's
+# position scale, for cases whose bench run checks the position without the model.
+def write_case(name, beats, configs, out_dir, lanes, delays=None):
     folder = out_dir / name
     folder.mkdir(parents=True, exist_ok=True)
     results = run_stream(beats, configs, lanes)
@@ -161,6 +199,8 @@ def write_case(name, beats, configs, out_dir, lanes):
                 [last << 72 | user << 64 | data for data, user, last in beats], 20)
     write_lines(folder / "config.hex", [w for config in configs for w in config.words()], 8)
     write_lines(folder / "report.hex", [beat for report in reports for beat in report], 16)
+    if delays is not None:
+        write_lines(folder / "delay.hex", [round(256 * delay) for delay in delays], 8)
 
     # partition vectors of the first occasion that gives a report
     index = next(i for i, r in enumerate(results) if r["report"] is not None)
@@ -179,9 +219,9 @@ def write_case(name, beats, configs, out_dir, lanes):
     return results
 
 
-def summary_line(name, results):
+def summary_line(name, results, delays=None):
     parts = []
-    for r in results:
+    for index, r in enumerate(results):
         if r["report"] is None:
             parts.append(f"aborted at beat {r['occasion']['malformed_at']}")
             continue
@@ -190,6 +230,8 @@ def summary_line(name, results):
         parts.append(f"found {d['found']} position {d['position']} ({d['position'] / 256:.2f})"
                      f" up {d['up']} frac {d['frac']} edge {d['edge']}"
                      f" unresolved {d['unresolved']} u1 {r['pick']['u1']} clamps {clamps}")
+        if delays is not None:
+            parts[-1] += f" path {delays[index]:.2f}"
     return f"{name}: " + "; ".join(parts)
 
 
@@ -201,9 +243,10 @@ def main(argv=None):
 
     lanes = package_lanes()
     for name in args.names or CASES:
-        beats, configs = CASES[name]()
-        results = write_case(name, beats, configs, args.out, lanes)
-        print(summary_line(name, results))
+        beats, configs, *delays = CASES[name]()
+        delays = delays[0] if delays else None
+        results = write_case(name, beats, configs, args.out, lanes, delays)
+        print(summary_line(name, results, delays))
 
 
 if __name__ == "__main__":

@@ -332,7 +332,7 @@ def test_generated_files_are_reproducible(tmp_path):
 
 def test_cases_stay_small():
     total = sum(p.stat().st_size for p in CASES_DIR.rglob("*") if p.is_file())
-    assert total < 8 * 2 ** 20
+    assert total < 10 * 2 ** 20
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -411,6 +411,17 @@ def test_whitening_is_needed_for_interferer_case():
     cells = top.cfar(profile, 8, 2, 0x50)
     assert not any(cells[u]["detect"] for u in range(12, 17))
     assert case_reports("interferer_60db")[0]["up"] == 14
+
+
+def test_quiet_floor_is_found_at_both_levels():
+    folder = CASES_DIR / "quiet_floor"
+    beats, configs = read_case(folder)
+    delays = read_hex(folder / "delay.hex")
+    found = []
+    for result, delay in zip(run_stream(beats, configs), delays):
+        report = describe_report(result["report"])
+        found.append((report["found"], report["position"] / 256, delay / 256))
+    assert all(flag == 1 and abs(position - delay) <= 0.5 for flag, position, delay in found), found
 
 
 def test_occasion_report_layout():
