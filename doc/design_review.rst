@@ -247,14 +247,18 @@ Found while writing the specification
        from it.
      - Partition bench against the model's return beats. Every top bench run.
    * - DR27
-     - The diagonal of L holds g in Q7.8, so a large pivot keeps about 9 significant bits.
-       Against a floating-point reference with an interferer 20 dB over the noise the whitened
-       output is off by 3% RMS of the z scale, and by 11% in the worst subband.
+     - The diagonal of L holds g in 16 bits, and with every subband normalized the first
+       pivot lies near full scale, where g is 1 to 1.4. In Q7.8 that kept about 9 significant
+       bits, and the first column's update then erred by more than the load under a rank-one
+       interferer 34 to 40 dB over the noise, which let later pivots collapse.
      - low
-     - None yet. Two more fraction bits in g would give 1.6% and 2.2%, but g then overflows 16
-       bits at the pivot floor. Applying the 2^(t/2) factor of the reciprocal square root as a
-       shift after the column scale would keep both. Listed as a known weakness.
-     - Model tests (tolerances against the floating-point reference).
+     - g in Q6.9, saturated at 32767 where d is 8 (64.0). Against a floating-point reference
+       with an interferer 20 dB over the noise the whitened output is off by 2.1% RMS of the z
+       scale, and by 4.7% in the worst subband (3.2% and 11.4% in Q7.8). Applying the 2^(t/2)
+       factor of the reciprocal square root as a shift after the column scale would keep more
+       bits still.
+     - Model tests (tolerances against the floating-point reference), the quiet_floor case,
+       and the quiet-floor sweep over 100 draws at each floor.
    * - DR28
      - The partition synthesized to 139,390 cells at 8 lanes against an estimate of 71,000, which
        gives about 587,000 cells in all and exceeds what one sign-off level fits on the build

@@ -103,7 +103,7 @@ def rsqrt_steps(d):
         y = sat(rs(y * t3, 14), 16)
         steps["y"].append(y)
 
-    steps["g"] = sat(rs(y, 5 - t // 2), 16)
+    steps["g"] = sat(rs_signed(y, 4 - t // 2), 16)
     return steps
 
 
@@ -134,8 +134,8 @@ def cholesky(rn_re, rn_im, floor=PIVOT_FLOOR):
         for r in range(j + 1, PORTS):
             w_re = sat(rs(a_re[r][j], 15), 16)
             w_im = sat(rs(a_im[r][j], 15), 16)
-            l_re[r][j] = sat(rs(w_re * g, 8), 16)
-            l_im[r][j] = sat(rs(w_im * g, 8), 16)
+            l_re[r][j] = sat(rs(w_re * g, 9), 16)
+            l_im[r][j] = sat(rs(w_im * g, 9), 16)
 
         # trailing update
         for c in range(j + 1, PORTS):
@@ -173,8 +173,8 @@ def forward_substitution(y_re, y_im, l_re, l_im, sh):
         w_re = sat(rs(acc_re, 15), 16)
         w_im = sat(rs(acc_im, 15), 16)
         g = l_re[i, i]
-        zw_re[i] = sat(rs(w_re * g, 8), 16)
-        zw_im[i] = sat(rs(w_im * g, 8), 16)
+        zw_re[i] = sat(rs(w_re * g, 9), 16)
+        zw_im[i] = sat(rs(w_im * g, 9), 16)
 
     return sat(rs(zw_re, down), 16), sat(rs(zw_im, down), 16)
 

@@ -133,19 +133,19 @@ def complex_gaussian(rng, rms, shape):
     return rms / np.sqrt(2) * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
 
 
-def quiet_floor():
+def quiet_floor(seed=QUIET_SEED, floor=2.0):
     # A rank-one interferer 40 dB over a 2 LSB floor on tones 0 to 767, so partition 0 sees the interferer and
     # partitions 1 to 3 the floor alone, and a weak path on the SRS tones. The second occasion is the first
     # times 16. Seed 1401 was taken because the partition arithmetic of 391b312 misses the first occasion
     # (found 0) and puts the copy within 0.1 tap of the path.
-    rng = np.random.default_rng(QUIET_SEED)
+    rng = np.random.default_rng(seed)
     comb_offset = int(rng.integers(0, 4))
     t0 = int(rng.integers(0, 1024))
     delay = t0 + rng.uniform(4.0, 54.0)
     k = np.arange(TONES)
     srs = (k % 4) == comb_offset
 
-    x = complex_gaussian(rng, 2.0, (PORTS, TONES))
+    x = complex_gaussian(rng, floor, (PORTS, TONES))
     weight = 0.5 * (rng.standard_normal(PORTS) + 1j * rng.standard_normal(PORTS))
     x[:, :768] += weight[:, None] * complex_gaussian(rng, 200.0, 768)[None, :]
     port_phase = 2 * np.pi * rng.random(PORTS)
@@ -155,7 +155,7 @@ def quiet_floor():
     x_im = np.round(x.imag).astype(np.int64)
     limit = 32768 // QUIET_COPY_GAIN
     if min(x_re.min(), x_im.min()) < -limit or max(x_re.max(), x_im.max()) >= limit:
-        raise ValueError(f"quiet_floor: seed {QUIET_SEED} overflows 16 bits in the copy")
+        raise ValueError(f"quiet_floor: seed {seed} overflows 16 bits in the copy")
     beats = (occasion_beats(x_re, x_im, 5)
              + occasion_beats(QUIET_COPY_GAIN * x_re, QUIET_COPY_GAIN * x_im, 5))
     config = Config.make(comb_offset=comb_offset, t0=t0)

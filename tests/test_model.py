@@ -39,7 +39,7 @@ def test_seed_table_formula():
 
 def test_rsqrt_accuracy_over_all_pivots():
     for d in range(part.PIVOT_FLOOR, 32768):
-        exact = 256 / math.sqrt(d / 32768)
+        exact = min(512 / math.sqrt(d / 32768), 32767)
         assert abs(part.rsqrt(d) - exact) <= 0.55 + exact * 2 ** -13, d
 
 
@@ -101,7 +101,7 @@ def test_stored_entry_limit():
 
 
 def test_whitening_matches_float_reference():
-    # g in Q7.8 keeps about 9 bits for a large pivot, which shows as a few
+    # g in Q6.9 keeps about 10 bits for a large pivot, which shows as a few
     # percent of scale error on the ports after a strong first column
     x_re, x_im = interference_partition(12)
     result = part.run_partition(x_re, x_im, 0, 0, 10, 0, 12)
@@ -111,8 +111,8 @@ def test_whitening_matches_float_reference():
         reference = float_whitening(x_re, x_im, s, 0, 10)
         fixed = sb["z_re"] + 1j * sb["z_im"]
         errors.append(np.sqrt(np.mean(np.abs(fixed - reference) ** 2)) / Z_SCALE)
-    assert max(errors) < 0.15, errors
-    assert np.mean(errors) < 0.05, errors
+    assert max(errors) < 0.08, errors
+    assert np.mean(errors) < 0.03, errors
 
 
 def test_whitened_interference_scale_is_the_same_in_every_subband():

@@ -57,7 +57,7 @@ module fpd_whiten_chol (
   localparam logic [3:0] P2_LSCALE = 4'd6;
 
   // ROUNDING SHIFTS
-  localparam logic [1:0] RS8 = 2'd0;
+  localparam logic [1:0] RS9 = 2'd0;
   localparam logic [1:0] RS13 = 2'd1;
   localparam logic [1:0] RS14 = 2'd2;
   localparam logic [1:0] RS15 = 2'd3;
@@ -282,7 +282,7 @@ module fpd_whiten_chol (
     end else if (scale_issue && column != 3'd7) begin
       op_code = OP_CSCALE;
       op_index = 4'd6 + {1'b0, scale_row};
-      tag = '{valid: 1'b1, shift: RS8, kind: P2_LSCALE, index: {1'b0, scale_row}};
+      tag = '{valid: 1'b1, shift: RS9, kind: P2_LSCALE, index: {1'b0, scale_row}};
     end
   end
 

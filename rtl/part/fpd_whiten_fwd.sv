@@ -63,7 +63,7 @@ module fpd_whiten_fwd #(
   localparam logic [3:0] P2_FROW = 4'd7;
   localparam logic [3:0] P2_FSCALE = 4'd8;
 
-  localparam logic [1:0] RS8 = 2'd0;
+  localparam logic [1:0] RS9 = 2'd0;
   localparam logic [1:0] RS15 = 2'd3;
 
   localparam int PASSES = 192 / (2 * LANES);
@@ -236,7 +236,7 @@ module fpd_whiten_fwd #(
     tag.keep = op_pipe[LEAD - 1].row != 3'd7;
     if (op_pipe[LEAD - 1].valid && op_pipe[LEAD - 1].code == OP_FSCALE) begin
       tag.valid = 1'b1;
-      tag.shift = RS8;
+      tag.shift = RS9;
       tag.kind = P2_FSCALE;
     end else if (op_pipe[LEAD - 1].valid && op_pipe[LEAD - 1].last) begin
       tag.valid = 1'b1;

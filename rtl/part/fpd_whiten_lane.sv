@@ -96,7 +96,7 @@ module fpd_whiten_lane
   function automatic logic signed [40:0] round_shift(input logic signed [39:0] x, input logic signed [31:0] y,
                                                      input logic [1:0] code);
     case (code)
-      2'd0: return (41'(x) + 41'sd128) >>> 8;
+      2'd0: return (41'(x) + 41'sd256) >>> 9;
       2'd1: return (41'(x) + 41'sd4096) >>> 13;
       2'd2: return (41'(x) + 41'sd8192) >>> 14;
       default: return (41'(x) + 41'(y)) >>> 15;
@@ -110,7 +110,7 @@ module fpd_whiten_lane
   logic signed [15:0] pivot;
   logic [3:0]         normalize;
   logic signed [15:0] estimate;
-  logic signed [16:0] gain_shifted;
+  logic signed [17:0] gain_shifted;
   logic signed [15:0] gain_value;
   logic [31:0]        z_pending;
   logic signed [15:0] z_shifted_re;
@@ -212,15 +212,15 @@ module fpd_whiten_lane
     endcase
   end
 
-  // The gain shift 5 - t/2 is kept with t, as a left flag and a right amount.
-  logic       gain_left;
-  logic [2:0] gain_right;
+  // The gain shift 4 - t/2 is kept with t, as a left amount (t/2 of 4 or 5) and a right amount.
+  logic [1:0] gain_left;
+  logic [1:0] gain_right;
 
   always_ff @(posedge clk) begin
     if (rsqrt_exponent) begin
       normalize <= exponent_shift;
-      gain_left <= exponent_shift == 4'd10;
-      gain_right <= 3'd4 - 3'(exponent_shift >> 1);
+      gain_left <= (exponent_shift == 4'd10) ? 2'd2 : (exponent_shift == 4'd8) ? 2'd1 : 2'd0;
+      gain_right <= 2'd3 - 2'(exponent_shift >> 1);
     end
   end
 
@@ -234,10 +234,10 @@ module fpd_whiten_lane
 
   always_ff @(posedge clk) begin
     if (gain_shift) begin
-      if (gain_left) begin
-        gain_shifted <= 17'(estimate) <<< 1;
+      if (gain_left != 2'd0) begin
+        gain_shifted <= 18'(estimate) <<< gain_left;
       end else begin
-        gain_shifted <= 17'(estimate) >>> gain_right;
+        gain_shifted <= 18'(estimate) >>> gain_right;
       end
     end
   end
