@@ -305,9 +305,16 @@ module fpd_part_tb;
   endtask
 
   // RUNS
+  // Each partition takes nominal, one degenerate case and its quarter of subband_levels, whose quarters differ.
+  // Partitions 0 and 1 also take the two kinds of quarter of word_limits, and partition 3 takes quiet_floor,
+  // where every subband is raised.
   task automatic run_part(input int q);
-    string names [2] = '{"nominal", "interferer_60db"};
+    string names [$] = '{"nominal", "interferer_60db", "subband_levels"};
     names[1] = q == 1 ? "dead_port" : q == 2 ? "duplicate_ports" : q == 3 ? "zero_input" : "interferer_60db";
+    if (q <= 1)
+      names.push_back("word_limits");
+    if (q == 3)
+      names.push_back("quiet_floor");
     foreach (names[i]) begin
       load(names[i], q);
       occasion(q, TIMING_TOP);
@@ -612,7 +619,7 @@ module fpd_part_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("part=%d", part));
-    watchdog_cycles = (test_name == "framing" ? 7 : test_name == "schedule" ? 4 : 2) *
+    watchdog_cycles = (test_name == "framing" ? 7 : test_name == "part" || test_name == "schedule" ? 4 : 2) *
                       (BEATS_PER_OCCASION + 130000 / LANES) * 5 / 4 + 20000;
     $display("run %s, partition %0d, %0d lanes", test_name, part, LANES);
     reset_partition(20);

@@ -1,4 +1,5 @@
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -17,6 +18,9 @@ QUADRATURE_STRONG = 24000.0
 LANE_OPTIONS = (4, 6, 8)
 QUIET_SEED = 1401
 QUIET_COPY_GAIN = 16
+LEVELS_SEED = 1501
+LIMITS_SEED = 1601
+WORD_LIMIT = 1 << (part.COV_EXACT_BITS - 1)
 
 
 def occasion(seed, symbol=0, comb_offset=0, **scenario):
@@ -162,6 +166,155 @@ def quiet_floor(seed=QUIET_SEED, floor=2.0):
     return beats, [config, config], [delay, delay]
 
 
+# SUBBAND SCALE CASES
+# The two cases below are laid out subband by subband, each partition with its own kind of subband.
+
+def subband_sets(q, s, comb_offset):
+    base = part.PART_TONES * q
+    return (base + part.subband_tones(s, comb_offset, srs=False),
+            base + part.subband_tones(s, comb_offset, srs=True))
+
+
+def two_squares(n):
+    for a in range(math.isqrt(n), -1, -1):
+        if 2 * a * a < n:
+            return None
+        b = math.isqrt(n - a * a)
+        if a * a + b * b == n:
+            return a, b
+    return None
+
+
+def exact_power(rng, power, count):
+    # Integer tones whose powers add up to exactly POWER. The first tones take about 97% of it, and the last
+    # tone the rest, redrawn until the rest is a sum of two squares.
+    while True:
+        x = complex_gaussian(rng, 1.0, count)
+        x *= math.sqrt(0.97 * power / np.sum(np.abs(x) ** 2))
+        x = np.round(x.real) + 1j * np.round(x.imag)
+        rest = power - int(np.sum(x[:-1].real ** 2 + x[:-1].imag ** 2))
+        pair = two_squares(rest) if rest >= 0 else None
+        if pair is None:
+            continue
+        x[-1] = pair[0] * rng.choice([-1, 1]) + 1j * pair[1] * rng.choice([-1, 1])
+        if np.abs(x.real).max() < 32768 and np.abs(x.imag).max() < 32768:
+            return x
+
+
+def quantize(x):
+    x_re = np.clip(np.round(x.real), -32768, 32767).astype(np.int64)
+    x_im = np.clip(np.round(x.imag), -32768, 32767).astype(np.int64)
+    return x_re, x_im
+
+
+def subband_levels(seed=LEVELS_SEED):
+    # Default loading, a path on the SRS tones, and one kind of subband in each partition:
+    #   0  a floor of 1 to 2 LSB rms (sh -9 or -7), the path at 600 LSB in even subbands, so y saturates
+    #      at both signs when raised by 7 or 8
+    #   1  covariance tones zero but for up to 7 unit values, so Rmax is 0 to 7 (sh -13 or -11), the path
+    #      at 20 to 60 LSB, raised by 9 or 10
+    #   2  a rank-one interferer of 3000 to 27000 LSB on 5 to 8 ports over a 1.5 LSB floor, so the sums of
+    #      the strong ports are stored with bit 63 beside exact ones, and pivots clamp at the load. The level
+    #      steps by 2^(1/4.7), so the first pivots fall on many points of the rounding of g and some of them
+    #      leave the later pivots below the load.
+    #   3  one level a subband from 1 LSB to full scale, each port 3 dB below the one before (sh -9 to 23)
+    rng = np.random.default_rng(seed)
+    comb_offset = 2
+    t0 = 300
+    delay = t0 + 21.6
+    k = np.arange(TONES)
+    port_phase = np.exp(2j * np.pi * rng.random(PORTS))
+    path = port_phase[:, None] * np.exp(-2j * np.pi * k * delay / 4096)[None, :]
+    units = np.array([1, 1j, -1, -1j])
+    x = np.zeros((PORTS, TONES), dtype=complex)
+
+    for s in range(part.SUBBANDS):
+        # quiet floor
+        covariance, srs = subband_sets(0, s, comb_offset)
+        tones = np.concatenate([covariance, srs])
+        x[:, tones] = complex_gaussian(rng, (1.0, 1.5, 2.0)[s % 3], (PORTS, len(tones)))
+        x[:, srs] += (600.0 if s % 2 == 0 else 6.0) * path[:, srs]
+
+        # near-empty covariance tones
+        covariance, srs = subband_sets(1, s, comb_offset)
+        for _ in range(s % 8):
+            x[rng.integers(0, PORTS), rng.choice(covariance[:4])] += units[rng.integers(0, 4)]
+        x[:, srs] = complex_gaussian(rng, 1.5, (PORTS, len(srs))) + (20.0 + 10.0 * (s % 5)) * path[:, srs]
+
+        # ports far apart
+        covariance, srs = subband_sets(2, s, comb_offset)
+        tones = np.concatenate([covariance, srs])
+        strong = rng.permutation(PORTS)[:5 + s % 4]
+        signature = np.exp(2j * np.pi * rng.random(PORTS))
+        symbols = units[rng.integers(0, 4, len(tones))] * np.exp(1j * np.pi / 4)
+        x[:, tones] = complex_gaussian(rng, 1.5, (PORTS, len(tones)))
+        x[np.ix_(strong, tones)] += 3000.0 * 2 ** (s / 4.7) * signature[strong, None] * symbols[None, :]
+        x[:, srs] += 300.0 * path[:, srs]
+
+        # level sweep
+        covariance, srs = subband_sets(3, s, comb_offset)
+        tones = np.concatenate([covariance, srs])
+        level = min(2.0 ** s, 32767.0) * 2 ** (-np.arange(PORTS) / 2)
+        x[:, tones] = level[:, None] * complex_gaussian(rng, 1.0, (PORTS, len(tones)))
+        x[:, srs] += 0.1 * level[:, None] * path[:, srs]
+    x[0, subband_sets(3, part.SUBBANDS - 1, comb_offset)[0]] = -32768 - 32768j
+
+    x_re, x_im = quantize(x)
+    return occasion_beats(x_re, x_im, 10), [Config.make(comb_offset=comb_offset, t0=t0)]
+
+
+def top_of_scale(sh, load_shift):
+    # the least Rmax whose loaded diagonal, rs(Rmax, sh) plus the load, reaches 2^15 at an odd sh >= 1
+    value = next(v for v in range(32000, 32769) if v + (v >> load_shift) >= 32768)
+    return (2 * value - 1) << (sh - 1)
+
+
+def word_limits(seed=LIMITS_SEED):
+    # Load shift 7, and two kinds of subband, in partitions 0 and 2 and in 1 and 3:
+    #   words at the 31-bit limit: ports 0 to 2, 3 to 5 and 6 to 7 are one vector each, turned by different
+    #      multiples of 90 degrees, with powers 2^30 - 1, 2^30 and 2^30 + 1, so the sums take the last exact
+    #      and the first scaled values at both signs and in both parts
+    #   the loaded diagonal at the top: one port with Rmax at the least value whose loaded diagonal
+    #      saturates, for each sh from 1 to 17, or one below, where it is exactly 32767
+    # Load shift 7 is one of the few (0, 6 and 7) at which the loaded diagonal can pass 32767.
+    load_shift = 7
+    rng = np.random.default_rng(seed)
+    comb_offset = 3
+    t0 = 700
+    delay = t0 + 38.2
+    k = np.arange(TONES)
+    port_phase = np.exp(2j * np.pi * rng.random(PORTS))
+    path = port_phase[:, None] * np.exp(-2j * np.pi * k * delay / 4096)[None, :]
+    units = np.array([1, 1j, -1, -1j])
+    powers = [WORD_LIMIT - 1, WORD_LIMIT, WORD_LIMIT + 1]
+    # Words with bit 63 hold multiples of 2^7, so where a top is that large, the value below it is 2^7 lower.
+    # The last four subbands of these partitions take other levels.
+    tops = [top_of_scale(sh, load_shift) for sh in range(1, 19, 2)]
+    diagonals = tops + [top - (1 if top < WORD_LIMIT else 1 << part.COV_SHIFT) for top in tops[::4]]
+    x = np.zeros((PORTS, TONES), dtype=complex)
+
+    for q in range(4):
+        for s in range(part.SUBBANDS):
+            covariance, srs = subband_sets(q, s, comb_offset)
+            if q % 2 == 0:
+                port = 0
+                for group, size in enumerate((3, 3, 2)):
+                    vector = exact_power(rng, powers[(s + group) % 3], len(covariance))
+                    for turn in rng.permutation(4)[:size]:
+                        x[port, covariance] = units[turn] * vector
+                        port += 1
+                x[:, srs] = 2000.0 * path[:, srs] + complex_gaussian(rng, 300.0, (PORTS, len(srs)))
+            else:
+                target = diagonals[(s + q) % len(diagonals)] if s < len(diagonals) else 3 << (2 * s)
+                rms = math.sqrt(target / len(covariance))
+                x[:, covariance] = complex_gaussian(rng, rms / 2, (PORTS, len(covariance)))
+                x[(s + q) % PORTS, covariance] = exact_power(rng, target, len(covariance))
+                x[:, srs] = rms * (0.5 * path[:, srs] + complex_gaussian(rng, 0.3, (PORTS, len(srs))))
+
+    x_re, x_im = quantize(x)
+    return occasion_beats(x_re, x_im, 11), [Config.make(comb_offset=comb_offset, load_shift=load_shift, t0=t0)]
+
+
 CASES = {
     "nominal": nominal,
     "early_path": early_path,
@@ -177,6 +330,8 @@ CASES = {
     "flat_top": flat_top,
     "fine_power": fine_power,
     "quiet_floor": quiet_floor,
+    "subband_levels": subband_levels,
+    "word_limits": word_limits,
 }
 
 

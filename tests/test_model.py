@@ -11,12 +11,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 import gen_cases  # noqa: E402
 from model import partition as part  # noqa: E402
 from model import top  # noqa: E402
-from model.fpd_model import (Config, describe_report, occasion_beats, read_case, read_hex,  # noqa: E402
-                             run_occasion, run_stream, split_occasions, tone_bus_beats)
+from model.fpd_model import (Config, describe_report, occasion_beats, partition_tones, read_case,  # noqa: E402
+                             read_hex, run_occasion, run_partitions, run_stream, split_occasions,
+                             tone_bus_beats, tones_from_beats)
 from model.scenario import make_tones  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent / "cases"
 Z_SCALE = 256 / 6
+WORD_LIMIT = 1 << (part.COV_EXACT_BITS - 1)
 
 
 def interference_partition(seed, subband_gain=None):
@@ -422,6 +424,93 @@ def test_quiet_floor_is_found_at_both_levels():
         report = describe_report(result["report"])
         found.append((report["found"], report["position"] / 256, delay / 256))
     assert all(flag == 1 and abs(position - delay) <= 0.5 for flag, position, delay in found), found
+
+
+# SUBBAND SCALE CASES
+
+def case_partitions(name):
+    beats, configs = read_case(CASES_DIR / name)
+    x_re, x_im = tones_from_beats(split_occasions(beats)[0]["beats"])
+    partitions = run_partitions(x_re, x_im, configs[0])
+    tones = [partition_tones(x_re, x_im, q) for q in range(4)]
+    return configs[0], tones, partitions
+
+
+def exact_sums(tones, subband, comb_offset):
+    x_re, x_im = tones
+    other = part.subband_tones(subband, comb_offset, srs=False)
+    a_re = x_re[:, other]
+    a_im = x_im[:, other]
+    lower = np.tril(np.ones((part.PORTS, part.PORTS), dtype=bool))
+    return (a_re @ a_re.T + a_im @ a_im.T)[lower], (a_im @ a_re.T - a_re @ a_im.T)[lower]
+
+
+def stored_with_scale(sums_re, sums_im):
+    return ((sums_re < -WORD_LIMIT) | (sums_re >= WORD_LIMIT)
+            | (sums_im < -WORD_LIMIT) | (sums_im >= WORD_LIMIT))
+
+
+def raised_limits(tones, subband, comb_offset, sh):
+    # counts of raised SRS values above 32767 and below -32768, for I and for Q
+    up = max(0, -((sh - part.COV_SHIFT) // 2))
+    srs = part.subband_tones(subband, comb_offset, srs=True)
+    counts = []
+    for values in tones:
+        raised = values[:, srs] * (1 << up)
+        counts += [int((raised > 32767).sum()), int((raised < -32768).sum())]
+    return counts
+
+
+def test_subband_levels_reaches_its_paths():
+    config, tones, partitions = case_partitions("subband_levels")
+    comb_offset = config.comb_offset
+
+    # quiet floor: raised y saturates at both signs in I and Q
+    quiet = [raised_limits(tones[0], s, comb_offset, sb["sh"])
+             for s, sb in enumerate(partitions[0]["subbands"]) if sb["sh"] < 0]
+    assert len(quiet) == part.SUBBANDS
+    assert any(min(counts) > 0 for counts in quiet), quiet
+
+    # Rmax of a few units, at the deepest shift
+    deepest = [raised_limits(tones[1], s, comb_offset, sb["sh"])
+               for s, sb in enumerate(partitions[1]["subbands"]) if sb["sh"] == -13 and 0 < sb["rmax"] <= 3]
+    assert any(min(counts) > 0 for counts in deepest), deepest
+
+    # words with bit 63 beside exact ones, and pivots clamped at a load above 8
+    mixed = []
+    for s, sb in enumerate(partitions[2]["subbands"]):
+        scaled = stored_with_scale(*exact_sums(tones[2], s, comb_offset))
+        mixed.append((bool(scaled.any() and not scaled.all()), sb["load"] > 8 and sb["clamps"] > 0))
+    assert any(words and clamped for words, clamped in mixed), mixed
+
+    # shifts from below zero to the largest, 23
+    shifts = [sb["sh"] for sb in partitions[3]["subbands"]]
+    assert min(shifts) < 0 and max(shifts) == 23, shifts
+
+
+def test_word_limits_reaches_its_paths():
+    config, tones, partitions = case_partitions("word_limits")
+    limits = {WORD_LIMIT - 1, -WORD_LIMIT, WORD_LIMIT, -WORD_LIMIT - 1}
+
+    # the last exact and first scaled sums at both signs, all in one subband, and each in Q somewhere
+    for q in (0, 2):
+        in_one_subband = False
+        in_q = set()
+        for s in range(part.SUBBANDS):
+            sums_re, sums_im = exact_sums(tones[q], s, config.comb_offset)
+            in_one_subband |= limits <= set(sums_re) | set(sums_im)
+            in_q |= limits & set(sums_im)
+        assert in_one_subband and in_q == limits, (q, in_one_subband, in_q)
+
+    # the loaded diagonal passes 32767 and saturates, and in other subbands lands on 32767 exactly
+    for q in (1, 3):
+        saturated = exactly = 0
+        for sb in partitions[q]["subbands"]:
+            loaded = part.rs_signed(sb["rmax"], sb["sh"]) + sb["load"]
+            assert sb["rn_re"].diagonal().max() == min(loaded, 32767)
+            saturated += loaded > 32767
+            exactly += loaded == 32767
+        assert saturated > 0 and exactly > 0, (q, saturated, exactly)
 
 
 def test_occasion_report_layout():
