@@ -325,3 +325,23 @@ first and last flags from its own beat count and never passes a malformed
 beat on, and the start follows the final beat. A mutant that only weakens the
 framing check will therefore survive in the top's draw, which is drawn over
 the partition's RTL too.
+
+Runs of the whitening and reset repairs
+---------------------------------------
+
+``signoff run signoff/fpd_top.toml --only lock,design,bench,coverage,mutants``
+on the RTL of 23648a3 with the top bench of b0f7b9d (twelve runs) passed all
+five checks. The runs took 68 s together in Verilator, which the command
+notes as over its advised 40 s. The control survivors are 95, 97, 98, 100 and
+101, five of the six examined above; 103 is caught or not drawn.
+
+The partition's whole sign-off run in a clean clone of df5e5cf passed
+mutants with four survivors of 30: 5, 6 and 12 as before, and 30, which is
+new. Survivor 30 holds bit 6 of ``26'(x) <<< amount`` at 1 in the negative
+limit of ``raise16`` (``wide < -26'sd32768``). It can only raise the value by
+64, so it can turn the comparison false only for a value in -32832 to -32769
+with bit 6 at 0. Every value in that range has bit 6 at 1 (-32832 is
+...F7FC0), so the mutant changes no output and no bench can catch it. The
+proof step of the command left it undecided. The cases of subband_levels
+reach the limit itself at both signs, and a copy of the RTL with the whole
+comparison stuck fails the partition bench.

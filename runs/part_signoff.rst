@@ -1,6 +1,31 @@
 Partition sign-off run
 ======================
 
+Sign-off run of df5e5cf
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit df5e5cf
+(whitening repairs), with ``build/`` empty. The partition was rebuilt from its
+RTL; its run ended ``SIGNOFF PASS fpd_part: 27 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record`` (1,125 s to its last check)::
+
+    PASS  bench        12 of 12 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  slack        36 of 36 items passed, 361 s
+    PASS  gatesim      18 of 18 items passed, 951 s
+    PASS  drc          3 of 3 items passed, 1005 s
+    PASS  mutants      2 of 2 items passed, 1039 s
+    PASS  ir           2 of 2 items passed, 1125 s
+    figures: synth_cells=80982 die_area_um2=38129 core_area_um2=37260
+      cell_area_um2=13537 wire_length_um=7.2709e+05 power_mw=82.098
+      period_ns=0.709 setup_slack_ns=0.017721 hold_slack_ns=0.010667
+
+The make target was stopped after this step, because the top's slack check
+had already failed on the same layout (``runs/top_route_repairs.rst``), so the
+top's whole run and the own checks were not made on this commit. The partition
+grows from 75,704 to 80,982 synthesized cells with the two-way normalization
+and the wider bank registers.
+
 Sign-off run of 2eb9d2c
 -----------------------
 

@@ -14,11 +14,13 @@ slave on a 400 MHz fabric clock.
 
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
-**Status: release 1.1 is signed off (layouts and figures of commit 2eb9d2c,
-runs of 2026-12-24 and 2026-12-25).** `make signoff SIGNOFF_ARGS=--record` in
-a clean clone of commit 2eb9d2c, with `build/` empty, gave SIGNOFF PASS at
-`fpd_part` and at `fpd_top`, every own check passed, and `signoff run
---release` then passed at both levels (section Release 1.1). Release 1.0
+**Status: the RTL of release 1.2 is in, and its partition is signed off; its
+top is not.** Release 1.2 mends the whitening at quiet input levels and the
+port handshakes at a core reset. In a clean clone of commit df5e5cf the
+partition's whole sign-off run gave SIGNOFF PASS, and sign-off's slack check
+of the top failed by 23.2 ps of setup and 8.1 ps of hold (section Release
+1.2). The signed-off release is still release 1.1 (layouts and figures of
+commit 2eb9d2c, section Release 1.1), whose RTL has both faults. Release 1.0
 (commit 161e9dd) is not signed off: its top failed (section Release 1.0).
 Every figure below names its run.
 
@@ -32,6 +34,22 @@ partition's checks wait for a reset (124cfb7, 109623e). A third came from the
 release 1.0 run's gate-level report at the top, where the framing assertion
 looked back into a reset: it now skips a fault seen during a reset or an open
 (the commit after release 1.0). None changes the synthesized netlist.
+
+Release 1.2 changes the RTL for two faults of release 1.1, each shown by a
+failing test (`runs/whitening_level.rst`, `runs/core_reset_ports.rst`):
+
+- The whitening level fell with the input level, and a partial-band
+  interferer over a quiet floor was not removed. Every subband is now
+  normalized up or down from the exact covariance sum (ed3ae5e), the pivot
+  floor is the subband's load where that exceeds 8 (8a40a77), and the gain g
+  is Q6.9 (23648a3). The plan's Partition arithmetic gives the arithmetic.
+- `fh_tready` and `rpt_tvalid` were still 1 on the first edge at which the
+  logic behind them was in reset. The core logic now takes the synchronized
+  reset one register later than the two port registers (ae2b28a).
+
+No ECO or metal patch was made on the release 1.1 layouts, so none is left to
+keep: both levels are laid out again by the flow, whose ECO stage runs on
+every build.
 
 The outline joins the locked limits with the freeze:
 
@@ -75,6 +93,26 @@ are named by commit; their records are in `runs/`, with the run table in
 | occasion_interval_cycles | 50,300 at most | 43,003 | 2eb9d2c run |
 | Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | 2eb9d2c run |
 | Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20; 161e9dd run: gatesim 0/20 | 2eb9d2c run, `runs/top_signoff.rst` |
+
+## Release 1.2
+
+Release 1.2 is the RTL of this tree: the whitening and reset repairs listed
+under RTL freeze, the tests that show them (the top bench's `quiet` and
+`reset_ports` runs, the partition cases `subband_levels` and `word_limits`,
+and the model tests), and the documents that give the new arithmetic and reset
+figures. Its layouts are not yet signed off:
+
+| Step | Verdict |
+| --- | --- |
+| `make signoff SIGNOFF_ARGS=--record` in a clean clone of df5e5cf: `fpd_part` | SIGNOFF PASS: 27 passed, setup +17.7 ps, hold +10.7 ps, 80,982 synthesized cells (`runs/part_signoff.rst`) |
+| The same: `fpd_top` | not run to its end; the top's slack check on the same layout failed |
+| `signoff run signoff/fpd_top.toml --only slack,electrical` on that layout | SIGNOFF FAIL: setup -23.2 ps at SS on 4 endpoints (the return stations into the combiner and the occasion control), hold -8.1 ps at FF on 19 fronthaul inputs (`runs/top_route_repairs.rst`) |
+| `signoff run signoff/fpd_top.toml --only lock,design,bench,coverage,mutants` on 23648a3 | pass at every check, control survivors 5 of 20 (`runs/function.rst`) |
+| Own checks, hand-off views | not run on release 1.2 |
+
+The router's timer reads the top's failing paths 40 to 50 ps better than
+sign-off does, because sign-off reads one long clock wire of the top's tree
+later. The figures in the table of targets above are release 1.1's.
 
 ## Release 1.1
 
@@ -142,6 +180,8 @@ top and partition benches in the simulator, and the model's tests.
 | `make bus-routes` | the routed top's bus wires, layers, repeaters and stations beside the bus plan in `build/checks/bus_routes.rst`, kept as `doc/bus_routes.rst` |
 | `make handoff-doc` | the generated tables of `doc/integration.rst`, from `build/handoff` and the sign-off reports |
 | `make ci-flow` | sign-off function checks, layout to GDS, early sign-off, stage results, own checks and equivalence |
+| `python3 tests/quiet_sweep.py FIRST LAST --floor F` | misses of the quiet-floor scene over a range of seeds, at its level and 16 times it (`--root` takes another checkout's model) |
+| `python3 tests/level_table.py` | whitened level of white interference from 1 to 3000 LSB rms |
 | `make equiv` | equivalence of the last netlists with the RTL |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
@@ -178,12 +218,25 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 `signoff/pending` is empty. Every item below is a known weakness that no check
 measures, or a run not made.
 
-- Mutant survivors: six control mutants of the top's draw and four of the
-  partition's survive. Each was applied by hand to a copy of the RTL and
-  passes every run; they change no output that the interface specifies, or need
-  an input that the top never gives (`runs/function.rst`). A later draw that
-  picks them counts them again. The top's control figure stands at 70%, the
-  bar.
+- Release 1.2's top is not signed off: sign-off's slack check fails on 23
+  endpoints (section Release 1.2), the top's whole sign-off run, the own
+  checks and the hand-off views were not made on it, and no ECO on the routed
+  database has mended the misses yet. The top's routed stage now starts with
+  up to 20 one-track overflow boxes at global route (16 before), which the
+  router absorbed on that layout (`runs/top_route_repairs.rst`). Its tree
+  clocks the return stations about 120 ps after the partitions' registers at
+  FF, which puts about 5,000 hold buffers on the top (44,525 cells after the
+  ECO stage).
+- The partition of release 1.2 has 80,982 synthesized cells, 5,278 more than
+  release 1.1's, from the two-way normalization.
+
+- Mutant survivors: in release 1.1, six control mutants of the top's draw
+  and four of the partition's survived. Each was applied by hand to a copy of
+  the RTL and passes every run; they change no output that the interface
+  specifies, or need an input that the top never gives (`runs/function.rst`).
+  On release 1.2's RTL five of those six survive at the top, and at the
+  partition three of the four and a new one (30) that can change no output.
+  A later draw that picks them counts them again.
 - The router's timer reads the top's input paths later or earlier than the
   sign-off command's: with both corners loaded the SDC's port reference is one
   register for both, and its extraction reads the `clk_core` mean arrival
@@ -192,9 +245,10 @@ measures, or a run not made.
   each corner's own reference and keeps a 25 ps setup aim for the rest
   (`runs/closure_trials.rst`); the flow's own figures are not sign-off
   figures.
-- The top's setup margin at SS is 6.1 ps (`rpt_tready` to `beat[0]`) and its
-  hold margin at FF 9.9 ps (a scan path between report registers), in the
-  2eb9d2c run; a change to the top's layout needs its own slack run.
+- In the 2eb9d2c run (release 1.1) the top's setup margin at SS was 6.1 ps
+  (`rpt_tready` to `beat[0]`) and its hold margin at FF 9.9 ps (a scan path
+  between report registers); a change to the top's layout needs its own slack
+  run.
 - The design at 4 lanes has 333,117 synthesized logic cells (buffers and
   ties aside, as the sign-off command counts them) in the 2eb9d2c run,
   about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
@@ -204,4 +258,11 @@ measures, or a run not made.
   the clock tree and the ECO stage buffered it.
 - The fakeram macros have no layout in the kit, so both GDS hold them as empty
   cells.
-- Whitening precision is limited by the Q7.8 gain (design review DR27).
+- Whitening precision is limited by the 16-bit gain, now Q6.9 (design review
+  DR27): 2.1% RMS against a floating-point reference, 4.7% in the worst
+  subband. The quiet-floor sweep found no miss over 100 draws at 2, 4 and 8
+  LSB floors, but it ran on the model, and the RTL only on the two occasions
+  of the quiet_floor case.
+- An all-zero subband has no scale (plan, Loading and normalization).
+- The top bench's runs take about 68 s together in Verilator, over the 40 s
+  that the sign-off command advises for its gate-level and mutant runs.
