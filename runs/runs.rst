@@ -270,3 +270,33 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 31,237 synthesized
      - 6,899
+   * - make signoff --record on df5e5cf, clean clone (part_signoff.rst)
+     - fpd_part
+     - sign-off, PASS
+     - 17.7
+     - 0
+     - 10.7
+     - -
+     - 0
+     - 80,982 synthesized
+     - 13,537
+   * - flow on df5e5cf, ECO stage (top_route_repairs.rst)
+     - fpd_top
+     - ECO
+     - 16.4
+     - 0
+     - 10.0
+     - 19 boxes at global route
+     - 0
+     - 44,525
+     - -
+   * - signoff --only slack,electrical on the layout of df5e5cf (top_route_repairs.rst)
+     - fpd_top
+     - sign-off slack, FAIL
+     - -23.2
+     - -55.8
+     - -8.1
+     - -
+     - -
+     - -
+     - -
