@@ -137,7 +137,7 @@ sha256, origin) in `runs/handoff_manifest.tsv`. The `--record` run wrote
 `runs/signoff.csv`, and both `--release` runs compared their figures with it.
 The partition's layout is byte-identical to release 1.0's, and the top's up to
 its routed stage; the top differs in its ECO stage (`runs/closure_trials.rst`).
-`signoff/pending` is empty.
+`signoff/pending` was empty for that release.
 
 ## Release 1.0
 
@@ -215,8 +215,11 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 
 ## What is open
 
-`signoff/pending` is empty. Every item below is a known weakness that no check
-measures, or a run not made.
+`signoff/pending` lists one own check, `partition_budgets`: on release 1.2's
+layouts the top brings `tone_valid` and `occ_cmd` into `u_part2` and `u_part3`
+up to 342 ps after the clock at SS, against the partition's 310 ps input
+budget, while the whole flat paths meet. Every other item below is a known
+weakness that no check measures, or a run not made.
 
 - Release 1.2's top is not signed off: sign-off's slack check fails on 23
   endpoints (section Release 1.2), the top's whole sign-off run, the own
