@@ -29,6 +29,18 @@ set congestion_iterations 100
 set inner_channel $sram_pin_keepout
 set channel_mouth 5
 
+# ECO
+# The tree's net from wire4246 in channel B to clkbuf_7_2_0_clk_core at the notch corner runs about 160 um,
+# and sign-off's extraction read the station and fronthaul registers behind it 41 ps later than the router's
+# (layout of df5e5cf: setup -23.2 ps on the stations' outputs, hold -8.1 ps on the fronthaul inputs). The ECO
+# stage splits it with a buffer in the strip. Names and places hold for the layout of this tree alone.
+set clock_split_buffer BUFx6f_ASAP7_75t_R
+set clock_splits {{wire4246 clkbuf_7_2_0_clk_core 265.0 416.0}}
+# With the split, sign-off still read three fronthaul inputs 2.4 ps short of hold at FF, where setup at SS
+# keeps 84 to 149 ps. Each gets one buffer in front of its register.
+set hold_pad_buffer BUFx2_ASAP7_75t_R
+set hold_pads {{u_fh_rx.in_valid$_DFF_P_} {u_fh_rx.in_data[13]$_DFF_P_} {u_fh_rx.in_data[34]$_DFF_P_}}
+
 # DETAILED ROUTE
 # Global routing leaves gcell edges one track over, at the SE block's west edge, in the channels with M7
 # straps every 5.4 um, and at channel B's east end among the return stations' hold buffers (11 of 19 boxes in
