@@ -91,7 +91,54 @@ buffers at most 60 um apart (latency 491 to 783 ps, 39,222 cells, ECO stage
 ``rpt_tready`` to ``beat[2]``). Neither closes at the router's own figures, so
 neither went to sign-off.
 
+ECO on the routed database
+--------------------------
+
+Since 80492fc the ECO stage splits listed clock nets and pads listed
+registers before its first extraction, and the top's settings list the net
+from ``wire4246`` to ``clkbuf_7_2_0_clk_core``, with a ``BUFx6f`` at
+(265.0, 416.0) in the strip, and one ``BUFx2`` in front of each of three
+fronthaul registers. Both tries ran on the layout of df5e5cf:
+
+.. list-table:: Sign-off's slack check on the top
+   :header-rows: 1
+
+   * - Layout
+     - ECO stage, router's timer
+     - Sign-off setup, SS
+     - Sign-off hold, FF
+   * - df5e5cf
+     - +16.4, +10.0 ps
+     - -23.2 ps, 4 endpoints
+     - -8.1 ps, 19 endpoints
+   * - Clock net split
+     - +18.0, +10.1 ps
+     - met
+     - -2.4 ps, 3 endpoints (``fh_tvalid``, ``fh_tdata[13]``, ``fh_tdata[34]``)
+   * - Split and three hold pads (80492fc)
+     - +18.5, +10.1 ps
+     - +2.0 ps (36 of 36 items met)
+     - +1.8 ps
+
+The three padded paths keep 84 to 149 ps of setup at SS. On the padded
+layout sign-off's clock check still fails (``signoff run ... --only
+slack,clocks``, 33 minutes)::
+
+    FAIL  clocks       13 of 16 items passed, 1949 s
+      fail port_skew/func/SS/clk_core: 0.041294 ns (at most 0.03545),
+        u_fh_rx.in_data[51]$_DFF_P_/CLK at 0.7302, mean 0.6889;
+        59 of 146 port registers over
+      fail port_skew/func/TT/clk_core: 0.03958 ns, 51 of 146 over
+      fail port_skew/func/FF/clk_core: 0.03626 ns, 21 of 146 over
+
+The fronthaul's port registers hang on the split branch, and sign-off still
+reads them up to 41 ps after the mean clock arrival, where the ECO stage's
+port groups, balanced on the router's extraction, read them within 24 ps. The names in the
+settings hold for the tree of this layout alone, and a change upstream of the
+ECO stage needs the list read again. On the padded layout the own checks pass
+but flat-budgets (listed in ``signoff/pending``), and both final netlists are
+equivalent to the RTL.
+
 Not done: the tree's late stations were not moved toward the partitions'
-latency, and no ECO on the routed database has yet mended the 23 endpoints
-that sign-off reads as missing. The top has 44,525 cells after the ECO stage, 5,076 more than release
+latency, which is what the flat-budgets miss comes from. The top has 44,525 cells after the ECO stage, 5,076 more than release
 1.1 (39,449), nearly all of them hold buffers.

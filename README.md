@@ -17,8 +17,9 @@ slave on a 400 MHz fabric clock.
 **Status: the RTL of release 1.2 is in, and its partition is signed off; its
 top is not.** Release 1.2 mends the whitening at quiet input levels and the
 port handshakes at a core reset. In a clean clone of commit df5e5cf the
-partition's whole sign-off run gave SIGNOFF PASS, and sign-off's slack check
-of the top failed by 23.2 ps of setup and 8.1 ps of hold (section Release
+partition's whole sign-off run gave SIGNOFF PASS. On the top's layout of this
+tree sign-off's slack check passes, and its clock check fails on the skew of
+the fronthaul's port registers, 41.3 ps against 35.45 ps (section Release
 1.2). The signed-off release is still release 1.1 (layouts and figures of
 commit 2eb9d2c, section Release 1.1), whose RTL has both faults. Release 1.0
 (commit 161e9dd) is not signed off: its top failed (section Release 1.0).
@@ -107,8 +108,11 @@ figures. Its layouts are not yet signed off:
 | `make signoff SIGNOFF_ARGS=--record` in a clean clone of df5e5cf: `fpd_part` | SIGNOFF PASS: 27 passed, setup +17.7 ps, hold +10.7 ps, 80,982 synthesized cells (`runs/part_signoff.rst`) |
 | The same: `fpd_top` | not run to its end; the top's slack check on the same layout failed |
 | `signoff run signoff/fpd_top.toml --only slack,electrical` on that layout | SIGNOFF FAIL: setup -23.2 ps at SS on 4 endpoints (the return stations into the combiner and the occasion control), hold -8.1 ps at FF on 19 fronthaul inputs (`runs/top_route_repairs.rst`) |
+| `signoff run signoff/fpd_top.toml --only slack,clocks` on the layout of 80492fc (ECO stage with a clock wire split and three hold pads) | slack PASS, setup +2.0 ps, hold +1.8 ps; clocks FAIL: port register skew 41.3 ps at SS against 35.45 ps, 59 of 146 port registers over (`runs/top_route_repairs.rst`) |
 | `signoff run signoff/fpd_top.toml --only lock,design,bench,coverage,mutants` on 23648a3 | pass at every check, control survivors 5 of 20 (`runs/function.rst`) |
-| Own checks, hand-off views | not run on release 1.2 |
+| Own checks on the layout of 80492fc, CI's checks on aa34a88 | pass, but flat-budgets (listed in `signoff/pending`) |
+| Equivalence of the final netlists with the RTL, on both layouts | pass |
+| Hand-off views | not run on release 1.2 |
 
 The router's timer reads the top's failing paths 40 to 50 ps better than
 sign-off does, because sign-off reads one long clock wire of the top's tree
@@ -221,10 +225,12 @@ up to 342 ps after the clock at SS, against the partition's 310 ps input
 budget, while the whole flat paths meet. Every other item below is a known
 weakness that no check measures, or a run not made.
 
-- Release 1.2's top is not signed off: sign-off's slack check fails on 23
-  endpoints (section Release 1.2), the top's whole sign-off run, the own
-  checks and the hand-off views were not made on it, and no ECO on the routed
-  database has mended the misses yet. The top's routed stage now starts with
+- Release 1.2's top is not signed off: on the layout of 80492fc sign-off's
+  clock check fails on the fronthaul's port register skew (41.3 ps against
+  35.45 ps at SS), with setup at +2.0 ps and hold at +1.8 ps; the top's whole
+  sign-off run and the hand-off views were not made on it. The ECO stage's
+  clock split and hold pads name cells of this layout alone
+  (`flow/fpd_top/route_settings.tcl`, commit 80492fc). The top's routed stage now starts with
   up to 20 one-track overflow boxes at global route (16 before), which the
   router absorbed on that layout (`runs/top_route_repairs.rst`). Its tree
   clocks the return stations about 120 ps after the partitions' registers at
