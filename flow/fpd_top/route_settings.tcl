@@ -33,9 +33,8 @@ set channel_mouth 5
 # The tree's net from wire4246 in channel B to clkbuf_7_2_0_clk_core at the notch corner runs about 160 um,
 # and sign-off's extraction read the station and fronthaul registers behind it 41 ps later than the router's
 # (layout of df5e5cf: setup -23.2 ps on the stations' outputs, hold -8.1 ps on the fronthaul inputs). The ECO
-# stage splits it with a buffer in the strip, a strong one because sign-off still read the fronthaul's port
-# registers behind it 41 ps from the mean with a BUFx6f there. Names and places hold for this tree alone.
-set clock_split_buffer BUFx12f_ASAP7_75t_R
+# stage splits it with a buffer in the strip. Names and places hold for the layout of this tree alone.
+set clock_split_buffer BUFx6f_ASAP7_75t_R
 set clock_splits {{wire4246 clkbuf_7_2_0_clk_core 265.0 416.0}}
 # With the split, sign-off still read three fronthaul inputs 2.4 ps short of hold at FF, where setup at SS
 # keeps 84 to 149 ps. Each gets one buffer in front of its register.
