@@ -133,7 +133,17 @@ slack,clocks``, 33 minutes)::
 
 The fronthaul's port registers hang on the split branch, and sign-off still
 reads them up to 41 ps after the mean clock arrival, where the ECO stage's
-port groups, balanced on the router's extraction, read them within 24 ps. The names in the
+port groups, balanced on the router's extraction, read them within 24 ps.
+
+Two changes on top of the padded layout were tried for the skew, neither
+landed:
+
+* A BUFx12f at the split (9e69b46, reverted in the next commit): ECO stage
+  +18.4 and +10.1 ps, then sign-off's slack check failed hold at FF on 20
+  fronthaul inputs (-3.2 ps, ``fh_tuser[6]`` to ``u_fh_rx.in_user[6]``); its
+  clock check was not reached.
+* The ECO stage's port window at 12 ps instead of 24: the stage itself ended
+  with hold at -5.7 ps by the router's timer, so it went no further. The names in the
 settings hold for the tree of this layout alone, and a change upstream of the
 ECO stage needs the list read again. On the padded layout the own checks pass
 but flat-budgets (listed in ``signoff/pending``), and both final netlists are
