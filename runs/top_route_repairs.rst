@@ -143,8 +143,9 @@ landed:
   fronthaul inputs (-3.2 ps, ``fh_tuser[6]`` to ``u_fh_rx.in_user[6]``); its
   clock check was not reached.
 * The ECO stage's port window at 12 ps instead of 24: the stage itself ended
-  with hold at -5.7 ps by the router's timer, so it went no further. The names in the
-settings hold for the tree of this layout alone, and a change upstream of the
+  with hold at -5.7 ps by the router's timer, so it went no further.
+
+The names in the settings hold for the tree of this layout alone, and a change upstream of the
 ECO stage needs the list read again. On the padded layout the own checks pass
 but flat-budgets (listed in ``signoff/pending``), and both final netlists are
 equivalent to the RTL.
