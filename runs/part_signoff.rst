@@ -20,7 +20,8 @@ frozen, antenna, rebuilt, levels, faults, record`` (1,125 s to its last check)::
       cell_area_um2=13537 wire_length_um=7.2709e+05 power_mw=82.098
       period_ns=0.709 setup_slack_ns=0.017721 hold_slack_ns=0.010667
 
-The make target was stopped after this step, because the top's slack check
+The routed partition of this run is drawn in ``runs/fpd_part_final_df5e5cf.png``
+(the final stage's picture). The make target was stopped after this step, because the top's slack check
 had already failed on the same layout (``runs/top_route_repairs.rst``), so the
 top's whole run and the own checks were not made on this commit. The partition
 grows from 75,704 to 80,982 synthesized cells with the two-way normalization

@@ -145,7 +145,9 @@ landed:
 * The ECO stage's port window at 12 ps instead of 24: the stage itself ended
   with hold at -5.7 ps by the router's timer, so it went no further.
 
-The names in the settings hold for the tree of this layout alone, and a change upstream of the
+``runs/fpd_top_final_80492fc.png`` is the final stage's picture of the padded
+layout, built from the clock tree stage on with the flow files of 80492fc in a
+copy of the df5e5cf build. The names in the settings hold for the tree of this layout alone, and a change upstream of the
 ECO stage needs the list read again. On the padded layout the own checks pass
 but flat-budgets (listed in ``signoff/pending``), and both final netlists are
 equivalent to the RTL.
