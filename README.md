@@ -221,7 +221,7 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 
 `signoff/pending` lists one own check, `partition_budgets`: on release 1.2's
 layouts the top brings `tone_valid` and `occ_cmd` into `u_part2` and `u_part3`
-up to 342 ps after the clock at SS, against the partition's 310 ps input
+up to 355 ps after the clock at SS, against the partition's 310 ps input
 budget, while the whole flat paths meet. Every other item below is a known
 weakness that no check measures, or a run not made.
 
