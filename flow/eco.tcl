@@ -108,9 +108,11 @@ if {$inserted > 0} {
 # nearest the mean clock arrival, and that register is chosen as the SDC is read. Read on a database without
 # parasitics, the choice fell on a register clocked 63 ps later than the right one at the slow corner and 27 ps
 # later at the fast one, so the shift pass mended scan input hold against too late a launch and the func pass
-# chased rpt_tready paths that met.
+# chased rpt_tready paths that met. The extraction is sign-off's (flow/rcx_extract.tcl), so the reference
+# falls on the register that sign-off picks.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_for_timing $extraction_rules
+source flow/rcx_spef.tcl
+read_rcx_parasitics $out_dir/rcx
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -237,18 +239,33 @@ if {$repeaters > 0} {
 
 # PORT REGISTER BALANCE
 # Routing spreads the port register groups that the tree stage hung at the mean of all registers (by up to
-# 50 ps at the slow corner on one layout, where the limit is 35.45 ps at every corner). On extracted wires, a
-# group whose registers reach past the window on one side only gains or loses a delay buffer ahead of its
-# buffer. As at the tree stage, a register counts by the midpoint of its offsets at the two corners: a group
-# buffered through delay cells sits later at the slow corner than at the fast one (+30 and -15 ps on one
-# layout), and judged by either corner alone it would lose the buffer that holds the other. The ready group's leaves hang on one root and move with it. The balance is made in the functional
-# pass alone, which comes second, so the shift pass leaves the groups as the tree stage hung them.
+# 50 ps at the slow corner on one layout, where the limit is 35.45 ps at every corner). The groups are judged
+# on the extraction read above, as sign-off extracts: on the router's own extraction the fronthaul groups of
+# one layout sat 14 to 28 ps after the mean, and sign-off read them 28 to 41 ps after it. As at the tree stage,
+# a register counts by the midpoint of its offsets at the two corners: a group buffered through delay cells
+# sits later at the slow corner than at the fast one (+30 and -15 ps on one layout), and judged by either
+# corner alone it would lose the buffer that holds the other. A group whose registers reach past the window
+# on one side only moves: a late one loses the delay buffer ahead of its buffer, or, with none, takes its
+# clock from the net one tree level up, with as many delay buffers as bring its centre nearest the mean by
+# the stage delays read here; an early one gains a delay buffer. The ready group's leaves hang on one root
+# and move with it. The balance is made in the functional pass alone, which comes second, so the shift pass
+# leaves the groups as the tree stage hung them.
 proc port_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
   if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
     error "no clk_core arrival at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]
+}
+
+# The delay from a cell's input to its output, at the corners' midpoint.
+proc stage_delay {inst} {
+  set delays {}
+  foreach scene {slow fast} {
+    lappend delays [expr {[port_arrival [get_pins [$inst getName]/Y] $scene] \
+      - [port_arrival [get_pins [$inst getName]/A] $scene]}]
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 }
 
 proc group_registers {buffer} {
@@ -272,81 +289,129 @@ proc group_registers {buffer} {
   return $registers
 }
 
-set block [ord::get_db_block]
-set pad_master [[ord::get_db] findMaster $port_pad_buffer]
-set port_window $eco_port_window
-set pads_added 0
-set pads_removed 0
-set balance_groups [expr {![string match *.shift.sdc $::env(FLOW_SDC)]}]
-foreach scene {slow fast} {
-  dict set port_aim $scene [mean_clock_arrival clk_core $scene]
-}
-# The group buffers are listed first, since a delay buffer taken out below may stand later in the block's list.
-set port_buffers {}
-foreach inst [$block getInsts] {
-  if {$balance_groups && [string match clkbuf_port_* [$inst getName]]} {
-    lappend port_buffers $inst
-  }
-}
-foreach buffer $port_buffers {
-  set feed [[$buffer findITerm A] getNet]
-  set driver ""
-  foreach term [$feed getITerms] {
+proc driver_of {net} {
+  foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      set driver [$term getInst]
+      return [$term getInst]
     }
   }
-  if {$driver ne "" && [string match clkbuf_port_* [$driver getName]]} {
-    continue
-  }
-  set late 0
-  set early 0
-  foreach register [group_registers $buffer] {
-    set pin [get_pins [$register getName]/CLK]
-    set offsets [lmap scene {slow fast} {expr {[port_arrival $pin $scene] - [dict get $port_aim $scene]}}]
-    set midpoint [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
-    if {$midpoint > $port_window} {
-      set late 1
-    }
-    if {$midpoint < -$port_window} {
-      set early 1
-    }
-  }
-  # The tree stage kept these cells from the repairs, which also keeps them from being reconnected here.
-  $buffer setDoNotTouch 0
-  if {$late && !$early && $driver ne "" && [string match clkpad_port_* [$driver getName]]} {
-    $driver setDoNotTouch 0
-    set pad_net [[$driver findITerm Y] getNet]
-    set upstream [[$driver findITerm A] getNet]
-    foreach term [$driver getITerms] {
-      $term disconnect
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $pad_net
-    [$buffer findITerm A] connect $upstream
-    incr pads_removed
-  } elseif {$early && !$late} {
-    set pad [odb::dbInst_create $block $pad_master clkpad_port_eco_$pads_added]
-    set pad_net [odb::dbNet_create $block clknet_pad_eco_$pads_added]
-    $pad_net setSigType CLOCK
-    [$buffer findITerm A] disconnect
-    [$pad findITerm A] connect $feed
-    [$pad findITerm Y] connect $pad_net
-    [$buffer findITerm A] connect $pad_net
-    lassign [$buffer getLocation] x y
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    if {[$buffer getGroup] ne "NULL"} {
-      [$buffer getGroup] addInst $pad
-    }
-    $pad setDoNotTouch 1
-    incr pads_added
-  }
-  $buffer setDoNotTouch 1
+  return ""
 }
-puts "port register balance: $pads_added delay buffers added, $pads_removed removed"
-global_connect
-detailed_placement
+
+proc add_port_pad {buffer} {
+  global pads_added
+  set block [ord::get_db_block]
+  set feed [[$buffer findITerm A] getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::port_pad_buffer] clkpad_port_eco_$pads_added]
+  set pad_net [odb::dbNet_create $block clknet_pad_eco_$pads_added]
+  $pad_net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $pad_net
+  [$buffer findITerm A] connect $pad_net
+  lassign [$buffer getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  if {[$buffer getGroup] ne "NULL"} {
+    [$buffer getGroup] addInst $pad
+  }
+  $pad setDoNotTouch 1
+  incr pads_added
+}
+
+# Returns the number of changes.
+proc balance_port_groups {port_window} {
+  global pads_added port_pad_limit
+  set block [ord::get_db_block]
+  set pads_removed 0
+  set pads_before $pads_added
+  set groups_raised 0
+  foreach scene {slow fast} {
+    dict set port_aim $scene [mean_clock_arrival clk_core $scene]
+  }
+  # The group buffers are listed first, since a delay buffer taken out below may stand later in the block's list.
+  set port_buffers {}
+  set pad_delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_port_* [$inst getName]]} {
+      lappend port_buffers $inst
+    }
+    if {[string match clkpad_port_* [$inst getName]]} {
+      lappend pad_delays [stage_delay $inst]
+    }
+  }
+  if {[llength $pad_delays] > 0} {
+    set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays]}]
+    puts [format "port delay buffers: %d in place, %.1f ps each at the corners' midpoint" [llength $pad_delays] $pad_delay]
+  }
+  foreach buffer $port_buffers {
+    set feed [[$buffer findITerm A] getNet]
+    set driver [driver_of $feed]
+    if {$driver ne "" && [string match clkbuf_port_* [$driver getName]]} {
+      continue
+    }
+    set midpoints {}
+    foreach register [group_registers $buffer] {
+      set pin [get_pins [$register getName]/CLK]
+      set offsets [lmap scene {slow fast} {expr {[port_arrival $pin $scene] - [dict get $port_aim $scene]}}]
+      lappend midpoints [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
+    }
+    set latest [tcl::mathfunc::max {*}$midpoints]
+    set earliest [tcl::mathfunc::min {*}$midpoints]
+    set late [expr {$latest > $port_window}]
+    set early [expr {$earliest < -$port_window}]
+    # The tree stage kept these cells from the repairs, which also keeps them from being reconnected here.
+    $buffer setDoNotTouch 0
+    if {$late && !$early && $driver ne "" && [string match clkpad_port_* [$driver getName]]} {
+      $driver setDoNotTouch 0
+      set pad_net [[$driver findITerm Y] getNet]
+      set upstream [[$driver findITerm A] getNet]
+      foreach term [$driver getITerms] {
+        $term disconnect
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $pad_net
+      [$buffer findITerm A] connect $upstream
+      incr pads_removed
+      puts [format "%s: %+.1f to %+.1f ps, one delay buffer taken out" [$buffer getName] $earliest $latest]
+    } elseif {$late && !$early && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]
+              && [driver_of [[$driver findITerm A] getNet]] ne ""} {
+      set gain [expr {[port_arrival [get_pins [$buffer getName]/A] slow] - [port_arrival [get_pins [$driver getName]/A] slow]
+        + [port_arrival [get_pins [$buffer getName]/A] fast] - [port_arrival [get_pins [$driver getName]/A] fast]}]
+      set gain [expr {$gain / 2.0}]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      incr groups_raised
+      set centre [expr {($earliest + $latest) / 2.0 - $gain}]
+      set reach [expr {$latest - $gain}]
+      set pads 0
+      while {[info exists pad_delay] && $pads < $port_pad_limit && abs($centre + $pad_delay) < abs($centre)
+             && $reach + $pad_delay <= $port_window} {
+        add_port_pad $buffer
+        set centre [expr {$centre + $pad_delay}]
+        set reach [expr {$reach + $pad_delay}]
+        incr pads
+      }
+      puts [format "%s: %+.1f to %+.1f ps, raised above %s (%.1f ps) with %d delay buffers, centre %+.1f ps by estimate" \
+        [$buffer getName] $earliest $latest [$driver getName] $gain $pads $centre]
+    } elseif {$early && !$late} {
+      add_port_pad $buffer
+      puts [format "%s: %+.1f to %+.1f ps, one delay buffer added" [$buffer getName] $earliest $latest]
+    }
+    $buffer setDoNotTouch 1
+  }
+  set added [expr {$pads_added - $pads_before}]
+  puts "port register balance: $added delay buffers added, $pads_removed removed, $groups_raised groups raised"
+  return [expr {$added + $pads_removed + $groups_raised}]
+}
+
+set pads_added 0
+set balance_groups [expr {![string match *.shift.sdc $::env(FLOW_SDC)]}]
+if {$balance_groups} {
+  balance_port_groups $eco_port_window
+  global_connect
+  detailed_placement
+}
 
 # READY HOLD
 # The reroute below wires the new delay cells, and the repair's extraction then times them.
@@ -357,10 +422,9 @@ detailed_placement
 # REPAIR
 # Setup is aimed 25 ps over zero. The port reference, the register nearest the mean clock arrival, is one
 # register for both corners here and one a corner at sign-off; the trim below reads input paths against each
-# corner's own. Sign-off's extraction still reads the clock later than the router's (the clk_core mean at the
-# slow corner 701.7 against 687.8 ps on one layout, the same with the router's extraction written and read as
-# SPEF), which put sign-off's reference on a register 8 to 10 ps later; the aim covers that, fill and the
-# final extraction.
+# corner's own. The repair extracts with the router's own extraction, which reads the clock earlier than
+# sign-off's behind long trunk nets (the clk_core mean at the slow corner 687.8 against 701.7 ps on one
+# layout); the aim covers that, fill and the final extraction, and the last repair below works on sign-off's.
 set eco_setup_margin 25
 
 # SURPLUS HOLD CELLS
@@ -405,6 +469,75 @@ if {$balance_groups} {
     puts "second trim: $moved cells moved by the legaliser"
     route_detailed $out_dir/drc_trim.rpt $route_time_limit
   }
+}
+
+# REPAIR ON SIGN-OFF'S EXTRACTION
+# The repair above times the wires by the router's own extraction, which reads the clock behind the tree's long
+# trunk nets up to 20 ps early: on one layout the channel B stations into the occasion control met by 4.5 ps
+# on it and missed by 17.9 ps on the extraction that sign-off makes. Its reroute also moves the port groups:
+# the coupling on one trunk net in channel B more than doubled from one run to the next, and the fronthaul
+# groups went from within 23 ps of the mean to 35 ps after it. So the port groups are balanced once more, and
+# one more round of repair runs, both on the extraction that sign-off makes. Cells that they add, resize or
+# move, and nets whose pins they change, lose their wires, and the router wires them again. The repair aims
+# 8 ps over zero: on one SPEF the router's timer read setup 5.6 ps better than sign-off's timer.
+set rcx_setup_margin 8
+read_rcx_parasitics $out_dir/rcx_repair
+puts [format "sign-off extraction before the last repair: setup %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+set block [ord::get_db_block]
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  return [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+if {$balance_groups} {
+  balance_port_groups $eco_port_window
+  global_connect
+  detailed_placement
+}
+repair_timing -setup -setup_margin $rcx_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set changed_cells 0
+set unwired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  }
+  incr changed_cells
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set unwired [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set unwired $name $net
+  }
+}
+dict for {name net} $unwired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "last repair: $changed_cells cells new, resized or moved, [dict size $unwired] nets to wire again"
+if {[dict size $unwired] > 0} {
+  route_detailed $out_dir/drc_last.rpt $route_time_limit
 }
 
 # ROUTER CHECK
@@ -495,7 +628,35 @@ write_def $out_dir/$level.def
 write_verilog $out_dir/$level.v
 
 # REPORTS
-extract_parasitics -ext_model_file $extraction_rules
+# Timed on the extraction that sign-off makes. The port register report gives each group's registers against
+# the mean clock arrival of all registers, at each corner.
+read_rcx_parasitics $out_dir/rcx_final
+set channel [open $out_dir/port_registers.txt w]
+foreach scene {slow fast} {
+  set aim [mean_clock_arrival clk_core $scene]
+  puts $channel [format "clk_core %s all registers mean %.1f" $scene $aim]
+  set block [ord::get_db_block]
+  set widest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_port_* [$inst getName]]} {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match clkbuf_port_* [$driver getName]]} {
+      continue
+    }
+    set offsets [lmap register [group_registers $inst] {
+      expr {[port_arrival [get_pins [$register getName]/CLK] $scene] - $aim}
+    }]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    set widest [tcl::mathfunc::max $widest [expr {abs($low)}] [expr {abs($high)}]]
+    puts $channel [format "clk_core %s %s registers %d from %+.1f to %+.1f" $scene [$inst getName] \
+      [llength $offsets] $low $high]
+  }
+  puts $channel [format "clk_core %s widest %.1f" $scene $widest]
+}
+close $channel
 write_clock_report $out_dir/clock.txt
 write_stage_reports $out_dir
 write_cell_count $out_dir/cells.txt

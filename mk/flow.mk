@@ -74,7 +74,8 @@ GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_coun
   flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
-ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/ready_hold.tcl flow/hold_trim.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
+ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/rcx_spef.tcl flow/rcx_extract.tcl flow/ready_hold.tcl flow/hold_trim.tcl \
+  flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl tools/pnr_eco.tcl
 FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
   scripts/lef_pin_rows.py scripts/lef_outline.py tools/pnr.mk tools/pnr_hooks.tcl
@@ -283,12 +284,13 @@ $(TOP_ROUTE_DONE): | $(TOP_GLOBAL_ROUTE_DONE)
 
 # TOP ECO
 # The last misses are repaired on the routed database, timed with the cuts' resistance as sign-off times them:
-# first in shift mode, which the earlier stages do not time (its scan inputs need hold), then in func.
+# first in shift mode, which the earlier stages do not time (its scan inputs need hold), then in func. The
+# stage extracts in OpenROAD too, which reads the partition's abstract.
 $(TOP_ECO_DONE): | $(TOP_ROUTE_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)/shift
-	$(TOP_STAGE_ENV) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_OUT=$(@D)/shift FLOW_IN=$(TOP_DIR)/route \
+	$(TOP_STAGE_ENV) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_OUT=$(@D)/shift FLOW_IN=$(TOP_DIR)/route FLOW_BLOCK_LEF=$(PART_FINAL_LEF) \
 	  FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/eco.tcl > $(@D)/shift/eco.log 2>&1
-	$(TOP_STAGE_ENV) FLOW_IN=$(@D)/shift FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) \
+	$(TOP_STAGE_ENV) FLOW_IN=$(@D)/shift FLOW_BLOCK_LEF=$(PART_FINAL_LEF) FLOW_ECO_HOOKS=tools/pnr_eco.tcl timeout $(STAGE_TIMEOUT) $(pinned) \
 	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1
 	$(top_picture)
 	touch $@
