@@ -155,3 +155,96 @@ equivalent to the RTL.
 Not done: the tree's late stations were not moved toward the partitions'
 latency, which is what the flat-budgets miss comes from. The top has 44,525 cells after the ECO stage, 5,076 more than release
 1.1 (39,449), nearly all of them hold buffers.
+
+Extraction and the port register balance
+----------------------------------------
+
+Why the router's timer and sign-off disagreed on the fronthaul's port
+registers was read on the final layout of the padded tree above (flow files
+of 80492fc), at SS, one corner a session, with the top's SDC:
+
+.. list-table:: Clock arrival at the 146 port registers, midpoint of early and late (ps)
+   :header-rows: 1
+
+   * - Extraction, timer
+     - clk_core mean of all registers
+     - Port registers
+   * - The router's extraction, the router's timer (as the ECO stage read it)
+     - 685.4
+     - 672.3 to 713.0
+   * - The router's extraction written and read back as SPEF (also with its
+       exact pricing, a 50 ohm merge limit or a 0.1 fF coupling threshold)
+     - 685.4
+     - unchanged
+   * - OpenROAD's extraction with the platform's rules and cut resistance,
+       OpenROAD's timer
+     - 688.9
+     - 674.4 to 730.2
+   * - The same SPEF, the router's timer
+     - 688.9
+     - within 0.2 ps of the row above
+
+Sign-off's clock check on that layout gave 730.2 ps at
+``u_fh_rx.in_data[51]`` against a mean of 688.9 ps, the third row exactly.
+Along that register's clock path the two extractions part at two trunk nets,
+from ``clkbuf_3_0_0_clk_core`` (wire delay 32.6 against 24.2 ps) and from
+``clkbuf_4_1_0_clk_core``, whose totals of resistance and capacitance agree
+within 5%; from there on the register is 18.3 ps later on OpenROAD's. By
+group, the fronthaul's registers sat 28 to 41 ps after the mean on OpenROAD's
+extraction and 14 to 28 ps after it on the router's, inside the ECO stage's
+24 ps window.
+
+Since b3600eb the top's ECO stage extracts in OpenROAD
+(``flow/rcx_extract.tcl``) for its port reference, its port register
+balance and its reports; a late group that has no delay buffer to lose takes
+its clock from the net one tree level up. The router's repair rounds still
+use the router's extraction, and they move the groups: in the first try the
+balance left the fronthaul within 23 ps of the mean, and after the repair
+rounds of the second try the same groups sat 28 to 35 ps after it, because
+the coupling on the trunk net from ``wire4246`` to the split buffer had grown
+from 5.7 to 13.8 fF with the repairs' new neighbours. So after the repair
+rounds the stage balances the groups again and runs one more repair on
+OpenROAD's extraction (setup aim 8 ps), then routes what that changed.
+
+.. list-table:: ECO stage on the top routed with the flow files of 80492fc
+   :header-rows: 1
+
+   * - ECO stage
+     - Its last figures, OpenROAD's extraction
+     - Sign-off, ``--only slack,clocks``
+   * - 80492fc (balance on the router's extraction)
+     - not read
+     - slack pass, setup +2.0 ps, hold +1.8 ps; port skew 41.3 ps, fail
+   * - Balance on OpenROAD's extraction, repair rounds after it
+     - setup -17.9 ps (channel B stations into ``u_occ_ctrl``), hold +3.8 ps;
+       port registers within 22.5 ps (SS) and 23.3 ps (FF) of the mean
+     - not run
+   * - b3600eb: the same, then a second balance and a last repair on
+       OpenROAD's extraction
+     - setup +2.8 ps, hold +9.5 ps; port registers within 21.1 ps (SS) and
+       30.6 ps (FF)
+     - slack pass (36 of 36), setup +3.2 ps at SS, hold +8.1 ps at FF;
+       clocks pass (16 of 16), port skew 33.8 ps against 35.45 ps
+
+The second balance raised all ten fronthaul groups one tree level, and its
+estimate (the stage delay given up, about 30 ps) put them near the mean; they
+landed 13 to 21 ps after it at SS and 20 to 31 ps after it at FF, since the
+estimate leaves out the ten loads that the upper net gains. The port skew
+margin at sign-off is 1.7 ps.
+
+Two changes to the tree stage were tried on the same inputs and did not land:
+
+* The tree builder with ``-max_skew 70``: the tree came out with latencies of
+  392 to 811 ps (406 to 812 before), and by the placement estimate the
+  channel B stations still sat 130 ps after the mean. Stopped after the
+  tree stage.
+* Leaves whose registers sit over 40 ps after the mean fed again from higher
+  up the tree, as the port groups are (13 leaves: the combiner, the occasion
+  control, the fronthaul and the channel B stations). The tree stage then
+  missed setup by 57.2 ps in the back end (``u_backend.below_neighbour``,
+  ``fh_tready``, the CFAR), registers that the builder had clocked late for
+  their own paths, and global routing ended at -23.3 ps on fronthaul inputs,
+  under the route stage's floor of -20 ps, so the route stage stopped.
+
+``runs/fpd_top_final_b3600eb.png`` is the final stage's picture of the top of
+b3600eb; a clean clone of b3600eb built the same ECO stage byte for byte.
