@@ -1,6 +1,15 @@
 Partition sign-off run
 ======================
 
+Sign-off run of b3600eb (release 1.2)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b3600eb,
+with ``build/`` empty: SIGNOFF PASS fpd_part, 27 passed, with the same
+figures as the run of df5e5cf below (setup +17.7 ps, hold +10.7 ps, 80,982
+synthesized cells, cell area 13,537 um2, 82.1 mW); the partition's flow files
+did not change between the two commits.
+
 Sign-off run of df5e5cf
 -----------------------
 

@@ -300,3 +300,43 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - signoff --only slack,clocks on the padded layout of 80492fc (top_route_repairs.rst)
+     - fpd_top
+     - sign-off slack PASS, clocks FAIL (port skew 41.3 ps)
+     - 2.0
+     - 0
+     - 1.8
+     - -
+     - -
+     - -
+     - -
+   * - flow on b3600eb, ECO stage on OpenROAD's extraction (top_route_repairs.rst)
+     - fpd_top
+     - ECO
+     - 2.8
+     - 0
+     - 9.5
+     - 19 boxes at global route
+     - 0
+     - 44,603
+     - -
+   * - make signoff --record on b3600eb, clean clone (part_signoff.rst)
+     - fpd_part
+     - sign-off, PASS
+     - 17.7
+     - 0
+     - 10.7
+     - -
+     - 0
+     - 80,982 synthesized
+     - 13,537
+   * - make signoff --record on b3600eb, clean clone (top_signoff.rst)
+     - fpd_top
+     - sign-off, PASS
+     - 3.2
+     - 0
+     - 8.1
+     - -
+     - 0
+     - 31,372 synthesized
+     - 7,314

@@ -1,6 +1,52 @@
 Top sign-off run
 ================
 
+Sign-off run of b3600eb (release 1.2)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b3600eb,
+with ``build/`` empty, on 2026-12-25. The top's run took 86 minutes (5,152 s
+to its last check) and passed all 28 checks that apply; an excerpt of its
+log::
+
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  gatesim      24 of 24 items passed, 485 s
+    PASS  drc          3 of 3 items passed, 2771 s
+    PASS  electrical   13 of 13 items passed, 3368 s
+    PASS  slack        36 of 36 items passed, 3370 s
+    PASS  clocks       16 of 16 items passed, 3842 s
+    PASS  ir           2 of 2 items passed, 4332 s
+    PASS  routing      6 of 6 items passed, 5152 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... synth_cells=31372 ... power_mw=352.85 period_ns=0.709 setup_slack_ns=0.003173 hold_slack_ns=0.008086 ... occasion_cycles_x_lanes=1.2532e+05
+    SIGNOFF PASS fpd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Other figures of its ``report.json``: setup +3.2 ps at SS
+(``u_ret_station3.out_error`` to ``u_occ_ctrl.covariance_late``; the next
+are +6.1 ps into ``u_combiner.in_data[3][47]`` and +9.6 ps from
+``rpt_tready`` to ``u_backend.u_report.rpt_tdata[61]``), hold +8.1 ps at FF,
+port register skew 33.8 ps (limit 35.45 ps), clock slew 34.2 ps, clock
+latency 689 ps, IR drop 1.00% (7.01 mV), 44,603 placed cells, utilization
+58.4%, 0 router and DRC violations, lines 99.4%, branches 98.5%, mutants
+100% (control 75%), 354,080 cells over all levels. ``lock`` was not
+applicable in the clone, which has no ``../shared``. The ECO stage of this
+build is byte-identical to the working tree's, on which
+``signoff run signoff/fpd_top.toml --only slack,clocks`` had read the same
+setup, hold and port skew (``runs/top_route_repairs.rst``).
+``runs/fpd_top_final_b3600eb.png`` is the final stage's picture of this
+layout.
+
+The own checks of the same run: scan-shift, reset-sim, bus-stages and
+layout-targets passed; flat-budgets failed as listed (``tone_valid`` 367 ps
+and ``occ_cmd`` 368 ps into ``u_part2`` and ``u_part3`` against 310 ps);
+flat-timing failed with setup -0.2 ps at SS on ``rpt_tready`` to
+``u_backend.u_report.rpt_tdata[61]``, the one violating endpoint, and had no
+pending row then. Flat timing reads the top by the final stage's SPEF, the
+router's extraction, and counts the top's port delays from
+``u_backend.u_cfar.profile[48][29]`` at 733.5 ps; its other sessions passed
+(hold +9.6 ps at FF, boundary paths at +21.8 ps or more). Both misses are
+listed in ``signoff/pending``.
+
 Sign-off run of 2eb9d2c
 -----------------------
 

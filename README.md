@@ -14,50 +14,15 @@ slave on a 400 MHz fabric clock.
 
 ![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
 
-**Status: the RTL of release 1.2 is in, and its partition is signed off; its
-top is not.** Release 1.2 mends the whitening at quiet input levels and the
-port handshakes at a core reset. In a clean clone of commit df5e5cf the
-partition's whole sign-off run gave SIGNOFF PASS. On the top's layout of this
-tree sign-off's slack check passes, and its clock check fails on the skew of
-the fronthaul's port registers, 41.3 ps against 35.45 ps (section Release
-1.2). The signed-off release is still release 1.1 (layouts and figures of
-commit 2eb9d2c, section Release 1.1), whose RTL has both faults. Release 1.0
-(commit 161e9dd) is not signed off: its top failed (section Release 1.0).
-Every figure below names its run.
-
-## RTL freeze
-
-The RTL is frozen at commit 9c54ee0. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit. Two have been made,
-both for the top's gate-level sign-off report, where the partitions' RTL
-assertions fired from random register states before the first reset: the
-partition's checks wait for a reset (124cfb7, 109623e). A third came from the
-release 1.0 run's gate-level report at the top, where the framing assertion
-looked back into a reset: it now skips a fault seen during a reset or an open
-(the commit after release 1.0). None changes the synthesized netlist.
-
-Release 1.2 changes the RTL for two faults of release 1.1, each shown by a
-failing test (`runs/whitening_level.rst`, `runs/core_reset_ports.rst`):
-
-- The whitening level fell with the input level, and a partial-band
-  interferer over a quiet floor was not removed. Every subband is now
-  normalized up or down from the exact covariance sum (ed3ae5e), the pivot
-  floor is the subband's load where that exceeds 8 (8a40a77), and the gain g
-  is Q6.9 (23648a3). The plan's Partition arithmetic gives the arithmetic.
-- `fh_tready` and `rpt_tvalid` were still 1 on the first edge at which the
-  logic behind them was in reset. The core logic now takes the synchronized
-  reset one register later than the two port registers (ae2b28a).
-
-No ECO or metal patch was made on the release 1.1 layouts, so none is left to
-keep: both levels are laid out again by the flow, whose ECO stage runs on
-every build.
-
-The outline joins the locked limits with the freeze:
-
-| Level | Die | Area |
-| --- | --- | --- |
-| `fpd_part` | 254.448 x 149.850 um (core 252.29 x 147.69 um) | 38,129 um2 |
-| `fpd_top` | L-shaped, 436.2 x 645.4 um, notch (fronthaul block) at x >= 271.2 um, y >= 355.0 um | 281,523 um2 bounding box (the locked goal), 233,607 um2 inside the outline |
+**Status: release 1.2 is signed off at both levels.** Release 1.2 mends the
+whitening at quiet input levels and the port handshakes at a core reset. In a
+clean clone of commit b3600eb, with `build/` empty, `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `fpd_part` and for `fpd_top`
+(section Release 1.2). Of the project's own checks, flat-budgets fails and is
+listed in `signoff/pending` (section What is open). The table of targets below
+still gives release 1.1's figures (commit 2eb9d2c, section Release 1.1);
+release 1.2's are in its section. Release 1.0 (commit 161e9dd) is not signed
+off: its top failed (section Release 1.0). Every figure below names its run.
 
 ## Targets and measured results
 
@@ -97,26 +62,28 @@ are named by commit; their records are in `runs/`, with the run table in
 
 ## Release 1.2
 
-Release 1.2 is the RTL of this tree: the whitening and reset repairs listed
-under RTL freeze, the tests that show them (the top bench's `quiet` and
+Release 1.2 is the RTL of this tree (the whitening and reset repairs listed
+under RTL freeze, with the tests that show them: the top bench's `quiet` and
 `reset_ports` runs, the partition cases `subband_levels` and `word_limits`,
-and the model tests), and the documents that give the new arithmetic and reset
-figures. Its layouts are not yet signed off:
+and the model tests) and the layouts of commit b3600eb. In one clean clone of
+b3600eb, with `build/` empty:
 
 | Step | Verdict |
 | --- | --- |
-| `make signoff SIGNOFF_ARGS=--record` in a clean clone of df5e5cf: `fpd_part` | SIGNOFF PASS: 27 passed, setup +17.7 ps, hold +10.7 ps, 80,982 synthesized cells (`runs/part_signoff.rst`) |
-| The same: `fpd_top` | not run to its end; the top's slack check on the same layout failed |
-| `signoff run signoff/fpd_top.toml --only slack,electrical` on that layout | SIGNOFF FAIL: setup -23.2 ps at SS on 4 endpoints (the return stations into the combiner and the occasion control), hold -8.1 ps at FF on 19 fronthaul inputs (`runs/top_route_repairs.rst`) |
-| `signoff run signoff/fpd_top.toml --only slack,clocks` on the layout of 80492fc (ECO stage with a clock wire split and three hold pads) | slack PASS, setup +2.0 ps, hold +1.8 ps; clocks FAIL: port register skew 41.3 ps at SS against 35.45 ps, 59 of 146 port registers over (`runs/top_route_repairs.rst`) |
-| `signoff run signoff/fpd_top.toml --only lock,design,bench,coverage,mutants` on 23648a3 | pass at every check, control survivors 5 of 20 (`runs/function.rst`) |
-| Own checks on the layout of 80492fc, CI's checks on aa34a88 | pass, but flat-budgets (listed in `signoff/pending`) |
-| Equivalence of the final netlists with the RTL, on both layouts | pass |
-| Hand-off views | not run on release 1.2 |
+| `make signoff SIGNOFF_ARGS=--record`: `fpd_part` | SIGNOFF PASS: 27 passed; setup +17.7 ps, hold +10.7 ps, 80,982 synthesized cells, 82.1 mW (`runs/part_signoff.rst`) |
+| `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 28 passed; setup +3.2 ps at SS, hold +8.1 ps at FF, port register skew 33.8 ps against 35.45 ps, 44,603 placed cells, 352.9 mW (`runs/top_signoff.rst`) |
+| `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS FAIL: scan-shift, reset-sim, bus-stages and layout-targets pass; flat-budgets fails as listed; flat-timing failed (setup -0.2 ps on one top input path) with no row, and is now listed in `signoff/pending` |
+| `make handoff`, `make handoff-doc` in the same clone | see `runs/handoff.rst` |
+| `signoff run ... --release` | not run on release 1.2 |
 
-The router's timer reads the top's failing paths 40 to 50 ps better than
-sign-off does, because sign-off reads one long clock wire of the top's tree
-later. The figures in the table of targets above are release 1.1's.
+The `--record` run wrote `runs/signoff.csv`. The partition's layout is the
+same as in the clean clone of df5e5cf. The top's ECO stage now balances the
+port registers and makes a last repair on OpenROAD's extraction, which
+reads the clock as sign-off does; the router's own extraction read the
+fronthaul's port registers up to 17.7 ps early, and on the layout of 80492fc
+that left sign-off's port skew at 41.3 ps (`runs/top_route_repairs.rst`).
+The clean clone built the same top as the working tree, byte for byte at
+the ECO stage. The table of targets above keeps release 1.1's figures.
 
 ## Release 1.1
 
@@ -219,23 +186,32 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 
 ## What is open
 
-`signoff/pending` lists one own check, `partition_budgets`: on release 1.2's
-layouts the top brings `tone_valid` and `occ_cmd` into `u_part2` and `u_part3`
-up to 355 ps after the clock at SS, against the partition's 310 ps input
-budget, while the whole flat paths meet. Every other item below is a known
-weakness that no check measures, or a run not made.
+`signoff/pending` lists two own checks. `partition_budgets`: on release 1.2's
+layouts the top brings `tone_valid` and `occ_cmd` into `u_part2` and
+`u_part3` up to 368 ps after the clock at SS, against the partition's 310 ps
+input budget, while the flat paths into the partitions meet. `flat_timing`:
+flat timing misses setup by 0.2 ps at SS on `rpt_tready` to
+`u_backend.u_report.rpt_tdata[61]`, which sign-off's slack check reads at
++9.6 ps; flat timing reads the top by the final stage's SPEF. Every other item
+below is a known weakness that no check measures, or a run not made.
 
-- Release 1.2's top is not signed off: on the layout of 80492fc sign-off's
-  clock check fails on the fronthaul's port register skew (41.3 ps against
-  35.45 ps at SS), with setup at +2.0 ps and hold at +1.8 ps; the top's whole
-  sign-off run and the hand-off views were not made on it. The ECO stage's
-  clock split and hold pads name cells of this layout alone
-  (`flow/fpd_top/route_settings.tcl`, commit 80492fc). The top's routed stage now starts with
-  up to 20 one-track overflow boxes at global route (16 before), which the
-  router absorbed on that layout (`runs/top_route_repairs.rst`). Its tree
-  clocks the return stations about 120 ps after the partitions' registers at
-  FF, which puts about 5,000 hold buffers on the top (44,525 cells after the
-  ECO stage).
+- The final stage's SPEF, which flat timing reads and the hand-off carries,
+  comes from the router's extraction, which reads the top's clock trunk up to
+  18 ps earlier than sign-off's (`tools/README.rst`); the ECO stage already
+  uses OpenROAD's extraction, the final stage does not yet. The partitions'
+  timing views are also written from the router's extraction.
+- The top's tree clocks the channel B stations about 220 ps after the mean of
+  all registers at SS, which is where the budget miss comes from and what puts
+  about 5,000 hold buffers on the top (44,603 placed cells). Feeding late
+  leaves from higher up the tree was tried at the tree stage and lost setup
+  on registers that the tree builder had clocked late, whose own paths
+  needed that (`runs/top_route_repairs.rst`). The ECO stage's clock split and hold pads
+  name cells of this tree alone (`flow/fpd_top/route_settings.tcl`).
+- Sign-off margins of the top are thin: setup +3.2 ps at SS (the channel B
+  stations into `u_occ_ctrl`), port register skew 33.8 ps against 35.45 ps.
+  The ECO stage's second port balance lands its groups 13 to 31 ps after the
+  mean, since its estimate leaves out the loads that the upper tree net gains.
+- The `--release` runs were not made on release 1.2.
 - The partition of release 1.2 has 80,982 synthesized cells, 5,278 more than
   release 1.1's, from the two-way normalization.
 
@@ -246,21 +222,19 @@ weakness that no check measures, or a run not made.
   On release 1.2's RTL five of those six survive at the top, and at the
   partition three of the four and a new one (30) that can change no output.
   A later draw that picks them counts them again.
-- The router's timer reads the top's input paths later or earlier than the
-  sign-off command's: with both corners loaded the SDC's port reference is one
-  register for both, and its extraction reads the `clk_core` mean arrival
-  14 ps earlier at SS than sign-off's (687.8 against 701.7 ps), which puts
-  the reference on another register. The ECO stage reads input paths against
-  each corner's own reference and keeps a 25 ps setup aim for the rest
-  (`runs/closure_trials.rst`); the flow's own figures are not sign-off
-  figures.
+- The router's timer reads the top's input paths against one port reference
+  register for both corners, where sign-off takes one a corner; the ECO stage
+  reads input paths against each corner's own reference and keeps a 25 ps
+  setup aim for its repair rounds (`runs/closure_trials.rst`). The flow's
+  own figures are not sign-off figures.
 - In the 2eb9d2c run (release 1.1) the top's setup margin at SS was 6.1 ps
   (`rpt_tready` to `beat[0]`) and its hold margin at FF 9.9 ps (a scan path
   between report registers); a change to the top's layout needs its own slack
   run.
 - The design at 4 lanes has 333,117 synthesized logic cells (buffers and
-  ties aside, as the sign-off command counts them) in the 2eb9d2c run,
-  about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
+  ties aside, as the sign-off command counts them) in the 2eb9d2c run
+  (354,080 in the b3600eb run of release 1.2, with the partition's two-way
+  normalization), about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
   and 30,000 at the top at 8 lanes, about 315,000), and 402,573 after routing
   and fill on 0f8e71e; `runs/lanes.rst` gives the cells by unit.
   The top grew from 32,143 to 40,025 cells when its back end was pipelined for
