@@ -1,31 +1,25 @@
 Hand-off views
 ==============
 
-``make handoff`` was last run in the clean clone of commit 2eb9d2c that had
+``make handoff`` was last run in the clean clone of commit b3600eb that had
 run ``make signoff SIGNOFF_ARGS=--record`` with ``build/`` empty (README,
-section Release 1.1), after that run and beside the top's
-``--release`` run. It took the final stages of that build (stamps
-``done.0d20b94fb3285851`` of the partition and ``done.60ce8f94725e562b`` of
-the top) and rebuilt none. Every check passed and ``build/handoff/manifest.tsv``
-listed 95 files; it is kept as ``runs/handoff_manifest.tsv``. Its header says
-"with local changes": the only change in the clone was ``runs/signoff.csv``,
-which the ``--record`` run had written. ``make handoff-doc`` then wrote
-``doc/integration.rst`` from these views and both levels' ``report.json`` of
-the same clone's sign-off run.
+section Release 1.2), after that run. It took the final stages of that build
+(stamps ``done.23d28960d23b14be`` of the partition and
+``done.7928cfa42442fba0`` of the top) and rebuilt none. Every check passed
+and ``build/handoff/manifest.tsv`` listed 95 files; it is kept as
+``runs/handoff_manifest.tsv``. Its header says "with local changes": the only
+change in the clone was ``runs/signoff.csv``, which the ``--record`` run had
+written. ``make handoff-doc`` then wrote ``doc/integration.rst`` from these
+views and both levels' ``report.json`` of the same clone's sign-off run.
+Before it, ``make handoff HANDOFF_STAGES=`` in the working tree, on layouts
+whose top ECO stage was byte-identical, had also passed every check with 95
+files.
 
-An earlier ``make handoff HANDOFF_STAGES=`` on the same commit, in a worktree
-whose layouts were byte-identical (DEF compared with ``cmp``), gave the same
-95 files. Its views were byte-identical to the clean clone's but for the two
-GDS files, which differ only in the date fields of their BGNLIB and BGNSTR
-records (1 and 249 records in the partition's, 1 and 295 in the top's; read
-with a record walk of both files).
-
-The release run made the views once before, in a clean clone of commit
-161e9dd (final stamps ``done.ef4254b15413803c`` and ``done.38bd61830403d548``),
-and passed every check with 95 files. ``make handoff-doc`` failed on those
-views, since its scan chain trace did not pass the clock inverter cell that the
-partition's repair put on chain 4. The tables below are those of the clean
-clone of 2eb9d2c.
+Release 1.1's views (clean clone of 2eb9d2c) and release 1.0's (clean clone
+of 161e9dd) passed the same checks with 95 files each; on release 1.0's views
+``make handoff-doc`` failed while tracing a scan chain through a clock
+inverter cell, which the trace has since followed. The tables below are those
+of the clean clone of b3600eb.
 
 
 What was built
@@ -34,9 +28,10 @@ What was built
 Each level's folder holds the GDS, the LEF, the Liberty views at SS, TT and
 FF, the netlist and the SPEF, copied from the final stage, and six hand-off
 SDC files (``func`` and ``shift`` at each corner) written by
-``scripts/handoff_sdc.tcl``. The SPEF is the final stage's own (OpenRCX with
-the platform's rules), not the one that a whole sign-off run extracts into its
-own folder. The kit has one RC model, so one SPEF serves every corner.
+``scripts/handoff_sdc.tcl``. The SPEF is the final stage's own (the router's
+extraction with the platform's rules), not the one that a whole sign-off run
+extracts into its own folder; the router's extraction reads the top's clock
+trunk up to 18 ps earlier than sign-off's (``tools/README.rst``). The kit has one RC model, so one SPEF serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -45,14 +40,14 @@ own folder. The kit has one RC model, so one SPEF serves every corner.
      - ``fpd_part``
      - ``fpd_top``
    * - GDS (bytes)
-     - 130,812,096
-     - 371,535,614
+     - 136,085,854
+     - 379,304,390
    * - Netlist (bytes)
-     - 21,949,444
-     - 98,006,942
+     - 21,925,517
+     - 97,908,321
    * - SPEF (bytes)
-     - 127,552,531
-     - 63,614,588
+     - 130,259,879
+     - 65,150,352
    * - Abstract
      - 254.448 x 149.850 um, 218 signal pins
      - 436.200 x 645.400 um, 306 signal pins
@@ -79,40 +74,39 @@ arrival and the pin's own arrival are kept in the file's header.
      - Worst pin to mean (ps)
    * - ``fpd_part``
      - func
-     - 353.03
-     - 248.95
-     - 190.70
-     - 13,009
-     - 0.77
+     - 310.98
+     - 217.64
+     - 165.71
+     - 13,357
+     - 0.14
    * - ``fpd_part``
      - shift
-     - 349.95
-     - 245.64
-     - 187.42
-     - 7,161
-     - 2.73
+     - 311.42
+     - 217.66
+     - 165.48
+     - 7,453
+     - 0.02
    * - ``fpd_top``
      - func
-     - 687.68
-     - 497.69
-     - 388.65
-     - 10,734
-     - 0.71
+     - 685.43
+     - 504.54
+     - 398.49
+     - 10,735
+     - 0.01
    * - ``fpd_top``
      - shift
-     - 681.90
-     - 495.36
-     - 386.57
-     - 2,770
-     - 1.83
+     - 710.49
+     - 520.18
+     - 408.90
+     - 2,771
+     - 2.40
 
 ``clk_fabric`` at the top counts 176 registers in both modes, with means of
-93.99, 66.77 and 51.51 ps at SS, TT and FF. The means are those of the flow's
-own extraction (the final stage's SPEF, which is the one handed off). The
-sign-off command extracts the routed top again and reads the ``clk_core`` mean
-at SS 14 ps later (701.7 ps, Closure runs, section Port reference at each
-corner, faster hold cells and a second trim), so its reference register at SS
-is another one than the hand-off SDC's.
+88.52, 63.06 and 49.03 ps at SS, TT and FF. The means are those of the flow's
+own extraction (the final stage's SPEF, which is the one handed off). Sign-off
+extracts the routed top again and reads the ``clk_core`` mean at SS 3.2 ps
+later (688.6 ps in the b3600eb run), so its reference register at SS is
+another one than the hand-off SDC's.
 
 
 Checks
@@ -142,19 +136,19 @@ comparison now counts the lines regardless of their order.
 
 ::
 
-    HANDOFF READ fpd_part netlist SPEF: every loaded driver annotated, 25 drivers without a load
-    HANDOFF READ fpd_part netlist setup WNS at SS, func, hand-off SDC: worst slack max 12.6
-    HANDOFF GDS fpd_part 251 cells, without layout: fakeram_256x128, fakeram_256x64
+    HANDOFF READ fpd_part netlist SPEF: every loaded driver annotated, 22 drivers without a load
+    HANDOFF READ fpd_part netlist setup WNS at SS, func, hand-off SDC: worst slack max 12.7
+    HANDOFF GDS fpd_part 263 cells, without layout: fakeram_256x128, fakeram_256x64
     HANDOFF READ fpd_top netlist block fpd_part: 4: u_part0 u_part1 u_part2 u_part3
-    HANDOFF READ fpd_top netlist SPEF: every loaded driver annotated, 137 drivers without a load
-    HANDOFF READ fpd_top netlist setup WNS at SS, func, hand-off SDC: worst slack max 12.0
+    HANDOFF READ fpd_top netlist SPEF: every loaded driver annotated, 129 drivers without a load
+    HANDOFF READ fpd_top netlist setup WNS at SS, func, hand-off SDC: worst slack max 4.5
     HANDOFF GDS fpd_top extent 0.000 0.000 436.200 645.400 um, LEF size 436.200 x 645.400 um
-    HANDOFF GDS fpd_top 297 cells, without layout: fakeram_256x128, fakeram_256x64
+    HANDOFF GDS fpd_top 303 cells, without layout: fakeram_256x128, fakeram_256x64
     HANDOFF MANIFEST 95 files in build/handoff/manifest.tsv
 
 The drivers without a load are unused carry and sum outputs of adder cells.
 The slack is the read-back session's own, with the flow's SPEF and the
-hand-off SDC, and is no sign-off figure (sign-off read +16.1 ps and +6.1 ps).
+hand-off SDC, and is no sign-off figure (sign-off read +17.7 ps and +3.2 ps).
 
 
 Bad inputs

@@ -73,7 +73,7 @@ b3600eb, with `build/` empty:
 | `make signoff SIGNOFF_ARGS=--record`: `fpd_part` | SIGNOFF PASS: 27 passed; setup +17.7 ps, hold +10.7 ps, 80,982 synthesized cells, 82.1 mW (`runs/part_signoff.rst`) |
 | `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 28 passed; setup +3.2 ps at SS, hold +8.1 ps at FF, port register skew 33.8 ps against 35.45 ps, 44,603 placed cells, 352.9 mW (`runs/top_signoff.rst`) |
 | `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS FAIL: scan-shift, reset-sim, bus-stages and layout-targets pass; flat-budgets fails as listed; flat-timing failed (setup -0.2 ps on one top input path) with no row, and is now listed in `signoff/pending` |
-| `make handoff`, `make handoff-doc` in the same clone | see `runs/handoff.rst` |
+| `make handoff`, `make handoff-doc` in the same clone | every view of both levels taken from that build, read back and checked; 95 files; `doc/integration.rst` written from them (`runs/handoff.rst`) |
 | `signoff run ... --release` | not run on release 1.2 |
 
 The `--record` run wrote `runs/signoff.csv`. The partition's layout is the
