@@ -207,11 +207,9 @@ QN outputs included. The regions come from the top's floorplan settings: the
 channels are the gaps between the partitions, the strip runs beside the whole
 leg, and the SE block is the die east of the strip below the notch. A region
 with less than 5% of a bus's wire is given in parentheses. The tables are
-those of the signed-off layouts of commit 2eb9d2c, from ``make bus-routes`` in
-a clean clone of that commit after its ``make signoff`` run. Against the
-layouts of release 1.0 (161e9dd), whose top differs only in its ECO stage, a
-few lengths moved by up to 1.2 um and the occasion buses gained one repeater
-each in the SE block.
+those of the signed-off layouts of commit b3600eb (release 1.2), from
+``make bus-routes`` in a clean clone of that commit after its ``make signoff``
+run.
 
 .. include:: bus_routes.rst
 
@@ -220,32 +218,34 @@ each in the SE block.
   planned layers.
 * Every channel A bus runs partly in the strip, where the plan takes it
   across the strip straight into the SE block. The tone buses of channel A
-  carry 42 to 43% of their wire there, the return buses 25 to 27% and the
-  occasion buses 13%. Their lengths stay near the plan (``tone0`` 283 um on
-  average against about 210 + 90 um, ``ret0`` 109 um against about
-  130 + 90 um).
+  carry 26% of their wire there, the return buses 30 to 34% and the occasion
+  buses 11%. ``tone0`` runs 307 um on average against about 210 + 90 um, and
+  ``ret0`` 97 um against about 130 + 90 um.
 * The occasion buses of ``u_part2`` and ``u_part3`` are longer than planned.
   The output registers of the occasion control stand low in the SE block, so
-  ``occ2`` and ``occ3`` run 512 and 521 um on average, 57% of it in the
-  strip, with 27 um in channel C. Station B reaches the partition pins with at
-  most 109 um of wire (``occ3``) against the planned 90 um; the tone buses of
-  channel B reach them within 74 um.
-* A wire passes more repeaters than planned (4.5 on average for each tone bus,
-  9 for ``test2`` and ``test3``, against 1 or 2). The plan counts one per
-  100 um for the slew, while the layout also holds the timing repair's
-  buffers, the hold buffers and the inverters behind the registers' QN
-  outputs.
+  ``occ2`` and ``occ3`` run 486 and 495 um on average, 61 to 62% of it in the
+  strip. Station B reaches the partition pins with at most 99 um of wire
+  (``occ3``) against the planned 90 um; the tone buses of channel B reach them
+  within 79 um.
+* A wire passes more repeaters than planned (8.2 to 9.1 on average for each
+  tone bus, 13.4 and 15.5 for ``ret2`` and ``ret3``, 11 for ``test2`` and
+  ``test3``, against 1 or 2). The plan counts one per 100 um for the slew,
+  while the layout also holds the timing repair's buffers, the hold buffers
+  (most of those on ``ret2`` and ``ret3``, whose station the top's tree clocks
+  late) and the inverters behind the registers' QN outputs.
 
 Wire over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No top net has wire over a partition in the layout of 2eb9d2c, nor in that of
-161e9dd (the check's list of such nets is empty). The earlier layout of
-5a9644f had four tone data wires on M7 over ``u_part1``, from branch buffers
-that the placement repair had put in channel C, and ``test_mode`` on the
-overflow route over ``u_part2``. Nothing in the floorplan keeps the repair out
-of channel C, so a later layout can cross ``u_part1`` again;
-``make bus-routes`` lists every such net with its length.
+In the layout of b3600eb 23 top nets cross a partition on M7, each over the
+partition's whole height (149.85 um): 13 of the tone buses of channel A over
+``u_part1`` and 10 of those of channel B over ``u_part2``, from branch buffers
+(``load_slew*``, ``rebuffer*``) that the placement repair put in channel C. The
+routed layouts of 2eb9d2c and 161e9dd had none; the earlier layout of 5a9644f
+had four tone data wires on M7 over ``u_part1`` for the same reason. Nothing
+in the floorplan keeps the repair out of channel C. Sign-off's DRC, LVS and
+routing checks of the merged top pass with these wires; ``make bus-routes``
+lists every such net with its length.
 
 
 Partition budgets

@@ -212,6 +212,10 @@ below is a known weakness that no check measures, or a run not made.
   The ECO stage's second port balance lands its groups 13 to 31 ps after the
   mean, since its estimate leaves out the loads that the upper tree net gains.
 - The `--release` runs were not made on release 1.2.
+- In the top of b3600eb 23 tone bus nets cross `u_part1` or `u_part2` on M7,
+  from repair buffers in channel C (`doc/bus_plan.rst`, Wire over the
+  partitions); sign-off's DRC, LVS and routing pass with them, but nothing in
+  the floorplan keeps the top's wires off the partitions.
 - The partition of release 1.2 has 80,982 synthesized cells, 5,278 more than
   release 1.1's, from the two-way normalization.
 
