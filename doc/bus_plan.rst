@@ -294,25 +294,27 @@ partition pin, an output's the period less the earliest required time at the
 pin. ``make flat-budgets`` times the flat netlist of the final levels with
 both levels' parasitics, late at SS and early at FF, against the mean clock
 arrival at each partition's own registers (Flat timing and partition
-budgets). Both were run on the signed-off layouts of commit 2eb9d2c, in the
-clean clone of its ``make signoff`` run (the flat run is that run's own; the
-figures differ from those of release 1.0's layouts, 161e9dd, by 1 ps in two
-cells).
+budgets). Both were run on the signed-off layouts of commit b3600eb (release
+1.2), in the clean clone of its ``make signoff`` run (the flat run is that
+run's own).
 
 .. include:: budget_tables.rst
 
-* The placed contexts pass. The longest is ``occ_cmd`` into ``u_part2`` and
-  ``u_part3`` at 284.9 ps, 25 ps inside its budget. That is less than the 10%
-  of the period that the check adds for the clock tree and routing still to
-  come, which the routed layout did not need.
-* The flat run passes every group in all four contexts. The latest input at
-  SS is ``occ_cmd`` into ``u_part2`` and ``u_part3`` at 267 ps against 310 ps,
-  and ``tone_tag`` reaches ``u_part2`` at 192 ps (331 ps on the layouts of
-  5a9644f, whose tone bus of ``u_part2`` was longer). The latest output is
-  ``ret_data`` of ``u_part1`` at 258 ps against 355 ps.
-* At FF every input arrives at least 34 ps after the partition's mean clock
-  (``tone_data`` into ``u_part2``), within the least of -15 ps, and every
-  output at least 23 ps. The shift sessions fit their 3 ns.
+* The placed contexts pass. The longest is ``occ_cmd`` at 277.7 ps, 32 ps
+  inside its budget, which is more than the 10% of the period that the check
+  adds for the clock tree and routing still to come.
+* The flat run fails two groups at SS in ``u_part2`` and ``u_part3``:
+  ``tone_valid`` arrives at 343 and 367 ps and ``occ_cmd`` at 339 and 368 ps
+  against 310 ps, since the top's tree clocks their stations in channel B
+  about 220 ps after the mean of the top's registers (on release 1.1's
+  layouts the latest input was ``occ_cmd`` at 267 ps). The flat paths into the
+  partitions meet with 67.6 ps or more; the miss is listed in
+  ``signoff/pending`` as ``partition_budgets``. Every other input fits, the
+  latest ``tone_valid`` of ``u_part0`` at 306 ps, and the latest output is
+  ``ret_data`` of ``u_part3`` at 325 ps against 355 ps.
+* At FF every input arrives at least 46 ps after the partition's mean clock
+  (``tone_data`` into ``u_part3``), within the least of -15 ps, and every
+  output at least 27 ps. The shift sessions fit their 3 ns.
 * ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, since
   the combiner reads ``ret_valid`` of ``u_part0`` alone, so its figure comes
   from ``u_part0``.
