@@ -1,6 +1,59 @@
 Flat timing and partition budgets
 =================================
 
+Release 1.2 (b3600eb)
+---------------------
+
+The own checks of ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit b3600eb, on the layouts of that build:
+
+.. list-table:: Flat timing, b3600eb
+   :header-rows: 1
+
+   * - Session
+     - Worst (ps)
+     - Part to top
+     - Top to part
+     - Top ports
+     - Verdict
+   * - func_ss, setup
+     - -0.2 (1 endpoint)
+     - 171.6
+     - 67.6
+     - -0.2
+     - fail
+   * - func_ff, hold
+     - 9.6
+     - 21.8
+     - 77.1
+     - 9.6
+     - pass
+   * - shift_ss, setup
+     - 471.7
+     - 5919.6
+     - 5988.0
+     - 671.4
+     - pass
+   * - shift_ff, hold
+     - 9.6
+     - 21.8
+     - 73.1
+     - 9.6
+     - pass
+
+Inside each partition the worst setup is +12.7 ps and the worst hold +10.9 ps.
+The one miss is ``rpt_tready`` to ``u_backend.u_report.rpt_tdata[61]``, whose
+port delay counts from ``u_backend.u_cfar.profile[48][29]`` at 733.5 ps (the
+top register nearest the mean of the top's registers on the final stage's
+SPEF); sign-off's slack check on the same layout reads the path at +9.6 ps.
+The flat run reads the top by the final stage's SPEF, which is the router's
+extraction. Flat budgets fail ``tone_valid`` (367 ps) and ``occ_cmd`` (368 ps)
+into ``u_part2`` and ``u_part3`` against 310 ps (``doc/budget_tables.rst``).
+Both misses are listed in ``signoff/pending``.
+
+Release 1.1 (2eb9d2c)
+---------------------
+
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 2eb9d2c ran
 the own checks (``make own-checks``) on the layouts that its own build made
 from an empty ``build/``. The tables are those that ``scripts/flat_report.py``
