@@ -18,8 +18,8 @@ slave on a 400 MHz fabric clock.
 whitening at quiet input levels and the port handshakes at a core reset. In a
 clean clone of commit b3600eb, with `build/` empty, `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `fpd_part` and for `fpd_top`
-(section Release 1.2). Of the project's own checks, flat-budgets fails and is
-listed in `signoff/pending` (section What is open). The table of targets below
+(section Release 1.2). Of the project's own checks, flat-budgets and
+flat-timing fail and are listed in `signoff/pending` (section What is open). The table of targets below
 still gives release 1.1's figures (commit 2eb9d2c, section Release 1.1);
 release 1.2's are in its section. Release 1.0 (commit 161e9dd) is not signed
 off: its top failed (section Release 1.0). Every figure below names its run.
@@ -108,7 +108,9 @@ sha256, origin) in `runs/handoff_manifest.tsv`. The `--record` run wrote
 `runs/signoff.csv`, and both `--release` runs compared their figures with it.
 The partition's layout is byte-identical to release 1.0's, and the top's up to
 its routed stage; the top differs in its ECO stage (`runs/closure_trials.rst`).
-`signoff/pending` was empty for that release.
+`signoff/pending` was empty for that release. The hand-off record, its
+manifest, `doc/integration.rst` and `runs/signoff.csv` now hold release 1.2's
+run; release 1.1's stand at tag `v1.1`.
 
 ## Release 1.0
 
