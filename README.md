@@ -110,7 +110,7 @@ The partition's layout is byte-identical to release 1.0's, and the top's up to
 its routed stage; the top differs in its ECO stage (`runs/closure_trials.rst`).
 `signoff/pending` was empty for that release. The hand-off record, its
 manifest, `doc/integration.rst` and `runs/signoff.csv` now hold release 1.2's
-run; release 1.1's stand at tag `v1.1`.
+run; release 1.1's stand at commit 391b312.
 
 ## Release 1.0
 
