@@ -8,7 +8,10 @@ Sign-off run of b3600eb (release 1.2)
 with ``build/`` empty: SIGNOFF PASS fpd_part, 27 passed, with the same
 figures as the run of df5e5cf below (setup +17.7 ps, hold +10.7 ps, 80,982
 synthesized cells, cell area 13,537 um2, 82.1 mW); the partition's flow files
-did not change between the two commits.
+did not change between the two commits. In the same clone afterwards,
+``signoff run signoff/fpd_part.toml --release`` with its own ``--out`` gave
+SIGNOFF PASS fpd_part, 28 passed, ``record`` comparing its 14 figures with
+``runs/signoff.csv`` as the ``--record`` run had written it.
 
 Sign-off run of df5e5cf
 -----------------------

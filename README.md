@@ -74,7 +74,8 @@ b3600eb, with `build/` empty:
 | `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 28 passed; setup +3.2 ps at SS, hold +8.1 ps at FF, port register skew 33.8 ps against 35.45 ps, 44,603 placed cells, 352.9 mW (`runs/top_signoff.rst`) |
 | `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS FAIL: scan-shift, reset-sim, bus-stages and layout-targets pass; flat-budgets fails as listed; flat-timing failed (setup -0.2 ps on one top input path) with no row, and is now listed in `signoff/pending` |
 | `make handoff`, `make handoff-doc` in the same clone | every view of both levels taken from that build, read back and checked; 95 files; `doc/integration.rst` written from them (`runs/handoff.rst`) |
-| `signoff run ... --release` | not run on release 1.2 |
+| `signoff run signoff/fpd_part.toml --release` (own `--out`, same clone) | SIGNOFF PASS: 28 passed; `record` compared 14 figures with `runs/signoff.csv` |
+| `signoff run signoff/fpd_top.toml --release` | not run on release 1.2 |
 
 The `--record` run wrote `runs/signoff.csv`. The partition's layout is the
 same as in the clean clone of df5e5cf. The top's ECO stage now balances the
@@ -213,7 +214,8 @@ below is a known weakness that no check measures, or a run not made.
   stations into `u_occ_ctrl`), port register skew 33.8 ps against 35.45 ps.
   The ECO stage's second port balance lands its groups 13 to 31 ps after the
   mean, since its estimate leaves out the loads that the upper tree net gains.
-- The `--release` runs were not made on release 1.2.
+- The top's `--release` run was not made on release 1.2 (the partition's
+  passed).
 - In the top of b3600eb 23 tone bus nets cross `u_part1` or `u_part2` on M7,
   from repair buffers in channel C (`doc/bus_plan.rst`, Wire over the
   partitions); sign-off's DRC, LVS and routing pass with them, but nothing in
