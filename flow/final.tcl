@@ -45,9 +45,17 @@ if {[info exists supply_pin_length]} {
 puts [exec python3 scripts/lef_outline.py $out_dir/$level.lef $out_dir/$level.def]
 
 # PARASITICS
+# OpenROAD's extraction of the routed DEF (flow/rcx_extract.tcl), as sign-off extracts it. The router's own
+# extraction read the top's clock trunk up to 18 ps early, which the flat timing and the views then carried.
 # The platform's extraction rules hold one model, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/$level.spef
+set ::env(FLOW_RCX_DEF) $out_dir/$level.def
+set ::env(FLOW_RCX_SPEF) $out_dir/$level.spef
+if {[catch {exec openroad -no_splash -exit -threads 8 flow/rcx_extract.tcl > $out_dir/rcx.log 2>@1} message]} {
+  error "extraction in OpenROAD failed (see $out_dir/rcx.log): $message"
+}
+if {![file exists $out_dir/$level.spef] || [file size $out_dir/$level.spef] == 0} {
+  error "extraction in OpenROAD wrote no SPEF (see $out_dir/rcx.log)"
+}
 
 # TIMING CONSTRAINTS FOR THE VIEWS
 # The views are written without set_driving_cell, whose driver would otherwise count in every arc of the model.

@@ -16,7 +16,8 @@ read_sdc $out_dir/view.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The final stage's SPEF, from OpenROAD's extraction.
+read_spef $out_dir/$level.spef
 
 # TIMING VIEW
 report_worst_slack -max

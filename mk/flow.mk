@@ -77,8 +77,8 @@ ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/sta
 ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/rcx_spef.tcl flow/rcx_extract.tcl flow/ready_hold.tcl flow/hold_trim.tcl \
   flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl tools/pnr_eco.tcl
-FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/stream.py flow/cell_count.tcl flow/picture.tcl \
-  scripts/lef_pin_rows.py scripts/lef_outline.py tools/pnr.mk tools/pnr_hooks.tcl
+FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/rcx_extract.tcl flow/stream.py flow/cell_count.tcl \
+  flow/picture.tcl scripts/lef_pin_rows.py scripts/lef_outline.py tools/pnr.mk tools/pnr_hooks.tcl
 
 # The settings of the stages from the clock tree on do not touch the placement's key.
 place_settings = $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
@@ -309,7 +309,7 @@ top_view = FLOW_LEVEL=fpd_top FLOW_OUT=$(@D) FLOW_CORNER=$(1) FLOW_LIBERTY="$(TO
 $(TOP_FINAL_DONE): | $(TOP_ECO_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_LEVEL=fpd_top FLOW_IN=$(TOP_DIR)/eco FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_LIBERTY="$(TOP_VIEW_LIBS_ss)" \
-	  timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
+	  FLOW_BLOCK_LEF=$(PART_FINAL_LEF) timeout $(STAGE_TIMEOUT) $(pinned) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1
 	$(call top_view,ss)
 	$(call top_view,tt)
 	$(call top_view,ff)

@@ -12,7 +12,7 @@ MADE_BY = [
     (r"(?P<level>\w+)\.gds", "final stage, flow/stream.py (KLayout) from the routed DEF with the kit's cell GDS, at the top also the partition's"),
     (r"(?P<level>\w+)\.lef", "final stage, write_abstract_lef in flow/final.tcl"),
     (r"(?P<level>\w+)\.v", "final stage, write_verilog in flow/final.tcl"),
-    (r"(?P<level>\w+)\.spef", "final stage, extract_parasitics in flow/final.tcl with the platform's rcx_patterns.rules"),
+    (r"(?P<level>\w+)\.spef", "final stage, OpenROAD's extraction (flow/rcx_extract.tcl, run by flow/final.tcl) with the platform's rcx_patterns.rules and cut resistance"),
     (r"(?P<level>\w+)_(?P<corner>ss|tt|ff)\.lib", "final stage, write_timing_model in flow/final_views.tcl"),
     (r"(?P<level>\w+)\.(?P<mode>\w+)\.(?P<corner>ss|tt|ff)\.sdc",
      "scripts/handoff_sdc.tcl from constraints/{level}.{mode}.sdc, reference pin resolved on the routed layout"),
