@@ -351,6 +351,138 @@ proc feeds_above {leaf} {
   return $feeds
 }
 
+# A group's offset from the mean of all registers, midway between the corners.
+proc port_offset {chunk aim} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach scene {slow fast} {
+    set arrivals [lmap inst $chunk {clock_arrival [get_pins [$inst getName]/CLK] clk_core $scene}]
+    lappend offsets [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $aim $scene]}]
+  }
+  return [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
+}
+
+# PARTITION BUS REGISTERS
+# The registers that launch into the partitions' inputs and capture their outputs (the bus stations) set the
+# partitions' input budget, which counts from the partition's own mean clock, and the partitions' clock pins
+# come early in the tree. The tree builder's H-tree hangs some of a channel's stations below a branch that runs
+# back to them from the notch corner: on the layout of one run the east end of channel B sat 169 ps after the
+# mean at SS, and tone_valid reached u_part3 367 ps after the partition's clock against its budget of 310 ps.
+# Every leaf that clocks such registers and sits later than the window takes, from the nets above it, the latest
+# feed inside the window. Branches left without a load are removed.
+proc partition_bus_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    foreach register [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+      [get_fanout -from $outputs -endpoints_only -only_cells]] {
+      lappend registers [get_full_name $register]
+    }
+  }
+  set insts {}
+  foreach name [lsort -unique $registers] {
+    # Ports among the start and end points have no cell name.
+    if {$name eq ""} {
+      continue
+    }
+    set inst [db_instance [ord::get_db_block] $name]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set insts [$inst getName] $inst
+    }
+  }
+  return $insts
+}
+
+proc leaf_registers {leaf} {
+  set registers {}
+  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal] && [regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
+      lappend registers [$term getInst]
+    }
+  }
+  return $registers
+}
+
+proc remove_unloaded {net} {
+  set block [ord::get_db_block]
+  while {[llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return
+    }
+    set feed [[$driver findITerm A] getNet]
+    foreach term [$driver getITerms] {
+      $term disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+}
+
+set bus_registers [partition_bus_registers]
+puts "partition bus registers: [dict size $bus_registers]"
+set bus_leaves {}
+dict for {name leaf} $leaf_buffers {
+  set registers [leaf_registers $leaf]
+  set bus_count 0
+  foreach register $registers {
+    if {[dict exists $bus_registers [$register getName]]} {
+      incr bus_count
+    }
+  }
+  if {$bus_count > 0 && 2 * $bus_count >= [llength $registers]} {
+    lappend bus_leaves $leaf
+  }
+}
+puts "leaves that clock mainly partition bus registers: [llength $bus_leaves]"
+foreach leaf $bus_leaves {
+  set registers [leaf_registers $leaf]
+  set offset [port_offset $registers $port_aim]
+  if {$offset <= $bus_window} {
+    continue
+  }
+  set feeds {}
+  set driver $leaf
+  while {[llength $feeds] < $bus_feed_levels} {
+    set feed [[$driver findITerm A] getNet]
+    lappend feeds $feed
+    set driver [driver_of $feed]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+  }
+  set offsets [list $offset]
+  foreach feed [lrange $feeds 1 end] {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $feed
+    lappend offsets [port_offset $registers $port_aim]
+  }
+  set best_feed ""
+  foreach feed $feeds candidate $offsets {
+    if {$candidate <= $bus_window && ($best_feed eq "" || $candidate > $best_offset)} {
+      set best_feed $feed
+      set best_offset $candidate
+    }
+  }
+  if {$best_feed eq ""} {
+    set best_offset [tcl::mathfunc::min {*}$offsets]
+    set best_feed [lindex $feeds [lsearch -exact $offsets $best_offset]]
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $best_feed
+  remove_unloaded [lindex $feeds 0]
+  puts [format "%d partition bus registers by %s: %+.1f ps from the mean, now from %s at %+.1f ps" \
+    [llength $registers] [$leaf getName] $offset [$best_feed getName] $best_offset]
+}
+global_connect
+detailed_placement
+
 set port_feeds {}
 set index 0
 foreach chunk $port_chunks {
@@ -378,15 +510,6 @@ detailed_placement
 # offset is the midpoint of its offsets at the two corners: the groups' short branches scale with the cells and
 # the tree's long trunk partly with its wires, so a group on the mean at the slow corner sat 30 ps early at the
 # fast one, and sign-off holds both to one window.
-proc port_offset {chunk aim} {
-  estimate_parasitics -placement
-  set offsets {}
-  foreach scene {slow fast} {
-    set arrivals [lmap inst $chunk {clock_arrival [get_pins [$inst getName]/CLK] clk_core $scene}]
-    lappend offsets [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $aim $scene]}]
-  }
-  return [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
-}
 
 proc remove_pads {buffer} {
   set driver [driver_of [[$buffer findITerm A] getNet]]

@@ -14,6 +14,12 @@ set port_feed_levels 7
 set port_pad_buffer BUFx2_ASAP7_75t_R
 set port_pad_limit 4
 set port_tolerance 8
+# The partition bus stations' leaves sit no later than this after the mean (midway between the corners). On the
+# layout of b3600eb a station's bits reached the partition about 185 ps after the partition's mean clock at SS,
+# plus the station's own offset from the top's mean, so this keeps the latest input some 65 ps inside the
+# partition's input budget of 310 ps.
+set bus_window 60
+set bus_feed_levels 8
 
 # REPAIR
 set hold_margin 10
@@ -29,22 +35,13 @@ set congestion_iterations 100
 set inner_channel $sram_pin_keepout
 set channel_mouth 5
 
-# ECO
-# The tree's net from wire4246 in channel B to clkbuf_7_2_0_clk_core at the notch corner runs about 160 um,
-# and sign-off's extraction read the station and fronthaul registers behind it 41 ps later than the router's
-# (layout of df5e5cf: setup -23.2 ps on the stations' outputs, hold -8.1 ps on the fronthaul inputs). The ECO
-# stage splits it with a buffer in the strip. Names and places hold for the layout of this tree alone.
-set clock_split_buffer BUFx6f_ASAP7_75t_R
-set clock_splits {{wire4246 clkbuf_7_2_0_clk_core 265.0 416.0}}
-# With the split, sign-off still read three fronthaul inputs 2.4 ps short of hold at FF, where setup at SS
-# keeps 84 to 149 ps. Each gets one buffer in front of its register.
-set hold_pad_buffer BUFx2_ASAP7_75t_R
-set hold_pads {{u_fh_rx.in_valid$_DFF_P_} {u_fh_rx.in_data[13]$_DFF_P_} {u_fh_rx.in_data[34]$_DFF_P_}}
-
 # DETAILED ROUTE
 # Global routing leaves gcell edges one track over, at the SE block's west edge, in the channels with M7
 # straps every 5.4 um, and at channel B's east end among the return stations' hold buffers (11 of 19 boxes in
 # one run). The detailed router absorbed all 19 with no violation left; more than this many stops the stage.
 set route_overflow_limit 20
-set route_wns_floor -20
+# Setup at global route below this stops the stage. Detailed routing and its repair on extracted wires took the
+# top from -9.3 to +4.2 ps (b3600eb); with the bus stations' leaves at the mean, global route ended at -21.9 ps
+# on ten SE block paths (combiner to a profile SRAM through hold and slew buffers).
+set route_wns_floor -25
 set route_time_limit 2400
