@@ -402,6 +402,18 @@ if {$balance_groups} {
 # move, and nets whose pins they change, lose their wires, and the router wires them again. The repair aims
 # 8 ps over zero: on one SPEF the router's timer read setup 5.6 ps better than sign-off's timer.
 set rcx_setup_margin 8
+# The database instance of a timer pin name, whose instance part keeps brackets plainly.
+proc db_instance_of_pin {block pin} {
+  if {$pin eq "-"} {
+    return NULL
+  }
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
 read_rcx_parasitics $out_dir/rcx_repair
 puts [format "sign-off extraction before the last repair: setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -426,6 +438,51 @@ if {$balance_groups} {
   balance_port_groups $eco_port_window
   global_connect
   detailed_placement
+}
+
+# SLEW ON SIGN-OFF'S TIMER
+# The router's timer can read a long net's slew far below OpenROAD's (41 against 331.5 ps at one pin of the
+# top of da0b67f, where sign-off read 331.5 ps against its limit of 320 ps), so no repair saw it. Each driver
+# of a pin that OpenROAD's timer reads over the aim takes the next size of its cell with at least twice its
+# drive (the largest there is, if none has), and the reroute below wires its nets again.
+proc larger_master {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> stem size library]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${stem}x(\[0-9\]+)f?_${library}\$" [$candidate getName] -> other] && $other > $size
+        && ![dict exists $sizes $other]} {
+        dict set sizes $other $candidate
+      }
+    }
+  }
+  if {[dict size $sizes] == 0} {
+    return ""
+  }
+  set ordered [lsort -integer [dict keys $sizes]]
+  foreach other $ordered {
+    if {$other >= 2 * $size} {
+      return [dict get $sizes $other]
+    }
+  }
+  return [dict get $sizes [lindex $ordered end]]
+}
+set slew_aim 290
+foreach {driver slew} [rcx_slew_pins $out_dir/rcx_repair $slew_aim] {
+  set inst [db_instance_of_pin $block $driver]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+    puts "slew: $driver reads $slew ps and is left alone"
+    continue
+  }
+  set larger [larger_master [$inst getMaster]]
+  if {$larger eq ""} {
+    puts "slew: $driver reads $slew ps and has no larger cell"
+    continue
+  }
+  puts "slew: $driver reads $slew ps, [[$inst getMaster] getName] to [$larger getName]"
+  $inst swapMaster $larger
 }
 repair_timing -setup -setup_margin $rcx_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -552,6 +609,11 @@ write_verilog $out_dir/$level.v
 # Timed on the extraction that sign-off makes. The port register report gives each group's registers against
 # the mean clock arrival of all registers, at each corner.
 read_rcx_parasitics $out_dir/rcx_final
+# Slew over the cells' limit of 320 ps on OpenROAD's timer stops the stage, since sign-off would fail it.
+set over_limit [rcx_slew_pins $out_dir/rcx_final 320]
+if {[dict size $over_limit] > 0} {
+  error "slew over 320 ps behind [dict size $over_limit] drivers after the ECO (see $out_dir/rcx_final.slew.txt)"
+}
 set channel [open $out_dir/port_registers.txt w]
 foreach scene {slow fast} {
   set aim [mean_clock_arrival clk_core $scene]

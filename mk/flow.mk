@@ -74,7 +74,7 @@ GLOBAL_ROUTE_FILES := flow/load_corners.tcl flow/global_route.tcl flow/cell_coun
   flow/picture.tcl tools/pnr.mk tools/pnr_hooks.tcl
 ROUTE_FILES := flow/load_corners.tcl flow/route.tcl flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl
-ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/rcx_spef.tcl flow/rcx_extract.tcl flow/ready_hold.tcl flow/hold_trim.tcl \
+ECO_FILES := flow/load_corners.tcl flow/eco.tcl flow/rcx_spef.tcl flow/rcx_extract.tcl flow/rcx_slew.tcl flow/ready_hold.tcl flow/hold_trim.tcl \
   flow/cell_count.tcl flow/stage_reports.tcl flow/picture.tcl \
   tools/pnr.mk tools/pnr_hooks.tcl tools/pnr_eco.tcl
 FINAL_FILES := flow/load.tcl flow/final.tcl flow/final_views.tcl flow/rcx_extract.tcl flow/stream.py flow/cell_count.tcl \
