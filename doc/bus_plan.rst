@@ -207,7 +207,7 @@ QN outputs included. The regions come from the top's floorplan settings: the
 channels are the gaps between the partitions, the strip runs beside the whole
 leg, and the SE block is the die east of the strip below the notch. A region
 with less than 5% of a bus's wire is given in parentheses. The tables are
-those of the signed-off layouts of commit b3600eb (release 1.2), from
+those of the signed-off layouts of commit 7ff2399 (release 1.2), from
 ``make bus-routes`` in a clean clone of that commit after its ``make signoff``
 run.
 
@@ -218,31 +218,31 @@ run.
   planned layers.
 * Every channel A bus runs partly in the strip, where the plan takes it
   across the strip straight into the SE block. The tone buses of channel A
-  carry 26% of their wire there, the return buses 30 to 34% and the occasion
-  buses 11%. ``tone0`` runs 307 um on average against about 210 + 90 um, and
-  ``ret0`` 97 um against about 130 + 90 um.
+  carry 25 to 26% of their wire there, the return buses 30 to 31% and the
+  occasion buses 13%. ``tone0`` runs 304 um on average against about 210 + 90
+  um, and ``ret0`` 92 um against about 130 + 90 um.
 * The occasion buses of ``u_part2`` and ``u_part3`` are longer than planned.
   The output registers of the occasion control stand low in the SE block, so
-  ``occ2`` and ``occ3`` run 486 and 495 um on average, 61 to 62% of it in the
-  strip. Station B reaches the partition pins with at most 99 um of wire
+  ``occ2`` and ``occ3`` run 481 and 490 um on average, 61 to 62% of it in the
+  strip. Station B reaches the partition pins with at most 84 um of wire
   (``occ3``) against the planned 90 um; the tone buses of channel B reach them
-  within 79 um.
-* A wire passes more repeaters than planned (8.2 to 9.1 on average for each
-  tone bus, 13.4 and 15.5 for ``ret2`` and ``ret3``, 11 for ``test2`` and
+  within 75 um.
+* A wire passes more repeaters than planned (5.2 to 5.6 on average for each
+  tone bus, 9.8 and 8.1 for ``ret2`` and ``ret3``, 9 for ``test2`` and
   ``test3``, against 1 or 2). The plan counts one per 100 um for the slew,
   while the layout also holds the timing repair's buffers, the hold buffers
-  (most of those on ``ret2`` and ``ret3``, whose station the top's tree clocks
-  late) and the inverters behind the registers' QN outputs.
+  (most of those on ``ret2`` and ``ret3``) and the inverters behind the
+  registers' QN outputs.
 
 Wire over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the layout of b3600eb 23 top nets cross a partition on M7, each over the
-partition's whole height (149.85 um): 13 of the tone buses of channel A over
+In the layout of 7ff2399 24 top nets cross a partition on M7, each over the
+partition's whole height (149.85 um): 14 of the tone buses of channel A over
 ``u_part1`` and 10 of those of channel B over ``u_part2``, from branch buffers
 (``load_slew*``, ``rebuffer*``) that the placement repair put in channel C. The
-routed layouts of 2eb9d2c and 161e9dd had none; the earlier layout of 5a9644f
-had four tone data wires on M7 over ``u_part1`` for the same reason. Nothing
+routed layouts of 2eb9d2c and 161e9dd had none; those of 5a9644f and b3600eb
+had 4 and 23 for the same reason. Nothing
 in the floorplan keeps the repair out of channel C. Sign-off's DRC, LVS and
 routing checks of the merged top pass with these wires; ``make bus-routes``
 lists every such net with its length.
@@ -294,7 +294,7 @@ partition pin, an output's the period less the earliest required time at the
 pin. ``make flat-budgets`` times the flat netlist of the final levels with
 both levels' parasitics, late at SS and early at FF, against the mean clock
 arrival at each partition's own registers (Flat timing and partition
-budgets). Both were run on the signed-off layouts of commit b3600eb (release
+budgets). Both were run on the signed-off layouts of commit 7ff2399 (release
 1.2), in the clean clone of its ``make signoff`` run (the flat run is that
 run's own).
 
@@ -303,18 +303,15 @@ run's own).
 * The placed contexts pass. The longest is ``occ_cmd`` at 277.7 ps, 32 ps
   inside its budget, which is more than the 10% of the period that the check
   adds for the clock tree and routing still to come.
-* The flat run fails two groups at SS in ``u_part2`` and ``u_part3``:
-  ``tone_valid`` arrives at 343 and 367 ps and ``occ_cmd`` at 339 and 368 ps
-  against 310 ps, since the top's tree clocks their stations in channel B
-  about 220 ps after the mean of the top's registers (on release 1.1's
-  layouts the latest input was ``occ_cmd`` at 267 ps). The flat paths into the
-  partitions meet with 67.6 ps or more; the miss is listed in
-  ``signoff/pending`` as ``partition_budgets``. Every other input fits, the
-  latest ``tone_valid`` of ``u_part0`` at 306 ps, and the latest output is
-  ``ret_data`` of ``u_part3`` at 325 ps against 355 ps.
-* At FF every input arrives at least 46 ps after the partition's mean clock
-  (``tone_data`` into ``u_part3``), within the least of -15 ps, and every
-  output at least 27 ps. The shift sessions fit their 3 ns.
+* The flat run passes. The latest input at SS is ``occ_cmd`` of ``u_part3``
+  at 291 ps against 310 ps, then ``tone_data`` of ``u_part2`` at 285 ps; the
+  top's tree hangs the bus stations within 60 ps of the mean of all registers
+  at the placement estimate, and the routed stations of channel B sit up to
+  84 ps after it at SS (``runs/top_route_repairs.rst``). The latest output is
+  ``ret_data`` of ``u_part2`` at 273 ps against 355 ps.
+* At FF every input arrives at least 31 ps after the partition's mean clock
+  (``tone_data`` into ``u_part1``), within the least of -15 ps, and every
+  output at least 19 ps. The shift sessions fit their 3 ns.
 * ``ret_valid`` of ``u_part1`` to ``u_part3`` drives nothing at the top, since
   the combiner reads ``ret_valid`` of ``u_part0`` alone, so its figure comes
   from ``u_part0``.

@@ -1,8 +1,59 @@
 Flat timing and partition budgets
 =================================
 
-Release 1.2 (b3600eb)
+Release 1.2 (7ff2399)
 ---------------------
+
+The own checks of ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 7ff2399, on the layouts of that build. The final stage's SPEF of both
+levels now comes from OpenROAD's extraction, as sign-off extracts.
+
+.. list-table:: Flat timing, 7ff2399
+   :header-rows: 1
+
+   * - Session
+     - Worst (ps)
+     - Part to top
+     - Top to part
+     - Top ports
+     - Verdict
+   * - func_ss, setup
+     - 17.5
+     - 232.2
+     - 120.4
+     - 17.5
+     - pass
+   * - func_ff, hold
+     - 9.7
+     - 18.9
+     - 58.1
+     - 9.7
+     - pass
+   * - shift_ss, setup
+     - 471.8
+     - 6091.2
+     - 6167.7
+     - 672.0
+     - pass
+   * - shift_ff, hold
+     - 9.4
+     - 18.9
+     - 58.1
+     - 9.4
+     - pass
+
+Inside each partition the worst setup is +17.5 ps and the worst hold +10.7 ps.
+The top's port delays count from ``u_backend.u_cfar.profile[58][26]`` at
+684.0 ps at SS (the top register nearest the mean of the top's registers).
+The worst boundary setup is ``u_occ_station_b.out_param[0]`` into
+``u_part2`` at +120.4 ps. Flat budgets pass in every group (latest input
+``occ_cmd`` into ``u_part3`` at 291 ps against 310 ps;
+``doc/budget_tables.rst``). ``signoff/pending`` is empty.
+
+The layouts of b3600eb below are no longer the release's.
+
+Layouts of b3600eb
+------------------
 
 The own checks of ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
 commit b3600eb, on the layouts of that build:

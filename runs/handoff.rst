@@ -1,25 +1,22 @@
 Hand-off views
 ==============
 
-``make handoff`` was last run in the clean clone of commit b3600eb that had
+``make handoff`` was last run in the clean clone of commit 7ff2399 that had
 run ``make signoff SIGNOFF_ARGS=--record`` with ``build/`` empty (README,
 section Release 1.2), after that run. It took the final stages of that build
-(stamps ``done.23d28960d23b14be`` of the partition and
-``done.7928cfa42442fba0`` of the top) and rebuilt none. Every check passed
+(stamps ``done.f068908c5e8a5a4d`` of the partition and
+``done.af7924b78e43c406`` of the top) and rebuilt none. Every check passed
 and ``build/handoff/manifest.tsv`` listed 95 files; it is kept as
 ``runs/handoff_manifest.tsv``. Its header says "with local changes": the only
 change in the clone was ``runs/signoff.csv``, which the ``--record`` run had
 written. ``make handoff-doc`` then wrote ``doc/integration.rst`` from these
 views and both levels' ``report.json`` of the same clone's sign-off run.
-Before it, ``make handoff HANDOFF_STAGES=`` in the working tree, on layouts
-whose top ECO stage was byte-identical, had also passed every check with 95
-files.
 
-Release 1.1's views (clean clone of 2eb9d2c) and release 1.0's (clean clone
-of 161e9dd) passed the same checks with 95 files each; on release 1.0's views
-``make handoff-doc`` failed while tracing a scan chain through a clock
-inverter cell, which the trace has since followed. The tables below are those
-of the clean clone of b3600eb.
+Earlier releases' views (clean clones of b3600eb, 2eb9d2c and 161e9dd) passed
+the same checks with 95 files each; on release 1.0's views ``make
+handoff-doc`` failed while tracing a scan chain through a clock inverter
+cell, which the trace has since followed. The tables below are those of the
+clean clone of 7ff2399.
 
 
 What was built
@@ -28,10 +25,10 @@ What was built
 Each level's folder holds the GDS, the LEF, the Liberty views at SS, TT and
 FF, the netlist and the SPEF, copied from the final stage, and six hand-off
 SDC files (``func`` and ``shift`` at each corner) written by
-``scripts/handoff_sdc.tcl``. The SPEF is the final stage's own (the router's
-extraction with the platform's rules), not the one that a whole sign-off run
-extracts into its own folder; the router's extraction reads the top's clock
-trunk up to 18 ps earlier than sign-off's (``tools/README.rst``). The kit has one RC model, so one SPEF serves every corner.
+``scripts/handoff_sdc.tcl``. The SPEF is the final stage's own, OpenROAD's
+extraction with the platform's rules and cut resistance, as sign-off extracts;
+it is not the file that a whole sign-off run writes into its own folder. The
+kit has one RC model, so one SPEF serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +38,13 @@ trunk up to 18 ps earlier than sign-off's (``tools/README.rst``). The kit has on
      - ``fpd_top``
    * - GDS (bytes)
      - 136,085,854
-     - 379,304,390
+     - 377,323,592
    * - Netlist (bytes)
      - 21,925,517
-     - 97,908,321
+     - 97,896,516
    * - SPEF (bytes)
-     - 130,259,879
-     - 65,150,352
+     - 173,306,115
+     - 119,229,295
    * - Abstract
      - 254.448 x 149.850 um, 218 signal pins
      - 436.200 x 645.400 um, 306 signal pins
@@ -74,39 +71,38 @@ arrival and the pin's own arrival are kept in the file's header.
      - Worst pin to mean (ps)
    * - ``fpd_part``
      - func
-     - 310.98
-     - 217.64
-     - 165.71
+     - 314.34
+     - 220.35
+     - 167.97
      - 13,357
-     - 0.14
+     - 0.80
    * - ``fpd_part``
      - shift
-     - 311.42
-     - 217.66
-     - 165.48
+     - 314.41
+     - 220.20
+     - 167.66
      - 7,453
-     - 0.02
+     - 0.73
    * - ``fpd_top``
      - func
-     - 685.43
-     - 504.54
-     - 398.49
+     - 638.59
+     - 474.38
+     - 378.23
      - 10,735
-     - 0.01
+     - 0.00
    * - ``fpd_top``
      - shift
-     - 710.49
-     - 520.18
-     - 408.90
+     - 653.18
+     - 480.56
+     - 379.48
      - 2,771
-     - 2.40
+     - 0.02
 
 ``clk_fabric`` at the top counts 176 registers in both modes, with means of
-88.52, 63.06 and 49.03 ps at SS, TT and FF. The means are those of the flow's
-own extraction (the final stage's SPEF, which is the one handed off). Sign-off
-extracts the routed top again and reads the ``clk_core`` mean at SS 3.2 ps
-later (688.6 ps in the b3600eb run), so its reference register at SS is
-another one than the hand-off SDC's.
+88.67, 63.13 and 49.05 ps at SS, TT and FF. The means are those of the
+handed-off SPEF, OpenROAD's extraction; sign-off's own extraction of the
+routed top read the same ``clk_core`` mean at SS (638.59 ps, its clock
+latency in the 7ff2399 run).
 
 
 Checks
@@ -137,18 +133,18 @@ comparison now counts the lines regardless of their order.
 ::
 
     HANDOFF READ fpd_part netlist SPEF: every loaded driver annotated, 22 drivers without a load
-    HANDOFF READ fpd_part netlist setup WNS at SS, func, hand-off SDC: worst slack max 12.7
+    HANDOFF READ fpd_part netlist setup WNS at SS, func, hand-off SDC: worst slack max 17.7
     HANDOFF GDS fpd_part 263 cells, without layout: fakeram_256x128, fakeram_256x64
     HANDOFF READ fpd_top netlist block fpd_part: 4: u_part0 u_part1 u_part2 u_part3
     HANDOFF READ fpd_top netlist SPEF: every loaded driver annotated, 129 drivers without a load
-    HANDOFF READ fpd_top netlist setup WNS at SS, func, hand-off SDC: worst slack max 4.5
+    HANDOFF READ fpd_top netlist setup WNS at SS, func, hand-off SDC: worst slack max 18.4
     HANDOFF GDS fpd_top extent 0.000 0.000 436.200 645.400 um, LEF size 436.200 x 645.400 um
-    HANDOFF GDS fpd_top 303 cells, without layout: fakeram_256x128, fakeram_256x64
+    HANDOFF GDS fpd_top 307 cells, without layout: fakeram_256x128, fakeram_256x64
     HANDOFF MANIFEST 95 files in build/handoff/manifest.tsv
 
 The drivers without a load are unused carry and sum outputs of adder cells.
-The slack is the read-back session's own, with the flow's SPEF and the
-hand-off SDC, and is no sign-off figure (sign-off read +17.7 ps and +3.2 ps).
+The slack is the read-back session's own, with the handed-off SPEF and the
+hand-off SDC; sign-off read the same +17.7 ps and +18.4 ps.
 
 
 Bad inputs
@@ -188,15 +184,15 @@ What is open
   section Abstracts and pins). A record of an earlier build said that the
   blockages covered the notch; the LEF of this run does not (read with
   ``grep`` of its ``OBS`` section).
-* In ``shift``, the mean counts 7,161 of the partition's 13,009 registers and
-  2,770 of the top's 10,734. The lane registers behind their clock gates show
+* In ``shift``, the mean counts 7,453 of the partition's 13,357 registers and
+  2,771 of the top's 10,735. The lane registers behind their clock gates show
   a rising clock only from the falling edge of ``clk_core`` in that mode (for
   example ``g_lane[0].u_lane.acc_im[0][0]``), so they are left out of the
   mean. The hand-off SDC follows sign-off in this, and the cause is not
   examined here.
 * The hand-off SDC takes its reference from the handed-off SPEF, and sign-off
-  from its own extraction; at the top's SS corner they pick different
-  registers (above). An integrator who extracts the top again should expect
-  the reference to move with the extraction.
+  from its own extraction of the same kind; an integrator who extracts the
+  top with other rules should expect the reference register to move with the
+  extraction.
 * The GDS holds no layout of the SRAMs (fakeram), so the hand-off GDS is no
   mask set.

@@ -1,6 +1,34 @@
 Partition sign-off run
 ======================
 
+Sign-off run of 7ff2399 (release 1.2)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 7ff2399,
+with ``build/`` empty, on 2026-12-26. The partition's layout is that of
+b3600eb (its DEF unchanged); its final stage now writes the SPEF from
+OpenROAD's extraction and the timing views on it. The run took 21 minutes
+(1,239 s to its last check) and ended ``SIGNOFF PASS fpd_part: 27 passed;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``::
+
+    PASS  electrical   13 of 13 items passed, 335 s
+    PASS  slack        36 of 36 items passed, 347 s
+    PASS  lvs          7 of 7 items passed, 482 s
+    PASS  clocks       10 of 10 items passed, 877 s
+    PASS  routing      6 of 6 items passed, 920 s
+    PASS  gatesim      18 of 18 items passed, 930 s
+    PASS  drc          3 of 3 items passed, 972 s
+    PASS  mutants      2 of 2 items passed, 1006 s
+    PASS  ir           2 of 2 items passed, 1239 s
+
+Figures of its ``report.json``: setup +17.7 ps at SS, hold +10.7 ps at FF,
+80,982 synthesized cells, 93,535 placed cells, cell area 13,537 um2,
+utilization 66.7%, 82.1 mW at TT (39.4 mW in the SRAMs), IR drop 0.996%
+(6.97 mV, limit 1%), port register skew 22.2 ps, clock slew 31.8 ps, 0 router
+and DRC violations, lines 99.7%, branches 99.3%, mutants 86.7% (control
+100%). The run of 5911d63 (``runs/top_signoff.rst``) gave the same verdict
+and figures.
+
 Sign-off run of b3600eb (release 1.2)
 -------------------------------------
 

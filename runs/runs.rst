@@ -340,3 +340,53 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 31,372 synthesized
      - 7,314
+   * - flow on da0b67f, ECO stage, bus stations' leaves at the mean (top_route_repairs.rst)
+     - fpd_top
+     - ECO
+     - 17.8
+     - 0
+     - 10.2
+     - 11 boxes at global route
+     - 0
+     - 39,073
+     - -
+   * - make signoff --record on 5911d63, clean clone, stopped (top_signoff.rst)
+     - fpd_top
+     - sign-off FAIL: electrical (slew, 4 pins); slack, clocks, lvs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - flow on 7ff2399, ECO stage with the slew check (top_route_repairs.rst)
+     - fpd_top
+     - ECO
+     - 17.9
+     - 0
+     - 10.2
+     - 11 boxes at global route
+     - 0
+     - 39,074
+     - -
+   * - make signoff --record on 7ff2399, clean clone (part_signoff.rst)
+     - fpd_part
+     - sign-off, PASS
+     - 17.7
+     - 0
+     - 10.7
+     - -
+     - 0
+     - 80,982 synthesized
+     - 13,537
+   * - make signoff --record on 7ff2399, clean clone (top_signoff.rst)
+     - fpd_top
+     - sign-off, PASS
+     - 18.4
+     - 0
+     - 9.2
+     - -
+     - 0
+     - 31,372 synthesized
+     - 6,961

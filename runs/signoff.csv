@@ -14,17 +14,17 @@ fpd_part,wire_length_um,727085
 fpd_top,bench_lanes,4
 fpd_top,bench_occasion_cycles,31329
 fpd_top,bench_occasion_interval_cycles,43003
-fpd_top,cell_area_um2,7313.74
+fpd_top,cell_area_um2,6961.03
 fpd_top,core_area_um2,279121
 fpd_top,die_area_um2,281523
 fpd_top,excepted_endpoints,496
 fpd_top,exceptions,18
-fpd_top,hold_slack_ns,0.008086
+fpd_top,hold_slack_ns,0.009202
 fpd_top,max_delays_ns,0.709
 fpd_top,occasion_cycles_x_lanes,125316
 fpd_top,period_ns,0.709
-fpd_top,power_mw,352.852
-fpd_top,setup_slack_ns,0.003173
+fpd_top,power_mw,352.785
+fpd_top,setup_slack_ns,0.018367
 fpd_top,synth_cells,31372
 fpd_top,timed_endpoints,44409
-fpd_top,wire_length_um,431356
+fpd_top,wire_length_um,434744

@@ -248,3 +248,97 @@ Two changes to the tree stage were tried on the same inputs and did not land:
 
 ``runs/fpd_top_final_b3600eb.png`` is the final stage's picture of the top of
 b3600eb; a clean clone of b3600eb built the same ECO stage byte for byte.
+
+The bus stations' leaves at the mean
+------------------------------------
+
+The tree builder's H-tree reaches the east end of channel B through a branch
+that runs from channel B down the strip to the notch corner, where five
+stacked buffers (levels 8 to 12 at x 271 um, y 353 um) feed leaves that run
+back up about 127 um to the stations. On the ECO layout of b3600eb the
+registers of ``u_ret_station3`` were clocked 922.8 ps after the clock port at
+SS through that branch, 181 ps after the mean of all registers. Since
+da0b67f the tree stage finds the registers that launch into or capture from
+the partitions' pins (901 registers, all of them in the eight stations), and
+each leaf that clocks mainly those and sits more than 60 ps after the mean,
+midway between the corners at the placement estimate, takes the latest net
+above it that brings it inside that window. On the working tree of da0b67f
+four leaves moved (``clkbuf_leaf_79`` to ``82``, from +70 to +81 ps to +28 to
++36 ps, all onto ``clknet_11_10_0_clk_core``), and the branch they left kept
+its other loads. The partitions' views of that commit come from OpenROAD's
+extraction (1 to 4 ps later than before on the tree path).
+
+.. list-table:: Clock arrival after the mean of all registers at SS, OpenROAD's extraction of the ECO stage, midpoint of early and late (ps)
+   :header-rows: 1
+
+   * - Registers
+     - b3600eb, mean, latest
+     - da0b67f, mean, latest
+   * - ``u_tone_station_b``
+     - +68.4, +181.9
+     - +80.5, +83.2
+   * - ``u_occ_station_b``
+     - +78.3, +182.0
+     - +78.2, +83.2
+   * - ``u_ret_station2``
+     - +131.1, +182.3
+     - +61.5, +83.5
+   * - ``u_ret_station3``
+     - +181.0, +182.4
+     - +42.5, +43.6
+   * - ``u_tone_station_a``, ``u_occ_station_a``, ``u_ret_station0``, ``u_ret_station1``
+     - +0.6 to +5.2, up to +10.7
+     - +5.5 to +10.3, up to +17.0
+
+.. list-table:: Top stages of da0b67f (working tree; a clean clone built the same)
+   :header-rows: 1
+
+   * - Stage
+     - Setup, hold (ps)
+     - Cells
+   * - Clock tree
+     - +0.7, +1.8
+     - 37,599
+   * - Global route
+     - -21.9, -6.7 (ten SE block paths, combiner to a profile SRAM through hold
+       and slew buffers); 11 boxes over
+     - 38,900
+   * - Detailed route
+     - +1.1, +10.8; 0 router violations
+     - 39,029
+   * - ECO (OpenROAD's extraction)
+     - +17.8, +10.2; port registers within 16.5 ps (SS) and 12.4 ps (FF) of
+       the mean, no port group moved
+     - 39,073
+
+The top has 5,530 fewer cells after its ECO stage than on b3600eb (44,603),
+nearly all of them hold buffers on the return paths. Global route ended under
+the route stage's old floor of -20 ps, so the floor is -25 ps since da0b67f;
+detailed routing and its repair took the top to +1.1 ps. The ECO stage no
+longer splits a clock net or pads three fronthaul registers by name: on this
+tree its port balance moved no group. Those two steps stand in
+``flow/eco_listed_patches.tcl``, outside the build.
+
+On the working tree, ``make flat-timing`` passed (func setup +17.3 ps at SS,
+top ports +17.3 ps, hold +10.2 ps at FF) and ``make flat-budgets`` passed
+(latest input 291 ps, ``occ_cmd`` into ``u_part3``, against 310 ps).
+
+Slew on sign-off's timer
+------------------------
+
+Sign-off's electrical check failed on the top of 5911d63 (the tree of da0b67f)
+with four pins over 0.32 ns, all on one net: ``_34810_``, an INVx1 at
+(345.0, 20.3) um, drives ``_34811_`` beside it and ``_34991_`` and
+``_35588_`` at (283.7, 186.3) um through about 230 um of wire (19.3 fF).
+OpenROAD's timer on OpenROAD's SPEF read 331.5 ps at ``_34991_/B``, as
+sign-off did; the router's timer on the same SPEF read 41 ps, so no repair
+had seen the net. Since 7ff2399 the ECO stage runs ``flow/rcx_slew.tcl`` in
+OpenROAD on its extraction before the last repair: each driver of a pin over
+290 ps takes the next size of its cell with twice its drive, and its nets are
+routed again; after the last extraction a pin over 320 ps stops the stage.
+Run on the final DEF and SPEF of 5911d63, the script listed exactly those
+four pins (331.5, 329.0, 329.0 and 328.2 ps). In the working tree of 7ff2399
+the shift pass took ``_34810_`` to INVx2, after which no pin read over 290 ps;
+the ECO stage ended at setup +17.9 ps and hold +10.2 ps with 39,074 cells,
+and ``make flat-timing`` (func setup +17.5 ps, hold +9.4 ps) and ``make
+flat-budgets`` (latest input 291 ps against 310 ps) passed.

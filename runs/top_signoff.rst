@@ -1,6 +1,72 @@
 Top sign-off run
 ================
 
+Sign-off run of 7ff2399 (release 1.2)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 7ff2399,
+with ``build/`` empty, on 2026-12-26. The clone's top is byte-identical to the
+working tree's at the ECO and final stages (DEF compared by ``sha256sum``).
+The top's run took 90 minutes (5,399 s to its last check) and passed all 28
+checks that apply; an excerpt of its log::
+
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  gatesim      24 of 24 items passed, 489 s
+    PASS  mutants      2 of 2 items passed, 1328 s
+    PASS  electrical   13 of 13 items passed, 2226 s
+    PASS  slack        36 of 36 items passed, 2228 s
+    PASS  clocks       16 of 16 items passed, 3006 s
+    PASS  drc          3 of 3 items passed, 3148 s
+    PASS  lvs          7 of 7 items passed, 4056 s
+    PASS  ir           2 of 2 items passed, 4573 s
+    PASS  routing      6 of 6 items passed, 5399 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... synth_cells=31372 ... power_mw=352.78 period_ns=0.709 setup_slack_ns=0.018367 hold_slack_ns=0.009202 ... occasion_cycles_x_lanes=1.2532e+05
+    SIGNOFF PASS fpd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Other figures of its ``report.json``: setup +18.4 ps at SS (``rpt_tready``
+to ``u_backend.u_report.beat[2]``), hold +9.2 ps at FF (``rpt_tready`` to
+``u_backend.u_report.rpt_tvalid``), port register skew 16.4 ps (limit
+35.45 ps), clock slew 34.1 ps, clock latency 639 ps, IR drop 0.89%
+(6.25 mV), 39,074 placed cells, utilization 58.3%, 0 router and DRC
+violations, lines 99.4%, branches 98.5%, mutants 100% (control 75%), 354,080
+cells over all levels. ``lock`` was not applicable in the clone, which has no
+``../shared``. ``runs/fpd_top_final_7ff2399.png`` is the final stage's
+picture of this layout.
+
+The own checks of the same run all passed: scan-shift (36 chains at the top,
+8 in the partition), reset-sim, bus-stages, layout-targets, flat-timing
+(``runs/flat_timing.rst``) and flat-budgets, with ``signoff/pending`` empty.
+
+Run of 5911d63, stopped
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 5911d63
+(bus stations' leaves at the mean, final SPEF from OpenROAD's extraction),
+with ``build/`` empty, on 2026-12-26. The partition passed (27 passed, as in
+``runs/part_signoff.rst``). The top's run failed one check and was stopped at
+76 minutes, before ``drc`` and ``routing``, once the ECO stage had been
+mended::
+
+    PASS  gatesim      24 of 24 items passed, 511 s
+    PASS  mutants      2 of 2 items passed, 1093 s
+    PASS  ir           2 of 2 items passed, 2896 s
+    FAIL  electrical   11 of 13 items passed, 3281 s
+          fail slew/func/SS: 4 pins over; worst _34991_/B 0.3315 ns (at most 0.32), _34811_/A 0.329 ns (at most 0.32)
+          fail slew/shift/SS: 4 pins over; worst _34991_/B 0.3315 ns (at most 0.32), _34811_/A 0.329 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 3285 s
+    PASS  lvs          7 of 7 items passed, 4217 s
+    PASS  clocks       16 of 16 items passed, 4540 s
+    PASS  sdc          23 of 23 items passed, 4540 s
+
+The four pins are the loads and the output of ``_34810_``, an INVx1 that
+drives 19 fF over about 230 um in the SE block. The router's timer read 41 ps
+at ``_34991_/B`` on OpenROAD's SPEF of that layout, and OpenROAD's timer
+331.5 ps, as sign-off did, so no repair had seen it. Since 7ff2399 the ECO
+stage checks slew on OpenROAD's timer (``flow/rcx_slew.tcl``) and sizes such
+drivers up (``runs/top_route_repairs.rst``).
+
 Sign-off run of b3600eb (release 1.2)
 -------------------------------------
 

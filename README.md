@@ -12,79 +12,90 @@ quarter of the band and 10 SRAMs, and a top (`fpd_top`) with the tone router,
 the coherent combiner, CA-CFAR, the pick, the report and an AHB-Lite register
 slave on a 400 MHz fabric clock.
 
-![The placed top: four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_small.png)
+
+![The routed top of release 1.2 (commit 7ff2399): four partitions in the west leg, the top logic and its four SRAMs in the south-east block, the fronthaul notch at the north-east](runs/fpd_top_final_7ff2399.png)
 
 **Status: release 1.2 is signed off at both levels.** Release 1.2 mends the
 whitening at quiet input levels and the port handshakes at a core reset. In a
-clean clone of commit b3600eb, with `build/` empty, `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `fpd_part` and for `fpd_top`
-(section Release 1.2). Of the project's own checks, flat-budgets and
-flat-timing fail and are listed in `signoff/pending` (section What is open). The table of targets below
-still gives release 1.1's figures (commit 2eb9d2c, section Release 1.1);
-release 1.2's are in its section. Release 1.0 (commit 161e9dd) is not signed
-off: its top failed (section Release 1.0). Every figure below names its run.
+clean clone of commit 7ff2399, with `build/` empty, `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `fpd_part` and for `fpd_top`,
+and every own check passed with `signoff/pending` empty (section Release
+1.2). The `--release` runs have not been made yet. Release 1.1 (commit 2eb9d2c) was signed off likewise;
+release 1.0 (commit 161e9dd) was not (section Release 1.0). Every figure below
+names its run.
 
 ## Targets and measured results
 
-"2eb9d2c run" is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit 2eb9d2c: both layouts built from an empty `build/`, the sign-off
+"7ff2399 run" is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 7ff2399: both layouts built from an empty `build/`, the sign-off
 command's whole run at each level, and the own checks
 (`runs/part_signoff.rst`, `runs/top_signoff.rst`, `runs/flat_timing.rst`).
-"161e9dd run" is the same command in a clean clone of commit 161e9dd
-(release 1.0); the partition's layout of both runs is the same. Other runs
-are named by commit; their records are in `runs/`, with the run table in
-`runs/runs.rst`.
+Other runs are named by commit; their records are in `runs/`, with the run
+table in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 4 to 8 | 4 (8 gave 139,390 cells per partition) | `runs/lanes.rst` |
-| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 333,117 synthesized logic cells, buffers and ties aside (4 x 75,472 + 31,229; 75,704 and 31,237 with them), 1.6 times the 4-lane estimate; after placement and repair 89,180 per partition and 39,449 at the top | 2eb9d2c run, `runs/lanes.rst` |
-| Partition setup and hold, routed, all corners and modes | >= 0 | setup +16.1 ps (SS), hold +10.6 ps (FF) | 2eb9d2c run (the same in the 161e9dd run) |
-| Top setup and hold, routed, all corners and modes | >= 0 | setup +6.1 ps (SS), hold +9.9 ps (FF); 161e9dd run: setup -11.9 ps on 34 fronthaul inputs | 2eb9d2c run |
-| Flat timing across the partition boundary and at the top's ports | >= 0 | func: worst setup +9.9 ps (inside the partitions), top ports +11.9 ps at SS; boundary setup +123.1 ps, hold +36.3 ps; worst hold +10.3 ps at FF; shift meets | `make flat-timing`, 2eb9d2c run (`runs/flat_timing.rst`) |
-| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 24.3 ps and 26.6 ps, top 30.1 ps and 35.8 ps | 2eb9d2c run |
-| Signal slew | 0.32 ns | pass at both levels | 2eb9d2c run |
-| Router violations | 0 | 0 at both levels | 2eb9d2c run |
-| DRC and LVS | clean | pass at both levels (the kit's deck on the sampled windows) | 2eb9d2c run |
-| Static IR drop | 1% partition, 2% top, 3% together | partition 0.65%, top 0.89%, 1.54% added at their worst places | 2eb9d2c run |
-| Power | reported | partition 82.1 mW at TT on its workload (39.4 mW in the SRAMs); top 352.5 mW | 2eb9d2c run |
-| Partition utilization and aspect | 63%, 1.5 to 2.0 | 65.3%, 1.70 | 2eb9d2c run |
-| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets`, 2eb9d2c run |
-| SLVT share | 32% of cells at most | 5.1% top, 16.7% partition, 15.5% top and partitions | `make layout-targets`, 2eb9d2c run |
-| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages`, 2eb9d2c run |
-| Partition budgets in all four contexts | fit | every group fits; latest input 267 ps against 310 ps at SS, earliest 34 ps against -15 ps at FF | `make flat-budgets`, 2eb9d2c run |
-| Scan shift through every chain | pass | 8 chains per partition, 36 at the top | `make scan-shift`, 2eb9d2c run |
-| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim`, 2eb9d2c run |
-| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | 2eb9d2c run |
-| occasion_interval_cycles | 50,300 at most | 43,003 | 2eb9d2c run |
-| Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 90.9%, branches 91.0%, mutants 86.7%, control 100%, gatesim 18/18 | 2eb9d2c run |
-| Top bench, coverage, mutants, gate-level runs | sign-off bars | 14/14, lines 95.8%, branches 95.3%, mutants 100%, control 70% (exactly the bar), gatesim 20/20; 161e9dd run: gatesim 0/20 | 2eb9d2c run, `runs/top_signoff.rst` |
+| Cells, all levels | about 210,000 at 4 lanes (315,000 at 8) | 354,080 synthesized logic cells, buffers and ties aside (4 x 80,679 + 31,364; 80,982 and 31,372 with them), 1.7 times the 4-lane estimate; after placement and repair 93,535 per partition and 39,074 at the top | 7ff2399 run, `runs/lanes.rst` |
+| Partition setup and hold, routed, all corners and modes | >= 0 | setup +17.7 ps (SS), hold +10.7 ps (FF) | 7ff2399 run |
+| Top setup and hold, routed, all corners and modes | >= 0 | setup +18.4 ps (SS), hold +9.2 ps (FF) | 7ff2399 run |
+| Flat timing across the partition boundary and at the top's ports | >= 0 | func: worst setup +17.5 ps at SS (top ports and inside the partitions); boundary setup +120.4 ps, hold +18.9 ps; worst hold +9.7 ps at FF (+9.4 ps in shift); shift meets | `make flat-timing`, 7ff2399 run (`runs/flat_timing.rst`) |
+| Port register skew (DR11), clock slew | 35.45 ps, 60 ps | partition 22.2 ps and 31.8 ps, top 16.4 ps and 34.1 ps | 7ff2399 run |
+| Signal slew | 0.32 ns | pass at both levels | 7ff2399 run |
+| Router violations | 0 | 0 at both levels | 7ff2399 run |
+| DRC and LVS | clean | pass at both levels (the kit's deck on the sampled windows) | 7ff2399 run |
+| Static IR drop | 1% partition, 2% top, 3% together | partition 0.996%, top 0.89%, 1.89% added at their worst places | 7ff2399 run |
+| Power | reported | partition 82.1 mW at TT on its workload (39.4 mW in the SRAMs); top 352.8 mW | 7ff2399 run |
+| Partition utilization and aspect | 63%, 1.5 to 2.0 | 66.7%, 1.70 | 7ff2399 run |
+| Channels between partitions, strip | 12 um at most | 11.88 um, strip 12.00 um | `make layout-targets`, 7ff2399 run |
+| SLVT share | 32% of cells at most | 5.2% top, 15.0% partition, 14.1% top and partitions | `make layout-targets`, 7ff2399 run |
+| Bus register stages | return equal and at most 4, occasion equal and at most 3 | 2 cycles on every bus, equal | `make bus-stages`, 7ff2399 run |
+| Partition budgets in all four contexts | fit | every group fits; latest input 291 ps against 310 ps at SS (`occ_cmd` into `u_part3`), earliest 31 ps against -15 ps at FF | `make flat-budgets`, 7ff2399 run |
+| Scan shift through every chain | pass | 8 chains per partition, 36 at the top | `make scan-shift`, 7ff2399 run |
+| Control outputs known after reset, four states | pass | pass at both levels | `make reset-sim`, 7ff2399 run |
+| occasion_cycles x lanes | 144,000 at most | 125,316 (31,329 x 4) | 7ff2399 run |
+| occasion_interval_cycles | 50,300 at most | 43,003 | 7ff2399 run |
+| Partition bench, coverage, mutants, gate-level runs | sign-off bars | 12/12, lines 99.7%, branches 99.3%, mutants 86.7%, control 100%, gatesim 18/18 | 7ff2399 run |
+| Top bench, coverage, mutants, gate-level runs | sign-off bars | 16/16, lines 99.4%, branches 98.5%, mutants 100%, control 75%, gatesim 24/24 | 7ff2399 run |
 
 ## Release 1.2
 
-Release 1.2 is the RTL of this tree (the whitening and reset repairs listed
-under RTL freeze, with the tests that show them: the top bench's `quiet` and
-`reset_ports` runs, the partition cases `subband_levels` and `word_limits`,
-and the model tests) and the layouts of commit b3600eb. In one clean clone of
-b3600eb, with `build/` empty:
+Release 1.2 changes the RTL for two faults of release 1.1, each shown by a
+failing test (`runs/whitening_level.rst`, `runs/core_reset_ports.rst`):
+
+- The whitening level fell with the input level, and a partial-band
+  interferer over a quiet floor was not removed. Every subband is now
+  normalized up or down from the exact covariance sum (ed3ae5e), the pivot
+  floor is the subband's load where that exceeds 8 (8a40a77), and the gain g
+  is Q6.9 (23648a3). The plan's Partition arithmetic gives the arithmetic.
+- `fh_tready` and `rpt_tvalid` were still 1 on the first edge at which the
+  logic behind them was in reset. The core logic now takes the synchronized
+  reset one register later than the two port registers (ae2b28a).
+
+The tests that show them are the top bench's `quiet` and `reset_ports` runs,
+the partition cases `subband_levels` and `word_limits`, and the model tests.
+The release's layouts are those of commit 7ff2399. Against release 1.1 the
+top's tree stage hangs the leaves of the partition bus stations within 60 ps
+of the mean clock arrival, the top's ECO stage balances the port registers and
+checks slew on OpenROAD's extraction and timer, and the final stage of both
+levels writes its SPEF and timing views from OpenROAD's extraction
+(`runs/top_route_repairs.rst`). In one clean clone of 7ff2399, with `build/`
+empty:
 
 | Step | Verdict |
 | --- | --- |
-| `make signoff SIGNOFF_ARGS=--record`: `fpd_part` | SIGNOFF PASS: 27 passed; setup +17.7 ps, hold +10.7 ps, 80,982 synthesized cells, 82.1 mW (`runs/part_signoff.rst`) |
-| `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 28 passed; setup +3.2 ps at SS, hold +8.1 ps at FF, port register skew 33.8 ps against 35.45 ps, 44,603 placed cells, 352.9 mW (`runs/top_signoff.rst`) |
-| `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS FAIL: scan-shift, reset-sim, bus-stages and layout-targets pass; flat-budgets fails as listed; flat-timing failed (setup -0.2 ps on one top input path) with no row, and is now listed in `signoff/pending` |
-| `make handoff`, `make handoff-doc` in the same clone | every view of both levels taken from that build, read back and checked; 95 files; `doc/integration.rst` written from them (`runs/handoff.rst`) |
-| `signoff run signoff/fpd_part.toml --release` (own `--out`, same clone) | SIGNOFF PASS: 28 passed; `record` compared 14 figures with `runs/signoff.csv` |
-| `signoff run signoff/fpd_top.toml --release` | not run on release 1.2 |
+| `make signoff SIGNOFF_ARGS=--record`: `fpd_part` | SIGNOFF PASS: 27 passed (`runs/part_signoff.rst`) |
+| `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 28 passed; setup +18.4 ps at SS, hold +9.2 ps at FF, port register skew 16.4 ps against 35.45 ps, 39,074 placed cells, 352.8 mW (`runs/top_signoff.rst`) |
+| `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS PASS: scan-shift, reset-sim, bus-stages, layout-targets, flat-timing, flat-budgets (`runs/flat_timing.rst`) |
+| `signoff run signoff/fpd_top.toml --release` (own `--out`, same clone) | not run yet |
+| `signoff run signoff/fpd_part.toml --release` (own `--out`, same clone) | not run yet |
+| `make handoff`, `make handoff-doc`, `make bus-routes`, `make budgets` (same clone) | every hand-off check passed, 95 files (`runs/handoff.rst`); `doc/integration.rst`, `doc/bus_routes.rst` and `doc/budget_tables.rst` written from that build; bus routes and the placed budgets pass (`doc/bus_plan.rst`) |
 
-The `--record` run wrote `runs/signoff.csv`. The partition's layout is the
-same as in the clean clone of df5e5cf. The top's ECO stage now balances the
-port registers and makes a last repair on OpenROAD's extraction, which
-reads the clock as sign-off does; the router's own extraction read the
-fronthaul's port registers up to 17.7 ps early, and on the layout of 80492fc
-that left sign-off's port skew at 41.3 ps (`runs/top_route_repairs.rst`).
-The clean clone built the same top as the working tree, byte for byte at
-the ECO stage. The table of targets above keeps release 1.1's figures.
+The `--record` run wrote `runs/signoff.csv`, and `signoff/pending` is empty.
+The flow finds by query every cell that its ECO stage changes. The clock net
+split and the three hold pads that the ECO stage of commit b3600eb made by
+name, for that layout's tree alone, stand in `flow/eco_listed_patches.tcl`,
+which neither the build nor CI sources; they run at commit b3600eb.
 
 ## Release 1.1
 
@@ -187,42 +198,28 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 | `runs/` | run records and layout pictures |
 | `scripts/` | own checks (floorplan, stage results, bus stages, layout targets, flat timing, budgets, gate-level runs) |
 
+
 ## What is open
 
-`signoff/pending` lists two own checks. `partition_budgets`: on release 1.2's
-layouts the top brings `tone_valid` and `occ_cmd` into `u_part2` and
-`u_part3` up to 368 ps after the clock at SS, against the partition's 310 ps
-input budget, while the flat paths into the partitions meet. `flat_timing`:
-flat timing misses setup by 0.2 ps at SS on `rpt_tready` to
-`u_backend.u_report.rpt_tdata[61]`, which sign-off's slack check reads at
-+9.6 ps; flat timing reads the top by the final stage's SPEF. Every other item
-below is a known weakness that no check measures, or a run not made.
+`signoff/pending` is empty. Each item below is a known weakness that no
+check measures, or a run not made.
 
-- The final stage's SPEF, which flat timing reads and the hand-off carries,
-  comes from the router's extraction, which reads the top's clock trunk up to
-  18 ps earlier than sign-off's (`tools/README.rst`); the ECO stage already
-  uses OpenROAD's extraction, the final stage does not yet. The partitions'
-  timing views are also written from the router's extraction.
-- The top's tree clocks the channel B stations about 220 ps after the mean of
-  all registers at SS, which is where the budget miss comes from and what puts
-  about 5,000 hold buffers on the top (44,603 placed cells). Feeding late
-  leaves from higher up the tree was tried at the tree stage and lost setup
-  on registers that the tree builder had clocked late, whose own paths
-  needed that (`runs/top_route_repairs.rst`). The ECO stage's clock split and hold pads
-  name cells of this tree alone (`flow/fpd_top/route_settings.tcl`).
-- Sign-off margins of the top are thin: setup +3.2 ps at SS (the channel B
-  stations into `u_occ_ctrl`), port register skew 33.8 ps against 35.45 ps.
-  The ECO stage's second port balance lands its groups 13 to 31 ps after the
-  mean, since its estimate leaves out the loads that the upper tree net gains.
-- The top's `--release` run was not made on release 1.2 (the partition's
-  passed).
-- In the top of b3600eb 23 tone bus nets cross `u_part1` or `u_part2` on M7,
-  from repair buffers in channel C (`doc/bus_plan.rst`, Wire over the
-  partitions); sign-off's DRC, LVS and routing pass with them, but nothing in
-  the floorplan keeps the top's wires off the partitions.
+- The `--release` runs of release 1.2 have not been made yet.
+- Margins: the partition's IR drop is 0.996% against its 1% limit; the top's
+  setup margin is +18.4 ps at SS and its hold margin +9.2 ps at
+  FF, and the latest partition input arrives 291 ps after the partition's
+  clock at SS against its 310 ps budget (`occ_cmd` into `u_part3`). A change
+  to either layout needs its own whole run.
+- The router's timer read one long net's slew at 41 ps where sign-off's timer
+  read 331.5 ps (`tools/README.rst`); the top's ECO stage now checks slew on
+  OpenROAD's timer, but the stages before it and the partition's flow judge
+  slew by the router's timer alone, and the partition's sign-off passed.
+- In the top of 7ff2399 24 tone bus nets cross `u_part1` (14) or `u_part2`
+  (10) on M7, from repair buffers in channel C (`doc/bus_plan.rst`, Wire over
+  the partitions); sign-off's DRC, LVS and routing pass with them, but nothing
+  in the floorplan keeps the top's wires off the partitions.
 - The partition of release 1.2 has 80,982 synthesized cells, 5,278 more than
   release 1.1's, from the two-way normalization.
-
 - Mutant survivors: in release 1.1, six control mutants of the top's draw
   and four of the partition's survived. Each was applied by hand to a copy of
   the RTL and passes every run; they change no output that the interface
@@ -235,18 +232,12 @@ below is a known weakness that no check measures, or a run not made.
   reads input paths against each corner's own reference and keeps a 25 ps
   setup aim for its repair rounds (`runs/closure_trials.rst`). The flow's
   own figures are not sign-off figures.
-- In the 2eb9d2c run (release 1.1) the top's setup margin at SS was 6.1 ps
-  (`rpt_tready` to `beat[0]`) and its hold margin at FF 9.9 ps (a scan path
-  between report registers); a change to the top's layout needs its own slack
-  run.
-- The design at 4 lanes has 333,117 synthesized logic cells (buffers and
-  ties aside, as the sign-off command counts them) in the 2eb9d2c run
-  (354,080 in the b3600eb run of release 1.2, with the partition's two-way
-  normalization), about 1.6 times the specification's 210,000 at 4 lanes (71,000 per partition
-  and 30,000 at the top at 8 lanes, about 315,000), and 402,573 after routing
-  and fill on 0f8e71e; `runs/lanes.rst` gives the cells by unit.
-  The top grew from 32,143 to 40,025 cells when its back end was pipelined for
-  the clock tree and the ECO stage buffered it.
+- The design at 4 lanes has 354,080 synthesized logic cells (buffers and
+  ties aside, as the sign-off command counts them) in the 7ff2399 run, about
+  1.7 times the specification's 210,000 at 4 lanes (71,000 per partition and
+  30,000 at the top at 8 lanes, about 315,000), and 413,214 placed after
+  routing (4 x 93,535 + 39,074, fill aside); `runs/lanes.rst` gives the cells
+  by unit. Release 1.1 had 333,117.
 - The fakeram macros have no layout in the kit, so both GDS hold them as empty
   cells.
 - Whitening precision is limited by the 16-bit gain, now Q6.9 (design review
