@@ -213,7 +213,8 @@ check measures, or a run not made.
 - The router's timer read one long net's slew at 41 ps where sign-off's timer
   read 331.5 ps (`tools/README.rst`); the top's ECO stage now checks slew on
   OpenROAD's timer, but the stages before it and the partition's flow judge
-  slew by the router's timer alone, and the partition's sign-off passed.
+  slew by the router's timer alone (the partition's sign-off found no pin over
+  the limit).
 - In the top of 7ff2399 24 tone bus nets cross `u_part1` (14) or `u_part2`
   (10) on M7, from repair buffers in channel C (`doc/bus_plan.rst`, Wire over
   the partitions); sign-off's DRC, LVS and routing pass with them, but nothing
@@ -246,5 +247,6 @@ check measures, or a run not made.
   LSB floors, but it ran on the model, and the RTL only on the two occasions
   of the quiet_floor case.
 - An all-zero subband has no scale (plan, Loading and normalization).
-- The top bench's runs take about 68 s together in Verilator, over the 40 s
-  that the sign-off command advises for its gate-level and mutant runs.
+- The top bench's runs take about 76 s together in Verilator (7ff2399 run),
+  over the 40 s that the sign-off command advises for its gate-level and
+  mutant runs.
