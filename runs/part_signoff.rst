@@ -29,6 +29,13 @@ and DRC violations, lines 99.7%, branches 99.3%, mutants 86.7% (control
 100%). The run of 5911d63 (``runs/top_signoff.rst``) gave the same verdict
 and figures.
 
+In the same clone afterwards, ``signoff run signoff/fpd_part.toml --release``
+with its own ``--out`` and an empty ``HOME`` gave SIGNOFF PASS fpd_part,
+28 passed (1,533 s to its last check), ``goals`` and ``record`` among them,
+``record`` comparing its 14 figures with ``runs/signoff.csv`` as the
+``--record`` run had written it; its ``report.json`` says ``"release": true``
+and lists no check as not run.
+
 Sign-off run of b3600eb (release 1.2)
 -------------------------------------
 

@@ -390,3 +390,23 @@ without the SRAMs. A dash means that the stage did not produce the figure.
      - 0
      - 31,372 synthesized
      - 6,961
+   * - signoff --release on 7ff2399, same clone (top_signoff.rst)
+     - fpd_top
+     - release sign-off, PASS (29 passed)
+     - 18.4
+     - 0
+     - 9.2
+     - -
+     - 0
+     - 31,372 synthesized
+     - 6,961
+   * - signoff --release on 7ff2399, same clone (part_signoff.rst)
+     - fpd_part
+     - release sign-off, PASS (28 passed)
+     - 17.7
+     - 0
+     - 10.7
+     - -
+     - 0
+     - 80,982 synthesized
+     - 13,537

@@ -39,6 +39,34 @@ The own checks of the same run all passed: scan-shift (36 chains at the top,
 8 in the partition), reset-sim, bus-stages, layout-targets, flat-timing
 (``runs/flat_timing.rst``) and flat-budgets, with ``signoff/pending`` empty.
 
+Release run of 7ff2399
+----------------------
+
+``signoff run signoff/fpd_top.toml --release`` with its own ``--out``, in the
+same clean clone after its ``make signoff`` run, on the same layouts, with an
+empty ``HOME``. It took 108 minutes (6,484 s to its last check; ``make
+handoff`` ran beside it for its first 15 minutes) and passed all 29 checks
+that apply, the release bars among them; an excerpt of its log::
+
+    PASS  gatesim      24 of 24 items passed, 632 s
+    PASS  mutants      2 of 2 items passed, 1439 s
+    PASS  lvs          7 of 7 items passed, 3228 s
+    PASS  slack        36 of 36 items passed, 3454 s
+    PASS  drc          3 of 3 items passed, 3510 s
+    PASS  clocks       16 of 16 items passed, 4246 s
+    PASS  ir           2 of 2 items passed, 5652 s
+    PASS  routing      6 of 6 items passed, 6484 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fpd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its ``report.json`` says ``"release": true`` and lists no check as not run.
+``record`` compared the run's 19 figures with ``runs/signoff.csv`` as the
+``--record`` run had written it, each within its tolerance; ``levels`` read
+the partition's PASS from the same clone's ``build/signoff/fpd_part``. The
+figures equal those of the ``--record`` run.
+
 Run of 5911d63, stopped
 -----------------------
 

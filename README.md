@@ -20,7 +20,8 @@ whitening at quiet input levels and the port handshakes at a core reset. In a
 clean clone of commit 7ff2399, with `build/` empty, `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `fpd_part` and for `fpd_top`,
 and every own check passed with `signoff/pending` empty (section Release
-1.2). The `--release` runs have not been made yet. Release 1.1 (commit 2eb9d2c) was signed off likewise;
+1.2); `signoff run --release` then passed at both levels in the same clone.
+Release 1.1 (commit 2eb9d2c) was signed off likewise;
 release 1.0 (commit 161e9dd) was not (section Release 1.0). Every figure below
 names its run.
 
@@ -87,8 +88,8 @@ empty:
 | `make signoff SIGNOFF_ARGS=--record`: `fpd_part` | SIGNOFF PASS: 27 passed (`runs/part_signoff.rst`) |
 | `make signoff SIGNOFF_ARGS=--record`: `fpd_top` | SIGNOFF PASS: 28 passed; setup +18.4 ps at SS, hold +9.2 ps at FF, port register skew 16.4 ps against 35.45 ps, 39,074 placed cells, 352.8 mW (`runs/top_signoff.rst`) |
 | `make signoff SIGNOFF_ARGS=--record`: own checks | OWN CHECKS PASS: scan-shift, reset-sim, bus-stages, layout-targets, flat-timing, flat-budgets (`runs/flat_timing.rst`) |
-| `signoff run signoff/fpd_top.toml --release` (own `--out`, same clone) | not run yet |
-| `signoff run signoff/fpd_part.toml --release` (own `--out`, same clone) | not run yet |
+| `signoff run signoff/fpd_top.toml --release` (own `--out`, same clone) | SIGNOFF PASS: 29 passed; `record` compared 19 figures with `runs/signoff.csv` (`runs/top_signoff.rst`) |
+| `signoff run signoff/fpd_part.toml --release` (own `--out`, same clone) | SIGNOFF PASS: 28 passed; `record` compared 14 figures with `runs/signoff.csv` (`runs/part_signoff.rst`) |
 | `make handoff`, `make handoff-doc`, `make bus-routes`, `make budgets` (same clone) | every hand-off check passed, 95 files (`runs/handoff.rst`); `doc/integration.rst`, `doc/bus_routes.rst` and `doc/budget_tables.rst` written from that build; bus routes and the placed budgets pass (`doc/bus_plan.rst`) |
 
 The `--record` run wrote `runs/signoff.csv`, and `signoff/pending` is empty.
@@ -204,7 +205,6 @@ sign-off reads. The chip integrator's notes are in `doc/integration.rst`.
 `signoff/pending` is empty. Each item below is a known weakness that no
 check measures, or a run not made.
 
-- The `--release` runs of release 1.2 have not been made yet.
 - Margins: the partition's IR drop is 0.996% against its 1% limit; the top's
   setup margin is +18.4 ps at SS and its hold margin +9.2 ps at
   FF, and the latest partition input arrives 291 ps after the partition's
