@@ -32,7 +32,7 @@ to ``u_backend.u_report.beat[2]``), hold +9.2 ps at FF (``rpt_tready`` to
 (6.25 mV), 39,074 placed cells, utilization 58.3%, 0 router and DRC
 violations, lines 99.4%, branches 98.5%, mutants 100% (control 75%), 354,080
 cells over all levels. ``lock`` was not applicable in the clone, which has no
-``../shared``. ``runs/fpd_top_final_7ff2399.png`` is the final stage's
+locked sign-off folder beside it. ``runs/fpd_top_final_7ff2399.png`` is the final stage's
 picture of this layout.
 
 The own checks of the same run all passed: scan-shift (36 chains at the top,
@@ -123,7 +123,8 @@ port register skew 33.8 ps (limit 35.45 ps), clock slew 34.2 ps, clock
 latency 689 ps, IR drop 1.00% (7.01 mV), 44,603 placed cells, utilization
 58.4%, 0 router and DRC violations, lines 99.4%, branches 98.5%, mutants
 100% (control 75%), 354,080 cells over all levels. ``lock`` was not
-applicable in the clone, which has no ``../shared``. The ECO stage of this
+applicable in the clone, which has no
+locked sign-off folder beside it. The ECO stage of this
 build is byte-identical to the working tree's, on which
 ``signoff run signoff/fpd_top.toml --only slack,clocks`` had read the same
 setup, hold and port skew (``runs/top_route_repairs.rst``).
